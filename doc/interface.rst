@@ -181,10 +181,12 @@ last notice whose apply time has been reached at the input). After reset all thr
 
 * Attack. On a high crossing, when no attack is blocked and the attack hold is not running, W becomes
   min(15, F + size). If W changed, attacks are blocked until the apply time of the next notice that
-  arrives.
+  arrives. A notice and a crossing in the same cycle are taken in that order, so the attack starts
+  from the new F, and that notice does not end the block.
 * Release. When RELEASE_HOLD cycles have passed since the latest of (the last apply time, the last
   valid sample with ``mag >= THR_LOW``, the last release), and F > 0, W becomes F - 1. A release never
-  takes W below F - 1.
+  takes W below F - 1. No release is made while a notice still waits to apply at the input, because
+  its step has not yet reached the detector.
 * Notice. A step notice with ``code_valid`` sets F to its code, raises W to that code if W is lower,
   and pushes the pair (apply time, code) onto the pending-step queue.
 * Apply at the input. When the input sample's time reaches an entry's apply time, both hold timers
@@ -200,8 +202,9 @@ where s is the cycle in which ``rf_strobe`` was high for that update. Set ANALOG
 from ``rf_strobe`` to the first sample that carries the step at the decimator port. The notice reaches
 every chain in cycle s + 4.
 
-The queue holds 40 entries. ``busy`` is high while it holds 32 or more, and the coordinator then
-changes no code of that chain. With the hold floors (150 cycles) and codes of 0 to 15, at most 29
+The queue holds 40 entries. ``busy`` is high while it holds 32 or more (it rises two cycles after
+the notice that brings the 32nd entry), and the coordinator then changes no code of that chain. A
+notice that finds the queue full still sets F and W but is not queued, so the chain never stalls. With the hold floors (150 cycles) and codes of 0 to 15, at most 29
 entries can be pending, so ``busy`` is never seen in legal operation.
 
 Step coordinator
@@ -231,7 +234,8 @@ Delay changes
 -------------
 
 D is one register in the top (DELAY). A write sends a delay notice to all four chains, which arrives
-in the same cycle everywhere. From that cycle on, samples come out at the new latency, and
+in the same cycle a everywhere. The sample on ``decN_*`` in cycle a - 1 is the first one at the new
+latency, and
 ``chzN_valid`` stays low for every sample that entered before it, so all chains drop and regain valid
 in the same cycles.
 
@@ -248,7 +252,12 @@ no hold running updates loop n = carrier:
 #. ``gain = (256 + acc[7:0]) << k`` for ``k = acc[11:8] >= 0``, else ``(256 + acc[7:0]) >> -k``.
 
 A report in cycle r gives ``chzN_gain_valid`` in cycle r + 4 with the carrier and the gain. A report
-for a higher carrier, or during a hold, gives nothing. The accumulators reset to 0 (gain 256).
+for a higher carrier, or during a hold, gives nothing. The hold ignores the reports on ``rptN_*`` in
+the LOOP_HOLD cycles that start two cycles before the first sample with the new compensation leaves
+on ``chzN_*``. The accumulators reset to 0 (gain 256), and after a sample-domain reset the loops
+ignore reports until the recovery update has applied at the multiplier.
+
+``>>>`` is an arithmetic shift (it rounds towards minus infinity), and ``>> -k`` truncates.
 
 Register ring
 -------------
@@ -274,7 +283,7 @@ hop count 0 executes it. Any other frame passes with the hop count reduced by on
 unchanged). The executing node holds the frame while its access crosses to ``sample_clk``, then
 forwards it with done = 1, the read data in bytes 3 to 6 (a write returns its own data), and error set
 if the access failed. A frame that comes back to the top with done = 0 (hop count above 4) leaves
-with error = 1.
+with error = 1 and its other bytes unchanged. A frame that fails returns its own data bytes.
 
 An access fails, and the frame carries error = 1, when
 
@@ -284,12 +293,16 @@ An access fails, and the frame carries error = 1, when
 
 A timed-out access stays open until the sample side completes it, so a timed-out write can still take
 effect later. Every frame that node executes in the meantime gets error = 1 and makes no access. An
-unmapped address reads 0 and ignores writes, without error.
+unmapped address reads 0 and ignores writes, without error, and so does a write to a read-only
+register. A frame must start at least 3 ``ring_clk`` cycles after ``ring_rst_n`` is released. A node
+that receives a frame while it holds another drops the new one, which the one-frame rule excludes.
 
 Registers
 ---------
 
-Data is 32 bits. Unused bits read 0. Writes to read-only registers are ignored. All configuration
+Data is 32 bits. Unused bits read 0. Writes to read-only registers are ignored. A clamp acts on the
+register's own field, so bits outside the field are dropped first (0x10 written to WINDOW_LOG2
+stores 4). All configuration
 registers are in the sample domain and return to their reset values on ``sample_rst_n``.
 
 Chain registers (nodes 1 to 4):
@@ -468,11 +481,15 @@ Top registers (node 0):
 
 RSSI: each window power P with code c from chain N adds ``(P * ATTEN_POWER[c]) >> 10`` to an
 accumulator. After 2^RSSI_LOG2 windows the accumulator, shifted right by RSSI_LOG2, is stored in
-RSSI[N] and cleared.
+RSSI[N] and cleared. A write to RSSI_LOG2 starts a new period.
 
-Event-log entry (64 bits): [63:32] update time in ``sample_clk`` cycles since the end of reset,
+Event-log entry (64 bits): [63:32] update time in ``sample_clk`` cycles, counted from 0 at the
+``rf_strobe`` of the recovery update,
 [21] recovery update, [20] linked mode, [19:16] LINK_MASK, [15:0] the new ``rf_atten``; other bits 0.
-Entries are written in order from entry 0 and wrap at 512.
+Entries are written in order from entry 0 and wrap at 512. The recovery update is an update, so
+after a reset UPDATES and LOG_PTR read 1 and entry 0 holds the recovery entry. Entries not yet
+written read whatever the SRAM holds. Any write to MODE or LINK_MASK, even of the same value, arms
+the linked-entry rule for the next update.
 
 Requests that meet
 ------------------

@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: ordinary operation,
+limits, errors and mode changes, and the budgets. A second round worked five more cases through the
+plan. Each finding below has the failing case, its severity, the fix that is now in the design, and
+the test or run that covers it. Bench runs are named by their ``+test=`` argument (see
+``tb/README.rst``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A blocker that crosses on most samples made the controller ask for a step every cycle until
+       the notice came back: 9 steps for one blocker, and the queue overflowed.
+     - serious
+     - Requests are levels (the wanted code). A chain that has not seen the notice still wants the
+       code just applied.
+     - ``steps``
+   * - 2
+     - With D = 64, an analog latency of 100 and a hold counted from the notice, the detector still
+       saw unattenuated samples after the hold and stepped four times for one blocker.
+     - serious
+     - Hold timers start at the apply time, the first sample that carries the step at the input,
+       with a floor of 150 cycles.
+     - ``steps``
+   * - 3
+     - In linked mode, one idle chain's release request released every linked chain, and the
+       blocked chain stepped back up each hold period.
+     - serious
+     - A link mask, and the linked chains take the largest wanted code among them.
+     - ``linked``
+   * - 4
+     - Per-chain delay registers took one ring frame each, so for over 100 cycles two chains marked
+       valid samples 960 samples apart.
+     - serious
+     - One delay register in the top, sent in the notice slots with equal arrival, so every chain
+       changes D in the same cycle.
+     - ``sample_path``
+   * - 5
+     - Tying all of ``u_chain3``'s east inputs cut the ring and every scan chain.
+     - serious
+     - The top ties only ``east_status_in`` and turns the ring and scan round at the east end.
+     - ``ring``; the scan shift simulation
+   * - 6
+     - With D cut from 1,024 to 64, the sample that matched the head's apply time never reached the
+       multiplier, the head never applied, and the queue filled.
+     - serious
+     - The head applies when the sample at the multiplier entered at or after its apply time,
+       compared modulo 4,096.
+     - ``sample_path``
+   * - 7
+     - A blanking window in linked mode dropped an attack one cycle after a release, and the attack
+       reached the gain port after more than 130 cycles.
+     - serious
+     - No blanking window. Level requests are never delayed or dropped.
+     - ``linked``
+   * - 8
+     - Entering linked mode with codes 2 and 9 moved the chain at 9 down to 3 with its blocker
+       present.
+     - serious
+     - The first update after MODE or LINK_MASK is written takes the largest code in force among the
+       linked chains, so entering linked mode only raises codes.
+     - ``linked``
+   * - 9
+     - After a sample-domain reset at code 10 the chain compensated for code 0 while the transceiver
+       stayed at 10, and a reset during a strobe could change strobe and code asynchronously.
+     - serious
+     - Synchronous reset on the gain-port registers, a recovery update with the reset codes, and
+       ``chz_valid`` low until that update's apply sample reaches the multiplier.
+     - ``resets``
+   * - 10
+     - Hold at the SRAM inputs was planned at the fast corner only, which leaves about 0.16 ns short
+       at the slow corner; the kit's fast SRAM view is -55 C.
+     - serious
+     - Hold is analysed and repaired at both corners, with the -55 C SRAM views.
+     - flow hold report after repair; signoff hold items at both corners
+   * - 11
+     - A ring read of the history entry being written returned undefined data, and a delay of 1,026
+       made the delay-line read meet its write.
+     - moderate
+     - The history read of the entry being written returns the new word; DELAY is clamped to 64 to
+       1,024 on write.
+     - ``power`` (history); ``ring`` (clamps)
+   * - 12
+     - A 3 dB step lowered the history and the RSSI by 3 dB with the antenna signal unchanged.
+     - moderate
+     - Each window power carries the code in force at the input, and the RSSI is referred to the
+       antenna.
+     - ``power``
+   * - 13
+     - A frame addressed beyond the last node came back without an error.
+     - moderate
+     - The executing node sets done, and the top sets error on a returned frame without it.
+     - ``ring``
+   * - 14
+     - With ``sample_clk`` stopped, a write reported as failed could land later, and a second frame
+       could reload the held address and data.
+     - moderate
+     - The handshake stays open, frames meanwhile get error and no access, and the interface
+       specification states that a timed-out write can still take effect.
+     - ``ring``
+   * - 15
+     - Tie and hold cells took a 70 um delay-line channel to 66% density.
+     - moderate
+     - A 100 um channel holding only the write, capture and select registers and the tie-offs.
+     - channel density and congestion at the first placement (``runs/``)
+   * - 16
+     - The history read across 1 mm into a register mux failed by about 0.6 ns at the slow corner.
+     - moderate
+     - Every macro's read data is registered at its pins and selected a cycle later.
+     - slow-corner setup on the macro read paths at the first placement (``runs/``)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A
+     - Independent mode, analog latency 40: between the request and the apply time no hold ran, so a
+       steady blocker kept crossing and drove the wanted code to 15.
+     - serious
+     - After an attack, further attacks are blocked until the apply time of the next notice, and
+       the attack hold then runs.
+     - ``steps``
+   * - B
+     - Linked chains at 7 with one chain's wanted code released to 0: a blocker there raised its
+       wanted code to 1 and nothing stepped.
+     - serious
+     - A notice raises the wanted code to the notified code and never lowers it, and a release never
+       takes the wanted code below one step under the code in force.
+     - ``linked``
+   * - C
+     - Four linked chains hit one cycle apart, repeatedly, filled the 8-entry queue, and notices sent
+       before ``busy`` reached the top were lost.
+     - serious
+     - The queue holds 40 entries and ``busy`` rises at 32. With the hold floors and codes of 0 to
+       15 at most 29 entries are pending, and ``busy`` leaves room for 8 notices in flight.
+     - ``linked``
+   * - D
+     - A sample-domain reset returned the analog latency to a small default, so samples that still
+       carried the old code came out valid with the reset compensation.
+     - serious
+     - ANALOG_LATENCY resets to its maximum, 255 cycles, which covers the transceiver, ADC and
+       decimator.
+     - ``resets``
+   * - E
+     - A window that spans a step mixes two attenuations, and one code cannot refer it to the
+       antenna.
+     - moderate
+     - The window restarts at each apply time at the input, and the interrupted window is neither
+       stored nor sent.
+     - ``power``

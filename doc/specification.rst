@@ -1,0 +1,276 @@
+Didcot-AGC implementation plan
+==============================
+
+Didcot-AGC is the receive digital AGC of a four-antenna radio front end. Each antenna's 16-bit I/Q
+stream arrives from the decimator at one complex sample per ``sample_clk`` cycle (115.2 MHz, the ADC's
+1,843.2 Msps divided by 16), passes a programmable delay line, and leaves for the channelizer with its
+gain corrected for every attenuator step that the block has asked the RF transceiver for. The block
+is built on IHP SG13G2 with OpenROAD-flow-scripts in two levels: the partition ``agc_chain``, hardened
+once and placed four times (``u_chain0`` to ``u_chain3``), and the top ``agc_top``.
+
+What you can see at the ports and in the registers is given in the interface specification
+(``doc/interface.rst``). This page gives the structure, the clocks, the memories and the floorplan,
+with the sizes and margins that follow from them.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Module
+     - Function
+   * - ``agc_chain``
+     - detector
+     - ``agc_detector``
+     - magnitude estimate, threshold crossings, window power, peak, power history SRAM
+   * -
+     - step controller
+     - ``agc_step_ctrl``
+     - wanted code, hold timers, pending-step queue, compensation switch
+   * -
+     - delay line
+     - ``agc_delay_line``
+     - two 512x32 banks as one 1,024-word circular buffer
+   * -
+     - gain multiplier
+     - ``agc_gain_mult``
+     - two 16x18 multipliers, rounding and symmetric saturation
+   * -
+     - carrier loops
+     - ``agc_carrier_loop``
+     - one per carrier (``NUM_CARRIERS``): log2, loop filter, hold, exp2
+   * -
+     - registers and ring
+     - ``agc_chain_regs``, ``agc_ring_node``
+     - configuration and status, ring node with its clock-domain handshake
+   * - ``agc_top``
+     - coordinator
+     - ``agc_coordinator``
+     - cross-chain step decisions and the gain-port registers
+   * -
+     - RSSI
+     - ``agc_rssi``
+     - antenna-referred power per chain
+   * -
+     - event log
+     - ``agc_event_log``
+     - one entry per gain-port update in a 512x64 SRAM
+   * -
+     - registers and ring
+     - ``agc_top_regs``, ``agc_ring_node``
+     - the top's registers, ring node and return check
+
+``NUM_CARRIERS`` sits in ``agc_chain_pkg`` and is never overridden per instance. It is 4, the
+planned value, and may be set from 2 to 6. Throughput is one sample per cycle per antenna for any
+value.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``sample_clk``
+     - 8.680 ns (115.2 MHz)
+     - samples, detector, controller, multiplier, loops, registers, coordinator, RSSI, event log,
+       every SRAM port
+   * - ``ring_clk``
+     - 40 ns (25 MHz)
+     - register ring, asynchronous to ``sample_clk``
+
+Only the ring's four-phase handshake and the resets cross between the clocks. The handshake holds
+address, data and the write flag stable while the other side samples them, and passes only the
+request, the acknowledge and a "sample side ready" flag through two-flop synchronizers
+(``agc_sync``). Each level releases ``sample_rst_n`` and ``ring_rst_n`` through its own reset
+synchronizers (``agc_reset_sync``), which are bypassed when ``scan_mode`` is 1.
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and ``scan_en`` are 1 and both
+clocks run at 40 ns. Clock gates (``agc_clock_gate`` on ``sg13g2_slgcp_1``) serve the carrier loops
+and the event log, with their test enable on ``scan_en``.
+
+Timing targets are checked at the slow corner (1.08 V, 125 C) for setup and at both the slow and the
+fast corner (1.32 V, -40 C) for hold, with 5% on-chip variation, 0.26 ns setup and 0.05 ns hold
+uncertainty. The SRAMs' fast view is the kit's 1.32 V, -55 C one, because there is no -40 C view.
+
+Pipelines
+---------
+
+Sample path. A sample on ``dec_*`` in cycle t leaves on ``chz_*`` in cycle t + D + 6, on every chain,
+against a bound of D + 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register at the south pins
+   * - 1
+     - clip, write address and data registers
+   * - 2
+     - bank write (port A of the bank that address bit 9 selects)
+   * - 2 + M
+     - bank read (port B), M = D - 2, never the address being written
+   * - 3 + M
+     - capture register of each bank, right at the macro pins
+   * - 4 + M
+     - bank select
+   * - 5 + M, 6 + M
+     - multiplier stages
+   * - 7 + M
+     - rounding and saturation into the output register at the north pins
+
+Step path. A threshold crossing at the input of any chain reaches ``rf_strobe`` in 8 cycles, against
+a bound of 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register
+   * - 1
+     - absolute values, larger and smaller component
+   * - 2
+     - magnitude estimate and threshold compare
+   * - 3
+     - controller decision into the wanted-code field of ``west_status_out``
+   * - 4 to 6
+     - one register in each partition to the west (chain 3 uses all three)
+   * - 7
+     - top: chains 0 to 2 delayed to align with chain 3; the coordinator writes ``rf_atten`` and
+       ``rf_strobe`` in its output register
+
+The top delays chain k's step notice by 3 - k cycles, so every chain receives a notice in cycle
+s + 4, where s is the ``rf_strobe`` cycle.
+
+Memories
+--------
+
+The memory release withdrew the two-port 1,024x32 macro on which each chain's delay was planned. Each
+delay now spans two two-port 512x32 banks with the same range and latency. The flow reads its macro
+set from a run-time copy of the kit's SRAM views under ``build/macros``, which leaves out the
+withdrawn shape, and ``scripts/check_withdrawn_macro.sh`` shows that no netlist or GDS names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Kit macro
+     - Count
+     - Size (um)
+     - Wrapper
+   * - delay bank
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2 a chain
+     - 685.49 x 219.77
+     - ``agc_sram_2p_512x32``
+   * - power history
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 1 a chain
+     - 402.61 x 219.77
+     - ``agc_sram_2p_512x16``
+   * - event log
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1 at the top
+     - 784.48 x 191.34
+     - ``agc_sram_1p_512x64``
+
+That gives 13 macros. The wrappers tie the BIST inputs inactive and ``A_DLY`` and ``B_DLY`` to 1. The
+slow-corner clock-to-output of the 512x32 macro is 6.56 ns of the 8.68 ns period. With 0.26 ns of
+uncertainty and a 5% derate on the macro's delay, 1.5 ns is left for the wire and the capture
+register's setup, so every macro's read data goes into a register at its pins and nothing else is in
+that path.
+
+Delay-line memory map
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Buffer
+     - 1,024 words, circular, advanced every cycle
+   * - Write address
+     - a 10-bit counter; bit 9 selects the bank, bits 8:0 the word in the bank
+   * - Word
+     - {I[15:0], Q[15:0]} of the clipped sample, or 0x8000_8000 in a cycle without a sample
+   * - Read address
+     - write address - (D - 2), modulo 1,024, on port B of the bank that its bit 9 selects
+   * - Range
+     - D from 64 to 1,024, so the read trails the write by 62 to 1,022 words
+
+Because clipping limits samples to +/-32767, the word 0x8000_8000 never occurs in data and marks a gap.
+A delay that crosses the bank boundary reads one bank while the other is written, and a delay inside
+one bank reads and writes the same macro on its two ports at different addresses.
+
+Floorplan
+---------
+
+The die is 5:1, with its long edges facing the decimator (south) and the channelizer (north). From
+the west it holds the top region and then ``u_chain0`` to ``u_chain3`` in a row, all in R0, with
+plain channels of at most 40 um between them. The west edge carries the gain port, the ring, the
+clocks and scan.
+
+A partition holds 389,780 um2 of macros (two delay banks and the history macro). At about 22 um2 a
+placed cell after scan and about 17,300 placed cells, its cells take about 380,000 um2. At 52%
+utilization, with cells and macros over the core, the core is about 1.48 mm2, so a partition is
+about 1.28 mm wide and 1.16 mm high, and the die about 6.2 mm by 1.24 mm. These are estimates; the
+outline is set from the netlist at RTL freeze.
+
+Inside a partition the two delay banks sit at the east side, facing each other across a logic
+channel of about 100 um: the lower bank mirrored (MX) with its pins on top, the upper one in R0 with
+its pins below. The channel holds only the write, capture and bank-select registers and the macro
+tie-offs. The multiplier sits at the channel's west mouth. The history macro sits in the south-east
+corner, mirrored so that its pins face north. The detector and the input registers take the
+south-west, the controller and ring node the west, and the carrier loops and output registers the
+north. The east and west link pins are in the northern band, where no macro blocks Metal1 to Metal4,
+at the same height on both edges, so that a link between neighbours is a straight hop across the
+channel.
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1, with Metal5
+straps over every macro's Metal4 supply pins. The top routes to TopMetal1 and uses TopMetal2 for
+power. The static IR-drop budget of 3% per rail is split into 2% inside a partition and 1% at the
+top, because the drops of the two levels add.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget
+     - Margin at the slow corner
+   * - decimator samples ``decN_*``
+     - south
+     - input 3.5 ns
+     - 8.68 - 0.26 - 3.5 = 4.92 ns for the wire to the partition and the input register's setup
+   * - power reports ``rptN_*``
+     - north
+     - input 3.9 ns
+     - 4.52 ns for the wire across the partition's height and the input register's setup
+   * - channelizer ``chzN_*``
+     - north
+     - output 3.5 ns
+     - 4.92 ns for clock-to-output and the wire from the output register at the north pins
+   * - gain port ``rf_*``
+     - west
+     - output 4.7 ns
+     - 3.72 ns for clock-to-output and the wire from the coordinator by the west pins
+   * - ring ``ring_*``, scan ``scan_*``
+     - west
+     - 20 ns in and out
+     - 40 ns period, so half of it outside
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay of the tree is
+not charged to them.
