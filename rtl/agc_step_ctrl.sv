@@ -306,8 +306,8 @@ module agc_step_ctrl
 
   // Step down after the release hold. An apply still on its way to the
   // detector counts as the last apply, so a step is never released before
-  // it reaches the input.
-  assign apply_in_flight = pending_q != '0 || input_apply_q || apply_d1_q || apply_d2_q;
+  // it reaches the input. A notice in this cycle is such an apply too.
+  assign apply_in_flight = notice_valid || pending_q != '0 || input_apply_q || apply_d1_q || apply_d2_q;
   assign release_step    = quiet_q >= release_hold && !loud && !apply_in_flight && force_code != '0;
 
   // Update the wanted code and the code in force

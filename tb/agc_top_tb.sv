@@ -1,0 +1,1861 @@
+// Didcot-AGC top-level testbench
+
+`timescale 1ns / 1ps
+
+module agc_top_tb;
+
+  import agc_chain_pkg::*;
+  import agc_model_pkg::*;
+
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real RESET_MIN_NS   = 4.0 * RING_PERIOD_NS + 0.1;
+  localparam int  RING_RESET_CYCLES = 3;
+  localparam int  EXPECT_OK      = 0;
+  localparam int  EXPECT_ERROR   = 1;
+  localparam int  EXPECT_EITHER  = 2;
+  localparam real LOUD_TONE      = 14000.0;
+  localparam real QUIET_TONE     = 1000.0;
+
+  // Run selection
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 8.68;
+  real ring_phase_ns = 0.0;
+  real watchdog_ns = 0.0;
+
+  // Clocks and resets
+  logic sample_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  bit sample_run = 1'b1;
+  logic sample_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // Ports
+  logic        dec_valid [NUM_CHAINS];
+  logic [15:0] dec_i [NUM_CHAINS];
+  logic [15:0] dec_q [NUM_CHAINS];
+  logic        rpt_valid [NUM_CHAINS];
+  logic [2:0]  rpt_carrier [NUM_CHAINS];
+  logic [15:0] rpt_power [NUM_CHAINS];
+  logic        chz_valid [NUM_CHAINS];
+  logic [15:0] chz_i [NUM_CHAINS];
+  logic [15:0] chz_q [NUM_CHAINS];
+  logic        gain_valid [NUM_CHAINS];
+  logic [2:0]  gain_carrier [NUM_CHAINS];
+  logic [15:0] gain_word [NUM_CHAINS];
+  logic        rf_strobe;
+  logic [15:0] rf_atten;
+  logic        ring_in_frame = 1'b0;
+  logic [7:0]  ring_in_data = 8'h00;
+  logic        ring_out_frame;
+  logic [7:0]  ring_out_data;
+  logic [2:0]  scan_out;
+
+  agc_top dut (
+    .dec0_valid        (dec_valid[0]),
+    .dec0_i            (dec_i[0]),
+    .dec0_q            (dec_q[0]),
+    .dec1_valid        (dec_valid[1]),
+    .dec1_i            (dec_i[1]),
+    .dec1_q            (dec_q[1]),
+    .dec2_valid        (dec_valid[2]),
+    .dec2_i            (dec_i[2]),
+    .dec2_q            (dec_q[2]),
+    .dec3_valid        (dec_valid[3]),
+    .dec3_i            (dec_i[3]),
+    .dec3_q            (dec_q[3]),
+    .chz0_valid        (chz_valid[0]),
+    .chz0_i            (chz_i[0]),
+    .chz0_q            (chz_q[0]),
+    .chz0_gain_valid   (gain_valid[0]),
+    .chz0_gain_carrier (gain_carrier[0]),
+    .chz0_gain         (gain_word[0]),
+    .chz1_valid        (chz_valid[1]),
+    .chz1_i            (chz_i[1]),
+    .chz1_q            (chz_q[1]),
+    .chz1_gain_valid   (gain_valid[1]),
+    .chz1_gain_carrier (gain_carrier[1]),
+    .chz1_gain         (gain_word[1]),
+    .chz2_valid        (chz_valid[2]),
+    .chz2_i            (chz_i[2]),
+    .chz2_q            (chz_q[2]),
+    .chz2_gain_valid   (gain_valid[2]),
+    .chz2_gain_carrier (gain_carrier[2]),
+    .chz2_gain         (gain_word[2]),
+    .chz3_valid        (chz_valid[3]),
+    .chz3_i            (chz_i[3]),
+    .chz3_q            (chz_q[3]),
+    .chz3_gain_valid   (gain_valid[3]),
+    .chz3_gain_carrier (gain_carrier[3]),
+    .chz3_gain         (gain_word[3]),
+    .rpt0_valid        (rpt_valid[0]),
+    .rpt0_carrier      (rpt_carrier[0]),
+    .rpt0_power        (rpt_power[0]),
+    .rpt1_valid        (rpt_valid[1]),
+    .rpt1_carrier      (rpt_carrier[1]),
+    .rpt1_power        (rpt_power[1]),
+    .rpt2_valid        (rpt_valid[2]),
+    .rpt2_carrier      (rpt_carrier[2]),
+    .rpt2_power        (rpt_power[2]),
+    .rpt3_valid        (rpt_valid[3]),
+    .rpt3_carrier      (rpt_carrier[3]),
+    .rpt3_power        (rpt_power[3]),
+    .rf_strobe         (rf_strobe),
+    .rf_atten          (rf_atten),
+    .ring_in_frame     (ring_in_frame),
+    .ring_in_data      (ring_in_data),
+    .ring_out_frame    (ring_out_frame),
+    .ring_out_data     (ring_out_data),
+    .sample_clk        (sample_clk),
+    .sample_rst_n      (sample_rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .scan_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (3'b000),
+    .scan_out          (scan_out)
+  );
+
+  agc_model model;
+
+  // Failure and progress
+  bit failed = 1'b0;
+  int debug_failures = 0;
+
+  function automatic void fail(string reason);
+    if (failed) return;
+    $display("BENCH FAIL %s", reason);
+    if (debug_failures > 0) begin
+      debug_failures--;
+      return;
+    end
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  task automatic phase(string text);
+    $display("[%0.1f ns, cycle %0d] %s", $realtime, cycle, text);
+  endtask
+
+  // Random numbers
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic real random_real();
+    return real'(random_word() % 1000000) / 1000000.0;
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("debug_failures=%d", debug_failures));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0001_0000_01B3);
+    void'(random_word());
+    ring_phase_ns = 1.3 + random_real() * 37.0;
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        if (sample_run || sample_clk) sample_clk = ~sample_clk;
+      end
+      begin
+        #(ring_phase_ns);
+        forever begin
+          ring_clk = ~ring_clk;
+          #(RING_PERIOD_NS / 2.0);
+        end
+      end
+    join
+  end
+
+  // Antenna and transceiver
+  typedef struct {
+    int cycle;
+    logic [15:0] codes;
+  } rf_change_t;
+
+  typedef struct {
+    int cycle;
+    int i;
+    int q;
+  } spike_t;
+
+  typedef struct {
+    int cycle;
+    int carrier;
+    int power;
+  } report_plan_t;
+
+  real atten_scale [16];
+  int rf_latency = 40;
+  int rf_code [NUM_CHAINS];
+  rf_change_t rf_changes [$];
+  int signal_kind [NUM_CHAINS];
+  real signal_amp [NUM_CHAINS];
+  real signal_step [NUM_CHAINS];
+  real signal_phase [NUM_CHAINS];
+  int gap_percent [NUM_CHAINS];
+  real blocker_amp [NUM_CHAINS];
+  int blocker_until [NUM_CHAINS];
+  spike_t spikes [NUM_CHAINS][$];
+  int report_percent [NUM_CHAINS];
+  int report_carriers [NUM_CHAINS];
+  report_plan_t report_plan [NUM_CHAINS][$];
+  int quiet_until = 0;
+  bit gaps_shared = 1'b1;
+  bit gap_now = 1'b0;
+
+  localparam int KIND_OFF   = 0;
+  localparam int KIND_NOISE = 1;
+  localparam int KIND_TONE  = 2;
+  localparam int KIND_DC    = 3;
+
+  initial begin
+    for (int c = 0; c < 16; c++) atten_scale[c] = 10.0 ** (-real'(c) / 20.0);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      dec_valid[k] = 1'b0;
+      dec_i[k] = 16'h0000;
+      dec_q[k] = 16'h0000;
+      rpt_valid[k] = 1'b0;
+      rpt_carrier[k] = 3'd0;
+      rpt_power[k] = 16'h0000;
+      rf_code[k] = 0;
+      signal_kind[k] = KIND_OFF;
+      signal_amp[k] = 0.0;
+      signal_step[k] = 0.37 + 0.11 * k;
+      signal_phase[k] = 0.0;
+      gap_percent[k] = 0;
+      blocker_amp[k] = 0.0;
+      blocker_until[k] = 0;
+      report_percent[k] = 0;
+      report_carriers[k] = NUM_CARRIERS;
+    end
+  end
+
+  function automatic int saturate16(real value);
+    int rounded;
+    if (value > 32767.0) return 32767;
+    if (value < -32768.0) return -32768;
+    rounded = int'(value);
+    if (rounded > 32767) return 32767;
+    if (rounded < -32768) return -32768;
+    return rounded;
+  endfunction
+
+  function automatic void make_sample(int k, int e, output bit valid, output logic [15:0] i_word,
+                                      output logic [15:0] q_word);
+    real antenna_i;
+    real antenna_q;
+    valid = 1'b0;
+    i_word = random_word();
+    q_word = random_word();
+    while (spikes[k].size() > 0 && spikes[k][0].cycle < e) void'(spikes[k].pop_front());
+    if (spikes[k].size() > 0 && spikes[k][0].cycle == e) begin
+      spike_t spike;
+      spike = spikes[k].pop_front();
+      valid = 1'b1;
+      i_word = spike.i;
+      q_word = spike.q;
+      return;
+    end
+    if (e < quiet_until) return;
+    if (blocker_until[k] > e) begin
+      antenna_i = blocker_amp[k];
+      antenna_q = 0.0;
+    end else begin
+      case (signal_kind[k])
+        KIND_NOISE: begin
+          antenna_i = (2.0 * random_real() - 1.0) * signal_amp[k];
+          antenna_q = (2.0 * random_real() - 1.0) * signal_amp[k];
+        end
+        KIND_TONE: begin
+          signal_phase[k] += signal_step[k];
+          antenna_i = signal_amp[k] * $cos(signal_phase[k]);
+          antenna_q = signal_amp[k] * $sin(signal_phase[k]);
+        end
+        KIND_DC: begin
+          antenna_i = signal_amp[k];
+          antenna_q = -0.5 * signal_amp[k];
+        end
+        default: return;
+      endcase
+      if (gap_percent[k] > 0 && (k == 0 || !gaps_shared)) gap_now = random_range(0, 99) < gap_percent[k];
+      if (gap_percent[k] > 0 && gap_now) return;
+    end
+    valid = 1'b1;
+    i_word = saturate16(antenna_i * atten_scale[rf_code[k]]);
+    q_word = saturate16(antenna_q * atten_scale[rf_code[k]]);
+  endfunction
+
+  // Sample-domain bookkeeping
+  int cycle = 0;
+  int reset_edges = 0;
+  bit judge = 1'b0;
+  int release_cycle = 0;
+  int strobe_cycles [$];
+  int strobe_codes [$];
+  event cycle_done;
+
+  // Figures
+  int measure_from = 0;
+  int measure_to = 0;
+  int measured_valid [NUM_CHAINS];
+  int max_path_excess = 0;
+  int max_step_latency = 0;
+  attack_t open_attacks [$];
+  int served_attacks = 0;
+
+  // Delay changes
+  int resolved_start = 0;
+  int resolved_drop = 0;
+  int resolved_last_old = 0;
+  int resolved_cycle = 0;
+  int delay_return = 0;
+
+  // Read tracking
+  bit track_active = 1'b0;
+  int track_node = 0;
+  int track_address = 0;
+  bit track_any = 1'b0;
+  bit track_log_time = 1'b0;
+  int track_values [$];
+
+  initial begin
+    for (int k = 0; k < NUM_CHAINS; k++) measured_valid[k] = 0;
+  end
+
+  function automatic void track_value();
+    int kind;
+    int value;
+    value = model.read_register(track_node, track_address, cycle, kind);
+    if (kind == READ_ANY) track_any = 1'b1;
+    if (kind == READ_LOG_TIME) track_log_time = 1'b1;
+    if (track_values.size() < 256 && !(value inside {track_values})) track_values.push_back(value);
+    if (track_node == 0 && model.log_alternative(track_address, value))
+      if (track_values.size() < 256 && !(value inside {track_values})) track_values.push_back(value);
+  endfunction
+
+  function automatic void track_reset();
+    if (!sample_rst_n) begin
+      if (reset_edges == 0) model.reset_assert(cycle);
+      reset_edges++;
+      if (reset_edges >= 2) judge = 1'b1;
+    end else if (reset_edges > 0) begin
+      model.reset_release(cycle);
+      reset_edges = 0;
+      release_cycle = cycle;
+      quiet_until = cycle + 8;
+      open_attacks.delete();
+    end
+  endfunction
+
+  // The chains are identical, so one loop-hold offset must fit all four
+  function automatic void share_hold_offset();
+    int low;
+    int high;
+    low = model.chains[0].hold_offset_low;
+    high = model.chains[0].hold_offset_high;
+    for (int k = 1; k < NUM_CHAINS; k++) begin
+      if (model.chains[k].hold_offset_low > low) low = model.chains[k].hold_offset_low;
+      if (model.chains[k].hold_offset_high < high) high = model.chains[k].hold_offset_high;
+    end
+    if (low > high) fail($sformatf("loop holds start at different offsets on different chains (%0d, %0d)", low, high));
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      model.chains[k].hold_offset_low = low;
+      model.chains[k].hold_offset_high = high;
+    end
+  endfunction
+
+  function automatic void judge_outputs(int c);
+    string message;
+    int resolved;
+    message = model.coordinate(c, rf_strobe, rf_atten);
+    if (message != "") fail(message);
+    if (model.in_reset && rf_atten !== 16'h0000)
+      fail($sformatf("rf_atten 0x%04h in cycle %0d during sample reset", rf_atten, c));
+    resolved = 0;
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      message = model.chains[k].output_cycle(c, chz_valid[k], int'($signed(chz_i[k])),
+                                             int'($signed(chz_q[k])));
+      if (message != "") fail(message);
+      message = model.chains[k].gain_cycle(c, gain_valid[k], int'(gain_carrier[k]), int'(gain_word[k]));
+      if (message != "") fail(message);
+      if (model.chains[k].resolved_now) resolved++;
+      if (c >= measure_from && c < measure_to) begin
+        if (chz_valid[k]) measured_valid[k]++;
+        if (chz_valid[k] && model.chains[k].matched_latency - model.chains[k].delay > max_path_excess)
+          max_path_excess = model.chains[k].matched_latency - model.chains[k].delay;
+      end
+    end
+    share_hold_offset();
+    if (resolved > 0) begin
+      if (resolved != NUM_CHAINS)
+        fail($sformatf("cycle %0d: %0d of %0d chains regained valid after the delay change", c, resolved,
+                       NUM_CHAINS));
+      for (int k = 1; k < NUM_CHAINS; k++)
+        if (model.chains[k].resolved_start != model.chains[0].resolved_start
+            || model.chains[k].resolved_drop != model.chains[0].resolved_drop)
+          fail($sformatf("cycle %0d: chain %0d changed delay from cycle %0d (drop %0d), chain 0 from %0d (drop %0d)",
+                         c, k, model.chains[k].resolved_start, model.chains[k].resolved_drop,
+                         model.chains[0].resolved_start, model.chains[0].resolved_drop));
+      resolved_start = model.chains[0].resolved_start;
+      resolved_drop = model.chains[0].resolved_drop;
+      resolved_last_old = model.chains[0].resolved_last_old;
+      resolved_cycle = c;
+      model.delay_pending = 1'b0;
+    end
+  endfunction
+
+  // Latency from a crossing to the gain port, measured on the port
+  function automatic void serve_attacks(int s, logic [15:0] atten);
+    for (int n = open_attacks.size() - 1; n >= 0; n--)
+      if (int'((atten >> (4 * open_attacks[n].chain)) & 4'hF) >= open_attacks[n].code) begin
+        if (s - open_attacks[n].cycle > max_step_latency) max_step_latency = s - open_attacks[n].cycle;
+        served_attacks++;
+        open_attacks.delete(n);
+      end
+  endfunction
+
+  function automatic void capture_strobe(int s);
+    if (!judge || rf_strobe !== 1'b1) return;
+    rf_changes.push_back('{cycle: s + rf_latency, codes: rf_atten});
+    if (!model.in_reset) begin
+      strobe_cycles.push_back(s);
+      strobe_codes.push_back(int'(rf_atten));
+      if (strobe_cycles.size() > 4096) begin
+        void'(strobe_cycles.pop_front());
+        void'(strobe_codes.pop_front());
+      end
+      serve_attacks(s, rf_atten);
+    end
+  endfunction
+
+  function automatic void drive_inputs(int e);
+    bit valid [NUM_CHAINS];
+    logic [15:0] i_word [NUM_CHAINS];
+    logic [15:0] q_word [NUM_CHAINS];
+    int attacks_before;
+    while (rf_changes.size() > 0 && rf_changes[0].cycle <= e) begin
+      rf_change_t change;
+      change = rf_changes.pop_front();
+      for (int k = 0; k < NUM_CHAINS; k++) rf_code[k] = int'((change.codes >> (4 * k)) & 4'hF);
+    end
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      make_sample(k, e, valid[k], i_word[k], q_word[k]);
+      dec_valid[k] <= valid[k];
+      dec_i[k] <= i_word[k];
+      dec_q[k] <= q_word[k];
+    end
+    attacks_before = model.attack_log.size();
+    model.input_cycle(e, valid, i_word, q_word);
+    for (int n = attacks_before; n < model.attack_log.size(); n++)
+      if (e >= measure_from && e < measure_to && model.codes[model.attack_log[n].chain] < model.attack_log[n].code)
+        open_attacks.push_back(model.attack_log[n]);
+    for (int n = open_attacks.size() - 1; n >= 0; n--)
+      if (e - open_attacks[n].cycle > 64)
+        fail($sformatf("chain %0d: crossing in cycle %0d wanted code %0d, not on the gain port after 64 cycles (codes 0x%04h, wanted %0d %0d %0d %0d, mode %0d mask 0x%0h)",
+                       open_attacks[n].chain, open_attacks[n].cycle, open_attacks[n].code, model.packed_codes(model.codes),
+                       model.chains[0].code_wanted, model.chains[1].code_wanted, model.chains[2].code_wanted,
+                       model.chains[3].code_wanted, model.mode, model.link_mask));
+
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      bit report;
+      int carrier;
+      int power;
+      report = 1'b0;
+      carrier = random_range(0, 7);
+      power = random_range(0, 65535);
+      while (report_plan[k].size() > 0 && report_plan[k][0].cycle < e) void'(report_plan[k].pop_front());
+      if (report_plan[k].size() > 0 && report_plan[k][0].cycle == e) begin
+        report_plan_t plan;
+        plan = report_plan[k].pop_front();
+        report = 1'b1;
+        carrier = plan.carrier;
+        power = plan.power;
+      end else if (report_percent[k] > 0 && random_range(0, 99) < report_percent[k]) begin
+        report = 1'b1;
+        carrier = random_range(0, report_carriers[k] - 1);
+        power = random_range(0, 3) == 0 ? random_range(0, 65535) : (random_range(1, 65535) >> random_range(0, 15));
+      end
+      rpt_valid[k] <= report;
+      rpt_carrier[k] <= carrier;
+      rpt_power[k] <= power;
+      model.chains[k].report_cycle(e, report, carrier, power);
+    end
+  endfunction
+
+  always @(posedge sample_clk) begin
+    cycle = cycle + 1;
+    track_reset();
+    if (judge && reset_edges != 1) judge_outputs(cycle - 1);
+    capture_strobe(cycle - 1);
+    drive_inputs(cycle);
+    if (track_active) track_value();
+    ->cycle_done;
+  end
+
+  // Gain-port outputs move only on sample_clk edges
+  realtime last_sample_edge = 0.0;
+
+  always @(posedge sample_clk) last_sample_edge = $realtime;
+
+  always @(rf_strobe or rf_atten) begin
+    if (judge && $realtime != last_sample_edge)
+      fail($sformatf("rf_strobe or rf_atten changed at %0t ns, between sample_clk edges", $realtime));
+  end
+
+  // Ring bus-functional model
+  logic [7:0] tx_bytes [7];
+  int tx_left = 0;
+  logic [7:0] rx_bytes [7];
+  int rx_count = 0;
+  bit rx_done = 1'b0;
+  bit frame_open = 1'b0;
+  bit frame_lost = 1'b0;
+  int ring_cycle = 0;
+  int ring_reset_edges = 0;
+  bit ring_judge = 1'b0;
+  int frame_start = 0;
+  int last_round_trip = 0;
+  event ring_done;
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    if (!ring_rst_n) begin
+      if (ring_reset_edges == 0) tx_left = 0;
+      ring_reset_edges++;
+      if (ring_reset_edges >= 2) ring_judge = 1'b1;
+      if (ring_judge && ring_reset_edges >= 2 && ring_out_frame !== 1'b0)
+        fail($sformatf("ring_out_frame high during ring reset at %0t ns", $realtime));
+      if (frame_open) frame_lost = 1'b1;
+      rx_count = 0;
+    end else begin
+      ring_reset_edges = 0;
+      if (ring_judge) begin
+        if (ring_out_frame === 1'b1) begin
+          if (!frame_open || rx_done || frame_lost)
+            fail($sformatf("frame byte 0x%02h on ring_out at %0t ns with no frame in flight", ring_out_data,
+                           $realtime));
+          rx_bytes[rx_count] = ring_out_data;
+          rx_count++;
+          if (rx_count == 7) rx_done = 1'b1;
+        end else if (ring_out_frame !== 1'b0) begin
+          fail($sformatf("ring_out_frame unknown at %0t ns", $realtime));
+        end else if (rx_count > 0 && rx_count < 7) begin
+          fail($sformatf("returned frame broken after %0d bytes at %0t ns", rx_count, $realtime));
+        end
+      end
+    end
+    if (tx_left > 0) begin
+      ring_in_frame <= 1'b1;
+      ring_in_data <= tx_bytes[7 - tx_left];
+      tx_left--;
+    end else begin
+      ring_in_frame <= 1'b0;
+      ring_in_data <= random_word();
+    end
+    ->ring_done;
+  end
+
+  bit model_writes = 1'b1;
+  bit check_reads = 1'b1;
+  int log_offset = 0;
+
+  // One frame: send, wait for its return, judge it
+  task automatic run_frame(input int node, input bit write, input int address, input int data,
+                           input int expect_error, output int read_data, output bit error, output bit lost);
+    logic [7:0] header;
+    int limit;
+    int value;
+    while (frame_open) @(ring_done);
+    header = {write, 1'b0, 1'b0, 2'b00, 3'(node)};
+    tx_bytes[0] = header;
+    tx_bytes[1] = address[15:8];
+    tx_bytes[2] = address[7:0];
+    tx_bytes[3] = data[31:24];
+    tx_bytes[4] = data[23:16];
+    tx_bytes[5] = data[15:8];
+    tx_bytes[6] = data[7:0];
+    rx_count = 0;
+    rx_done = 1'b0;
+    frame_lost = 1'b0;
+    frame_open = 1'b1;
+    frame_start = ring_cycle;
+    if (write && node == 0 && address == TOP_DELAY && model_writes) model.start_delay_change(data, cycle);
+    if (write && node == 0 && (address == TOP_MODE || address == TOP_LINK_MASK) && model_writes)
+      model.write_register(node, address, data);
+    if (!write && node <= NUM_CHAINS) begin
+      track_values.delete();
+      track_any = 1'b0;
+      track_log_time = 1'b0;
+      track_node = node;
+      track_address = address;
+      track_value();
+      track_active = 1'b1;
+    end
+    tx_left = 7;
+    limit = ring_cycle + 400;
+    while (!rx_done && !frame_lost) begin
+      @(ring_done);
+      if (ring_cycle > limit)
+        fail($sformatf("frame to node %0d address 0x%03h did not return within 400 ring_clk cycles", node,
+                       address));
+    end
+    track_active = 1'b0;
+    frame_open = 1'b0;
+    last_round_trip = ring_cycle - frame_start;
+    lost = frame_lost;
+    error = 1'b0;
+    read_data = 0;
+    if (lost) return;
+
+    header = rx_bytes[0];
+    value = {rx_bytes[3], rx_bytes[4], rx_bytes[5], rx_bytes[6]};
+    read_data = value;
+    error = header[6];
+    if (header[7] != write || header[4:3] != 2'b00 || {rx_bytes[1], rx_bytes[2]} != address[15:0])
+      fail($sformatf("frame to node %0d address 0x%03h returned with header 0x%02h address 0x%02h%02h", node,
+                     address, header, rx_bytes[1], rx_bytes[2]));
+    if (node > NUM_CHAINS) begin
+      if (header[5] || !header[6] || header[2:0] != 3'(node - NUM_CHAINS - 1) || value != data)
+        fail($sformatf("frame beyond the last node (hop %0d) returned with header 0x%02h data 0x%08h", node,
+                       header, value));
+      return;
+    end
+    if (!header[5] || header[2:0] != 3'd0)
+      fail($sformatf("frame to node %0d address 0x%03h returned with header 0x%02h", node, address, header));
+    if (expect_error == EXPECT_OK && error)
+      fail($sformatf("frame to node %0d address 0x%03h returned with error", node, address));
+    if (expect_error == EXPECT_ERROR && !error)
+      fail($sformatf("frame to node %0d address 0x%03h returned without the expected error", node, address));
+    if (error) return;
+
+    if (write) begin
+      if (value != data)
+        fail($sformatf("write to node %0d address 0x%03h returned data 0x%08h, sent 0x%08h", node, address,
+                       value, data));
+      if (model_writes && !(node == 0 && (address == TOP_DELAY || address == TOP_MODE
+                                          || address == TOP_LINK_MASK)))
+        model.write_register(node, address, data);
+      if (node == 0 && (address == TOP_MODE || address == TOP_LINK_MASK) && model_writes) model.commit_config();
+      if (node == 0 && address == TOP_DELAY) delay_return = cycle;
+      return;
+    end
+    if (!check_reads || track_any) return;
+    if (track_log_time) begin
+      if (!model.log_offset_known) begin
+        if (value - track_values[0] < 0 || value - track_values[0] > 16)
+          fail($sformatf("event log time %0d for an update %0d cycles after the recovery update", value,
+                         track_values[0]));
+        log_offset = value - track_values[0];
+        model.log_offset_known = 1'b1;
+        return;
+      end
+      foreach (track_values[n])
+        if (value == track_values[n] + log_offset) return;
+      fail($sformatf("event log address 0x%03h time %0d, expected %0d", address, value,
+                     track_values[0] + log_offset));
+    end
+    foreach (track_values[n])
+      if (value == track_values[n]) return;
+    fail($sformatf("read of node %0d address 0x%03h gave 0x%08h, expected 0x%08h (%0d values allowed)", node,
+                   address, value, track_values[track_values.size() - 1], track_values.size()));
+  endtask
+
+
+  // Frames run in one process; Verilator inlines a task at every call, and the frame code is large
+  bit request_pending = 1'b0;
+  int request_node = 0;
+  bit request_write = 1'b0;
+  int request_address = 0;
+  int request_data = 0;
+  int request_expect = 0;
+  int reply_data = 0;
+  bit reply_error = 1'b0;
+  bit reply_lost = 1'b0;
+  event reply_done;
+
+  initial begin
+    forever begin
+      wait (request_pending);
+      run_frame(request_node, request_write, request_address, request_data, request_expect, reply_data,
+                reply_error, reply_lost);
+      request_pending = 1'b0;
+      ->reply_done;
+    end
+  end
+
+  task automatic ring_access(input int node, input bit write, input int address, input int data,
+                             input int expect_error, output int read_data, output bit error, output bit lost);
+    request_node = node;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_expect = expect_error;
+    request_pending = 1'b1;
+    while (request_pending) @(reply_done);
+    read_data = reply_data;
+    error = reply_error;
+    lost = reply_lost;
+  endtask
+
+  task automatic reg_write(int node, int address, int data);
+    int value;
+    bit error;
+    bit lost;
+    ring_access(node, 1'b1, address, data, EXPECT_OK, value, error, lost);
+    if (lost) fail($sformatf("write to node %0d address 0x%03h lost", node, address));
+  endtask
+
+  task automatic reg_read(int node, int address, output int data);
+    bit error;
+    bit lost;
+    ring_access(node, 1'b0, address, 0, EXPECT_OK, data, error, lost);
+    if (lost) fail($sformatf("read of node %0d address 0x%03h lost", node, address));
+  endtask
+
+  task automatic reg_check(int node, int address);
+    int data;
+    reg_read(node, address, data);
+  endtask
+
+  task automatic reg_expect(int node, int address, int expected);
+    int data;
+    reg_read(node, address, data);
+    if (data != expected)
+      fail($sformatf("node %0d address 0x%03h reads 0x%08h, expected 0x%08h", node, address, data, expected));
+  endtask
+
+  task automatic set_chains(int address, int data);
+    for (int k = 0; k < NUM_CHAINS; k++) reg_write(k + 1, address, data);
+  endtask
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_until(int target_cycle);
+    while (cycle < target_cycle) @(cycle_done);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(ring_done);
+  endtask
+
+  task automatic wait_recovery();
+    int limit;
+    limit = cycle + 64;
+    while (model.in_reset || model.awaiting_recovery) begin
+      @(cycle_done);
+      if (cycle > limit) fail("no recovery update after the sample reset");
+    end
+  endtask
+
+  task automatic wait_comp_ready();
+    int limit;
+    bit ready;
+    limit = cycle + 4000;
+    ready = 1'b0;
+    while (!ready) begin
+      @(cycle_done);
+      ready = 1'b1;
+      for (int k = 0; k < NUM_CHAINS; k++) if (!model.chains[k].comp_ready) ready = 1'b0;
+      if (cycle > limit) fail("compensation not ready 4000 cycles after reset");
+    end
+  endtask
+
+  // No notice in flight and no step pending in any chain
+  task automatic wait_settled(int limit_cycles);
+    int limit;
+    bit busy;
+    limit = cycle + limit_cycles;
+    busy = 1'b1;
+    while (busy) begin
+      @(cycle_done);
+      busy = 1'b0;
+      for (int k = 0; k < NUM_CHAINS; k++)
+        if (model.chains[k].arrivals.size() > 0 || model.chains[k].mult_pending.size() > 0
+            || model.chains[k].code_wanted != model.chains[k].code_force)
+          busy = 1'b1;
+      if (cycle > limit) fail($sformatf("steps still pending after %0d cycles", limit_cycles));
+    end
+  endtask
+
+  task automatic delay_change(int data);
+    int limit;
+    int issue;
+    issue = cycle;
+    delay_return = 0;
+    reg_write(0, TOP_DELAY, data);
+    limit = cycle + 2 * DELAY_MAX + 200;
+    while (model.delay_pending) begin
+      @(cycle_done);
+      if (cycle > limit) fail($sformatf("delay %0d: outputs never regained valid", data));
+    end
+    while (delay_return == 0) @(cycle_done);
+    if (resolved_start < issue || resolved_start > delay_return + 8)
+      fail($sformatf("delay %0d took effect for samples from cycle %0d, write issued %0d, returned %0d", data,
+                     resolved_start, issue, delay_return));
+    if (resolved_drop != NEVER && resolved_drop < resolved_start - 2)
+      fail($sformatf("delay %0d: outputs dropped in cycle %0d for a change from cycle %0d", data, resolved_drop,
+                     resolved_start));
+    if (resolved_last_old >= resolved_start + 8)
+      fail($sformatf("delay %0d: old-delay sample output in cycle %0d after the change in cycle %0d", data,
+                     resolved_last_old, resolved_start));
+    phase($sformatf("delay %0d in force from cycle %0d, outputs dropped in cycle %0d, valid again in %0d",
+                    model.delay, resolved_start, resolved_drop, resolved_cycle));
+  endtask
+
+  // Stimulus helpers
+  task automatic set_signal(int k, int kind, real amplitude, int gaps);
+    signal_kind[k] = kind;
+    signal_amp[k] = amplitude;
+    gap_percent[k] = gaps;
+  endtask
+
+  task automatic set_all_signals(int kind, real amplitude, int gaps);
+    for (int k = 0; k < NUM_CHAINS; k++) set_signal(k, kind, amplitude, gaps);
+  endtask
+
+  function automatic void spike(int k, int at, int i, int q);
+    spikes[k].push_back('{cycle: at, i: i, q: q});
+  endfunction
+
+  task automatic set_latency(int latency);
+    set_chains(CHAIN_ANALOG_LATENCY, latency);
+    rf_latency = latency;
+  endtask
+
+  function automatic int strobes_between(int first, int last);
+    int count;
+    count = 0;
+    foreach (strobe_cycles[n])
+      if (strobe_cycles[n] >= first && strobe_cycles[n] < last) count++;
+    return count;
+  endfunction
+
+  function automatic int code_of(int chain);
+    return model.codes[chain];
+  endfunction
+
+  // Pulse resets off the clock edges
+  task automatic pulse_reset(bit sample, bit ring, real length_ns);
+    #(0.37);
+    if (sample) sample_rst_n = 1'b0;
+    if (ring) ring_rst_n = 1'b0;
+    #(length_ns);
+    if (sample) sample_rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+  endtask
+
+  // Resets start high so that their synchronizers see a falling edge from the start state
+  task automatic start_up();
+    #(RESET_MIN_NS);
+    phase("both resets held for the minimum length from the start state");
+    sample_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    sample_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_recovery();
+    phase($sformatf("recovery update in cycle %0d", model.recovery_cycle));
+    wait_ring(2);
+  endtask
+
+  task automatic finish_run();
+    int drain;
+    drain = model.delay + 40;
+    wait_cycles(drain);
+    for (int k = 0; k < NUM_CHAINS; k++)
+      if (model.chains[k].busy_seen > 0) fail($sformatf("chain %0d queue reached the busy level", k));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Sample path at the listed delays, with gaps
+  task automatic test_sample_path();
+    int delays [$];
+    start_up();
+    phase("sample path: thresholds above full scale, full-scale noise on all chains");
+    set_chains(CHAIN_THR_HIGH, 'hFFFF);
+    set_all_signals(KIND_NOISE, 36000.0, 0);
+    wait_comp_ready();
+    wait_cycles(100);
+    delays = '{65, 511, 512, 513, 514, 1023, 1024, 64, 1024, 1025, 2047, 10};
+    for (int n = 0; n < 3; n++) delays.push_back(random_range(66, 1022));
+    delays.push_back(64);
+    foreach (delays[n]) begin
+      set_all_signals(KIND_NOISE, 36000.0, 0);
+      wait_cycles(4);
+      delay_change(delays[n]);
+      if (delays[n] > DELAY_MAX || delays[n] < DELAY_MIN) begin
+        reg_check(0, TOP_DELAY);
+        for (int k = 0; k < NUM_CHAINS; k++) reg_check(k + 1, CHAIN_DELAY);
+      end
+      set_all_signals(KIND_NOISE, 36000.0, 5 + random_range(0, 25));
+      wait_cycles(model.delay + 150);
+    end
+    set_all_signals(KIND_NOISE, 36000.0, 0);
+  endtask
+
+  // Every delay from 64 to 1,024
+  task automatic test_delay_sweep_full();
+    start_up();
+    set_chains(CHAIN_THR_HIGH, 'hFFFF);
+    set_all_signals(KIND_NOISE, 30000.0, 0);
+    wait_comp_ready();
+    for (int d = DELAY_MIN + 1; d <= DELAY_MAX + 1; d++) begin
+      int value;
+      value = (d > DELAY_MAX) ? DELAY_MIN : d;
+      delay_change(value);
+      wait_cycles(24);
+    end
+  endtask
+
+  // Spikes set the step size directly at the decimator port
+  task automatic spike_size(int k, int at, int size);
+    int threshold;
+    int level;
+    threshold = model.chains[k].thr_high;
+    case (size)
+      1: begin
+        level = threshold + threshold / 4;
+        spike(k, at, level, 0);
+      end
+      6: begin
+        level = (threshold * 20) / 11;
+        spike(k, at, level, -level);
+      end
+      default: begin
+        level = (threshold * 36) / 11;
+        spike(k, at, -level, level);
+      end
+    endcase
+    if (level > 32767) fail($sformatf("no spike of size %0d for threshold %0d", size, threshold));
+  endtask
+
+  task automatic wait_attack_ready(int k);
+    int limit;
+    limit = cycle + 4000;
+    while (model.chains[k].arrivals.size() > 0 || model.chains[k].input_pending.size() > 0
+           || model.chains[k].attack_blocked) begin
+      @(cycle_done);
+      if (cycle > limit) fail($sformatf("chain %0d never ready for an attack", k));
+    end
+    wait_until(model.chains[k].last_apply + model.chains[k].attack_hold + 2);
+  endtask
+
+  // Raise chain k to a code with size-1 and size-6 spikes
+  task automatic step_chain_to(int k, int code);
+    while (code_of(k) < code) begin
+      int size;
+      wait_attack_ready(k);
+      size = (code - code_of(k) >= 6) ? 6 : 1;
+      spike_size(k, cycle + 2, size);
+      wait_cycles(16);
+      wait_settled(4000);
+    end
+  endtask
+
+  task automatic read_log_tail(int count);
+    int entry;
+    for (int n = 0; n < count; n++) begin
+      entry = (model.log_ptr - 1 - n + LOG_SIZE) % LOG_SIZE;
+      reg_check(0, TOP_EVENT_LOG + 2 * entry);
+      reg_check(0, TOP_EVENT_LOG + 2 * entry + 1);
+    end
+  endtask
+
+  task automatic read_top_status();
+    reg_check(0, TOP_CODES);
+    reg_check(0, TOP_LOG_PTR);
+    reg_check(0, TOP_UPDATES);
+  endtask
+
+  // Independent mode: one step per blocker, holds, sizes, compensation words, pending steps
+  task automatic test_steps();
+    int first;
+    int count;
+    start_up();
+    phase("steps: holds at the floor, analog latency 40, loud noise on every chain");
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 150);
+    set_latency(40);
+    set_all_signals(KIND_NOISE, 8000.0, 0);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+
+    phase("case a: one blocker on chain 0 at analog latency 40 gives one step");
+    first = cycle + 1;
+    blocker_amp[0] = 17000.0;
+    blocker_until[0] = first + 800;
+    wait_until(first + 860);
+    count = strobes_between(first, first + 860);
+    if (count != 1 || code_of(0) != 1)
+      fail($sformatf("case a: %0d updates and code %0d for one blocker, expected one update to code 1", count,
+                     code_of(0)));
+
+    phase("finding 2: analog latency 100 at the minimum hold gives one step per blocker");
+    wait_settled(2000);
+    set_latency(100);
+    first = cycle + 1;
+    blocker_amp[1] = 17500.0;
+    blocker_until[1] = first + 900;
+    wait_until(first + 960);
+    count = strobes_between(first, first + 960);
+    if (count != 1 || code_of(1) != 1)
+      fail($sformatf("finding 2: %0d updates and code %0d for one blocker, expected one update to code 1",
+                     count, code_of(1)));
+
+    phase("compensation words for rounding ties, saturation and zero on chain 2");
+    reg_write(3, CHAIN_COMP + 1, 8192);
+    reg_write(3, CHAIN_COMP + 2, 'h3FFFF);
+    reg_write(3, CHAIN_COMP + 3, 1);
+    reg_write(3, CHAIN_COMP + 4, 0);
+    reg_write(3, CHAIN_COMP + 5, random_range(0, 'h3FFFF));
+    reg_write(3, CHAIN_COMP + 6, 16385);
+
+    phase("finding 1: a sustained blocker on chain 2 steps once per attack hold");
+    first = cycle + 1;
+    blocker_amp[2] = 30000.0;
+    blocker_until[2] = first + 2400;
+    wait_until(first + 2460);
+    count = 0;
+    foreach (strobe_cycles[n])
+      if (strobe_cycles[n] >= first && strobe_cycles[n] < first + 2460) begin
+        int code;
+        code = (strobe_codes[n] >> 8) & 15;
+        count++;
+        if (code != count)
+          fail($sformatf("finding 1: update %0d in cycle %0d set chain 2 to code %0d", count, strobe_cycles[n],
+                         code));
+        if (n > 0 && count > 1 && strobe_cycles[n] - strobe_cycles[n - 1] < 150 + 100)
+          fail($sformatf("finding 1: updates in cycles %0d and %0d are closer than the hold", strobe_cycles[n - 1],
+                         strobe_cycles[n]));
+      end
+    if (count != 6) fail($sformatf("finding 1: %0d updates for a blocker that needs 6 steps", count));
+
+    phase("magnitude exactly at the threshold, then one above it, on chain 0");
+    wait_attack_ready(0);
+    spike(0, cycle + 2, 'h4000, 0);
+    spike(0, cycle + 3, 0, -'h4000);
+    wait_cycles(20);
+    if (code_of(0) != 1) fail("a magnitude equal to THR_HIGH gave a step");
+    spike(0, cycle + 2, -'h4001, 0);
+    wait_cycles(20);
+    if (code_of(0) != 2) fail("a magnitude one above THR_HIGH gave no step");
+    wait_settled(2000);
+
+    phase("attack sizes 6 and 12 at their exact limits and the limit of 15 on chain 3");
+    set_signal(3, KIND_NOISE, 2000.0, 0);
+    wait_cycles(8);
+    reg_write(4, CHAIN_THR_HIGH, 4096);
+    reg_write(4, CHAIN_THR_LOW, 0);
+    reg_write(4, CHAIN_COMP + 6, 'h3FFFF);
+    reg_write(4, CHAIN_COMP + 15, 12345);
+    wait_attack_ready(3);
+    spike(3, cycle + 2, 2 * 4096, 0);
+    wait_cycles(20);
+    if (code_of(3) != 6) fail($sformatf("chain 3 at code %0d after a crossing of exactly twice the threshold", code_of(3)));
+    wait_attack_ready(3);
+    spike(3, cycle + 2, 0, -4 * 4096);
+    wait_cycles(20);
+    if (code_of(3) != 15) fail($sformatf("chain 3 at code %0d after a size-12 crossing from 6", code_of(3)));
+    wait_settled(3000);
+    read_top_status();
+    for (int k = 0; k < NUM_CHAINS; k++) reg_check(k + 1, CHAIN_STATUS);
+
+    phase("finding 6: steps pending while the delay shrinks from 1,024 to 64");
+    set_latency(255);
+    delay_change(1024);
+    wait_cycles(40);
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 3; k++) wait_attack_ready(k);
+      first = cycle + 2;
+      for (int k = 0; k < 3; k++) spike_size(k, first + k, 1);
+      wait_cycles(30);
+    end
+    wait_cycles(300);
+    for (int k = 0; k < 3; k++)
+      if (model.chains[k].mult_pending.size() < 3)
+        fail($sformatf("finding 6: chain %0d has %0d steps pending, the test needs 3", k,
+                       model.chains[k].mult_pending.size()));
+    reg_check(1, CHAIN_STATUS);
+    delay_change(64);
+    reg_check(2, CHAIN_STATUS);
+    wait_settled(3000);
+    for (int k = 0; k < NUM_CHAINS; k++) reg_check(k + 1, CHAIN_STATUS);
+
+    phase("releases on chains 0 to 2 once their noise falls");
+    for (int k = 0; k < 3; k++) set_signal(k, KIND_NOISE, 1000.0, 0);
+    wait_cycles(3000);
+    read_top_status();
+    read_log_tail(4);
+    reg_check(0, TOP_EVENT_LOG);
+    reg_check(0, TOP_EVENT_LOG + 1);
+  endtask
+
+  // Linked mode
+  task automatic test_linked();
+    int first;
+    int count;
+    int release_at;
+    int updates_before;
+    start_up();
+    phase("linked: holds at the floor, analog latency 20");
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 150);
+    set_latency(20);
+    set_all_signals(KIND_TONE, LOUD_TONE, 0);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+
+    phase("finding 8: chains 0 and 1 at codes 2 and 9 in independent mode");
+    step_chain_to(0, 2);
+    step_chain_to(1, 9);
+    reg_write(0, TOP_LINK_MASK, 'h3);
+    first = cycle;
+    reg_write(0, TOP_MODE, 1);
+    wait_cycles(40);
+    count = strobes_between(first, cycle);
+    if (count != 1 || code_of(0) != 9 || code_of(1) != 9 || code_of(2) != 0 || code_of(3) != 0)
+      fail($sformatf("finding 8: %0d updates entering linked mode, codes %0d %0d %0d %0d", count, code_of(0),
+                     code_of(1), code_of(2), code_of(3)));
+    wait_settled(2000);
+
+    phase("finding 3: an idle linked chain does not release a blocked one");
+    set_signal(1, KIND_TONE, QUIET_TONE, 0);
+    first = cycle;
+    wait_cycles(700);
+    if (strobes_between(first, cycle) != 0) fail("finding 3: linked chains released while chain 0 was loud");
+    if (model.chains[1].code_wanted != 8) fail("finding 3: idle chain 1 did not want a release");
+    set_signal(0, KIND_TONE, QUIET_TONE, 0);
+    first = cycle;
+    wait_cycles(200);
+    if (strobes_between(first, cycle) != 1 || code_of(0) != 8 || code_of(1) != 8)
+      fail("finding 3: no single release once both linked chains were idle");
+
+    phase("case b: a chain released below the code in force still steps within 10 cycles");
+    set_signal(0, KIND_TONE, LOUD_TONE, 0);
+    wait_settled(2000);
+    wait_cycles(200);
+    if (model.chains[1].code_wanted >= model.chains[1].code_force)
+      fail("case b: chain 1 has not released below the code in force");
+    wait_attack_ready(1);
+    first = cycle + 2;
+    spike_size(1, first, 1);
+    wait_cycles(12);
+    if (strobes_between(first, first + 11) != 1 || code_of(1) != 9 || code_of(0) != 9)
+      fail($sformatf("case b: codes %0d %0d 10 cycles after the crossing in cycle %0d", code_of(0), code_of(1),
+                     first));
+    wait_settled(2000);
+
+    phase("finding 7: release on chain 0 and attack on chain 3 one cycle later");
+    reg_write(0, TOP_LINK_MASK, 'h9);
+    wait_settled(2000);
+    if (code_of(3) != code_of(0)) fail("finding 7: entering the mask did not raise chain 3");
+    set_signal(0, KIND_TONE, QUIET_TONE, 0);
+    set_signal(3, KIND_TONE, QUIET_TONE, 0);
+    wait_attack_ready(0);
+    spike_size(0, cycle + 2, 1);
+    wait_cycles(20);
+    wait_settled(2000);
+    release_at = model.chains[0].next_release(cycle);
+    if (model.chains[3].next_release(cycle) != release_at)
+      fail("finding 7: chains 0 and 3 do not release in the same cycle");
+    wait_until(release_at - 4);
+    spike_size(3, release_at + 1, 1);
+    updates_before = code_of(3);
+    wait_until(release_at + 12);
+    if (strobes_between(release_at + 8, release_at + 10) != 2 || code_of(3) != updates_before + 1)
+      fail($sformatf("finding 7: codes %0d %0d after a release in cycle %0d and an attack one cycle later",
+                     code_of(0), code_of(3), release_at));
+    wait_settled(2000);
+
+    phase("case c: four linked chains hit one cycle apart, repeatedly, at delay 1,024");
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    delay_change(1024);
+    set_chains(CHAIN_THR_HIGH, 8192);
+    reg_write(0, TOP_LINK_MASK, 'hF);
+    wait_settled(3000);
+    for (int round = 0; round < 4; round++) begin
+      int order [4];
+      for (int k = 0; k < NUM_CHAINS; k++) wait_attack_ready(k);
+      first = cycle + 2;
+      for (int k = 0; k < NUM_CHAINS; k++) order[k] = (round % 2 == 0) ? k : 3 - k;
+      spike_size(order[0], first, 1);
+      spike_size(order[1], first + 1, 6);
+      spike_size(order[2], first + 2, 12);
+      spike_size(order[3], first + 3, 1);
+      wait_cycles(20);
+      reg_check(1 + round, CHAIN_STATUS);
+      wait_cycles(450);
+    end
+    for (int k = 0; k < NUM_CHAINS; k++) reg_check(k + 1, CHAIN_STATUS);
+    wait_settled(6000);
+    phase($sformatf("case c: largest queue %0d %0d %0d %0d", model.chains[0].queue_peak, model.chains[1].queue_peak,
+                    model.chains[2].queue_peak, model.chains[3].queue_peak));
+
+    phase("partial mask: chains 0 and 2 linked, 1 and 3 independent");
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    delay_change(64);
+    reg_write(0, TOP_LINK_MASK, 'h5);
+    wait_settled(2000);
+    for (int k = 0; k < NUM_CHAINS; k++) wait_attack_ready(k);
+    spike_size(1, cycle + 2, 1);
+    spike_size(2, cycle + 40, 1);
+    wait_cycles(80);
+    wait_settled(2000);
+    reg_write(0, TOP_MODE, 0);
+    wait_settled(2000);
+    read_top_status();
+    read_log_tail(4);
+  endtask
+
+  // Resets alone and together, in mid-traffic and across ring accesses
+  task automatic test_resets();
+    int value;
+    int value_y;
+    bit error;
+    bit error_y;
+    bit lost;
+    int trip;
+    int first;
+    start_up();
+    phase("resets: holds at the floor, analog latency 40, tones on every chain");
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 150);
+    set_latency(40);
+    set_all_signals(KIND_TONE, LOUD_TONE, 0);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+
+    phase("finding 9: chain 0 at code 10 and chain 1 at code 3 before a sample reset");
+    step_chain_to(0, 10);
+    step_chain_to(1, 3);
+    wait_cycles(random_range(0, 40));
+    phase("sample reset alone in mid-traffic, minimum length, then an access at once");
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    ring_access(1, 1'b0, CHAIN_ANALOG_LATENCY, 0, EXPECT_EITHER, value, error, lost);
+    if (lost) fail("frame lost after a sample reset alone");
+    phase($sformatf("access after the sample reset returned with error %0d", error));
+    wait_recovery();
+    phase("case d: analog latency back at 255 and no sample with the old code marked valid");
+    for (int k = 0; k < NUM_CHAINS; k++) reg_expect(k + 1, CHAIN_ANALOG_LATENCY, 255);
+    wait_comp_ready();
+    wait_cycles(100);
+
+    phase("finding 9: sample reset in the strobe cycle");
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 150);
+    set_latency(40);
+    wait_until(model.recovery_cycle + 255 + 300);
+    wait_attack_ready(2);
+    first = cycle + 2;
+    spike_size(2, first, 1);
+    wait_until(first + 8);
+    #(period_ns * 0.4);
+    if (rf_strobe !== 1'b1) fail($sformatf("no strobe in cycle %0d for the crossing in cycle %0d", first + 8, first));
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_until(first + 8 + rf_latency + 1);
+    if (rf_code[2] != 1) fail("the strobe of the reset cycle did not reach the transceiver");
+    wait_recovery();
+    wait_comp_ready();
+
+    phase("ring reset alone with a frame in flight, then an access in the first accepted cycle");
+    fork
+      ring_access(4, 1'b0, CHAIN_ID, 0, EXPECT_OK, value, error, lost);
+      begin
+        wait_ring(5);
+        pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+      end
+    join
+    if (!lost) fail("a frame in flight survived a ring reset");
+
+    // Start the frame in the first ring cycle that the interface allows after a ring reset
+    wait_ring(RING_RESET_CYCLES);
+    ring_access(1, 1'b0, CHAIN_ID, 0, EXPECT_OK, value, error, lost);
+    if (lost) fail("access in the first ring cycle after a ring reset lost");
+
+    phase("both resets together in mid-traffic, minimum length, then an access in the first accepted cycle");
+    pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
+    wait_ring(RING_RESET_CYCLES);
+    ring_access(0, 1'b0, TOP_ID, 0, EXPECT_EITHER, value, error, lost);
+    if (lost) fail("access in the first ring cycle after both resets lost");
+    phase($sformatf("access after both resets returned with error %0d", error));
+    wait_recovery();
+
+    phase("a frame sent during a ring reset is not accepted");
+    #(1.7);
+    ring_rst_n = 1'b0;
+    wait_ring(2);
+    ring_access(1, 1'b1, CHAIN_THR_LOW, 'h0123, EXPECT_EITHER, value, error, lost);
+    wait_ring(10);
+    ring_rst_n = 1'b1;
+    wait_ring(4);
+    reg_check(1, CHAIN_THR_LOW);
+
+    phase("resets of each kind swept across a write to chain 0");
+    reg_write(1, CHAIN_THR_LOW, 'h0200);
+    trip = last_round_trip;
+    for (int n = 0; n < 36; n++) begin
+      int kind;
+      int previous;
+      real offset;
+      kind = n % 3;
+      offset = real'(n / 3) * real'(trip) * RING_PERIOD_NS / 12.0 + real'(kind) * 13.3 + 1.1;
+      previous = model.chains[0].thr_low;
+      model_writes = 1'b0;
+      fork
+        ring_access(1, 1'b1, CHAIN_THR_LOW, 'h0300 + n, EXPECT_EITHER, value, error, lost);
+        begin
+          #(offset);
+          pulse_reset(kind != 0, kind != 1, RESET_MIN_NS);
+        end
+      join
+      wait_ring(RING_RESET_CYCLES);
+      model_writes = 1'b1;
+      if (lost && kind == 1) fail("frame lost in a sample reset alone");
+      ring_access(1, 1'b1, CHAIN_THR_LOW, 'h0700 + n, (kind == 0) ? EXPECT_OK : EXPECT_EITHER, value, error_y, lost);
+      if (lost) fail("write after a reset lost");
+      check_reads = 1'b0;
+      reg_read(1, CHAIN_THR_LOW, value_y);
+      check_reads = 1'b1;
+      if (!error_y && value_y != 'h0700 + n)
+        fail($sformatf("reset sweep %0d: THR_LOW reads 0x%04h after writing 0x%04h", n, value_y, 'h0700 + n));
+      if (error_y && value_y != 'h0300 + n && value_y != 'h1000 && value_y != previous)
+        fail($sformatf("reset sweep %0d: THR_LOW reads 0x%04h", n, value_y));
+      model.chains[0].thr_low = value_y;
+      wait_ring(3);
+    end
+    if (model.in_reset || model.awaiting_recovery) wait_recovery();
+    wait_comp_ready();
+    wait_cycles(200);
+  endtask
+
+  // A frame exactly as given, returned bytes as they come
+  task automatic ring_raw(input logic [7:0] header, input int address, input int data, output logic [7:0] returned [7]);
+    int limit;
+    while (frame_open) @(ring_done);
+    tx_bytes[0] = header;
+    tx_bytes[1] = address[15:8];
+    tx_bytes[2] = address[7:0];
+    tx_bytes[3] = data[31:24];
+    tx_bytes[4] = data[23:16];
+    tx_bytes[5] = data[15:8];
+    tx_bytes[6] = data[7:0];
+    rx_count = 0;
+    rx_done = 1'b0;
+    frame_lost = 1'b0;
+    frame_open = 1'b1;
+    tx_left = 7;
+    limit = ring_cycle + 400;
+    while (!rx_done) begin
+      @(ring_done);
+      if (ring_cycle > limit || frame_lost) fail("raw frame did not return");
+    end
+    frame_open = 1'b0;
+    returned = rx_bytes;
+  endtask
+
+  task automatic read_chain_registers(int node, bit all);
+    int last_code;
+    last_code = all ? 15 : 1;
+    for (int a = CHAIN_ID; a <= CHAIN_HIST_PTR; a++) reg_check(node, a);
+    for (int c = 0; c <= last_code; c++) reg_check(node, CHAIN_COMP + c);
+    for (int n = 0; n < NUM_CARRIERS; n++) begin
+      reg_check(node, CHAIN_TARGET + n);
+      reg_check(node, CHAIN_LOOP_ACC + n);
+    end
+  endtask
+
+  task automatic read_top_registers();
+    for (int a = TOP_ID; a <= TOP_UPDATES; a++) reg_check(0, a);
+    for (int c = 0; c < 16; c++) reg_check(0, TOP_ATTEN_POWER + c);
+    for (int k = 0; k < NUM_CHAINS; k++) reg_check(0, TOP_RSSI + k);
+    reg_check(0, TOP_EVENT_LOG);
+    reg_check(0, TOP_EVENT_LOG + 1);
+  endtask
+
+  task automatic write_and_check(int node, int address, int data);
+    reg_write(node, address, data);
+    reg_check(node, address);
+  endtask
+
+  // Register ring: every node, every register, errors and time-outs
+  task automatic test_ring();
+    int value;
+    int normal_trip;
+    bit error;
+    bit lost;
+    logic [7:0] returned [7];
+    int chain_read_only [8];
+    int chain_unmapped [9];
+    int top_read_only [6];
+    int top_unmapped [7];
+    start_up();
+
+    phase("finding 5: a read and a write to every node");
+    for (int node = 0; node <= NUM_CHAINS; node++) reg_check(node, 0);
+    for (int node = 1; node <= NUM_CHAINS; node++) write_and_check(node, CHAIN_THR_HIGH, 'h5000 + node);
+    write_and_check(0, TOP_RSSI_LOG2, 3);
+
+    phase("every writable register of chain 0 with its clamps");
+    write_and_check(1, CHAIN_THR_HIGH, 'hFFFF_0000 | random_range(0, 'hFFFF));
+    write_and_check(1, CHAIN_THR_LOW, 'h1234_0000 | random_range(0, 'hFFFF));
+    write_and_check(1, CHAIN_ATTACK_HOLD, 10);
+    write_and_check(1, CHAIN_ATTACK_HOLD, 149);
+    write_and_check(1, CHAIN_ATTACK_HOLD, 151);
+    write_and_check(1, CHAIN_ATTACK_HOLD, 'hFFFF);
+    write_and_check(1, CHAIN_RELEASE_HOLD, 0);
+    write_and_check(1, CHAIN_RELEASE_HOLD, 150);
+    write_and_check(1, CHAIN_RELEASE_HOLD, 'h0001_2345);
+    write_and_check(1, CHAIN_WINDOW_LOG2, 0);
+    write_and_check(1, CHAIN_WINDOW_LOG2, 3);
+    write_and_check(1, CHAIN_WINDOW_LOG2, 11);
+    write_and_check(1, CHAIN_WINDOW_LOG2, 15);
+    write_and_check(1, CHAIN_WINDOW_LOG2, 7);
+    write_and_check(1, CHAIN_ANALOG_LATENCY, 0);
+    write_and_check(1, CHAIN_ANALOG_LATENCY, 7);
+    write_and_check(1, CHAIN_ANALOG_LATENCY, 'h1FF);
+    write_and_check(1, CHAIN_ANALOG_LATENCY, 100);
+    write_and_check(1, CHAIN_LOOP_HOLD, 'hABCD_0000 | random_range(0, 'hFFFF));
+    write_and_check(1, CHAIN_LOOP_SHIFT, 8);
+    write_and_check(1, CHAIN_LOOP_SHIFT, 7);
+    write_and_check(1, CHAIN_LOOP_SHIFT, 5);
+    write_and_check(1, CHAIN_COMP, comp_reset(0));
+    for (int c = 1; c < 16; c++) write_and_check(1, CHAIN_COMP + c, (random_word() & 'hFFFC_0000) | random_range(1, 'h3FFFF));
+    for (int n = 0; n < NUM_CARRIERS; n++) write_and_check(1, CHAIN_TARGET + n, 'h5500 | random_range(0, 255));
+    for (int node = 2; node <= NUM_CHAINS; node++) begin
+      write_and_check(node, CHAIN_COMP + 15, random_range(0, 'h3FFFF));
+      write_and_check(node, CHAIN_TARGET + NUM_CARRIERS - 1, random_range(0, 255));
+      write_and_check(node, CHAIN_LOOP_SHIFT, random_range(0, 7));
+      write_and_check(node, CHAIN_LOOP_HOLD, random_range(0, 'hFFFF));
+    end
+
+    phase("every writable register of the top with its clamps");
+    write_and_check(0, TOP_LINK_MASK, 'hF6);
+    write_and_check(0, TOP_MODE, 'h3);
+    write_and_check(0, TOP_RSSI_LOG2, 9);
+    write_and_check(0, TOP_RSSI_LOG2, 'hF);
+    write_and_check(0, TOP_RSSI_LOG2, 0);
+    for (int c = 0; c < 16; c++) write_and_check(0, TOP_ATTEN_POWER + c, 'h7777_0000 | random_range(0, 'hFFFF));
+
+    phase("read-only registers ignore writes and unmapped addresses read 0");
+    chain_read_only = '{CHAIN_ID, CHAIN_STATUS, CHAIN_PEAK, CHAIN_POWER, CHAIN_DELAY, CHAIN_HIST_PTR,
+                        CHAIN_LOOP_ACC, CHAIN_HISTORY + 5};
+    chain_unmapped = '{'h00E, 'h00F, CHAIN_TARGET + NUM_CARRIERS, 'h027, CHAIN_LOOP_ACC + NUM_CARRIERS, 'h030,
+                       'h1FF, 'h400, 'hFFFF};
+    top_read_only = '{TOP_ID, TOP_CODES, TOP_LOG_PTR, TOP_UPDATES, TOP_RSSI, TOP_EVENT_LOG};
+    top_unmapped = '{'h008, 'h00F, TOP_RSSI + NUM_CHAINS, 'h030, 'h3FF, 'h800, 'hFFFF};
+    foreach (chain_read_only[n]) write_and_check(1 + n % NUM_CHAINS, chain_read_only[n], 'hFFFF_FFFF);
+    foreach (chain_unmapped[n]) begin
+      reg_write(1 + n % NUM_CHAINS, chain_unmapped[n], 'h5A5A_5A5A);
+      reg_expect(1 + n % NUM_CHAINS, chain_unmapped[n], 0);
+    end
+    foreach (top_read_only[n]) write_and_check(0, top_read_only[n], 'hFFFF_FFFF);
+    foreach (top_unmapped[n]) begin
+      reg_write(0, top_unmapped[n], 'h5A5A_5A5A);
+      reg_expect(0, top_unmapped[n], 0);
+    end
+
+    phase("finding 13: frames beyond the last node return with error and make no access");
+    for (int hop = NUM_CHAINS + 1; hop <= 7; hop++)
+      ring_access(hop, 1'b0, CHAIN_THR_HIGH, 'hA5A5_5A5A, EXPECT_ERROR, value, error, lost);
+    ring_access(NUM_CHAINS + 1, 1'b1, CHAIN_THR_HIGH, 'h1111, EXPECT_ERROR, value, error, lost);
+    for (int node = 1; node <= NUM_CHAINS; node++) reg_check(node, CHAIN_THR_HIGH);
+
+    phase("a frame already done passes unchanged and makes no access");
+    ring_raw(8'hA2, CHAIN_THR_HIGH, 'h2222, returned);
+    if (returned[0] != 8'hA2 || {returned[1], returned[2]} != CHAIN_THR_HIGH
+        || {returned[3], returned[4], returned[5], returned[6]} != 'h2222)
+      fail($sformatf("done frame came back as %02h %02h%02h %02h%02h%02h%02h", returned[0], returned[1], returned[2],
+                     returned[3], returned[4], returned[5], returned[6]));
+    reg_check(2, CHAIN_THR_HIGH);
+
+    phase("finding 14: a write with sample_clk stopped times out and lands after the restart");
+    reg_check(2, CHAIN_THR_LOW);
+    normal_trip = last_round_trip;
+    sample_run = 1'b0;
+    wait_ring(3);
+    model_writes = 1'b0;
+    ring_access(2, 1'b1, CHAIN_THR_HIGH, 'h1234, EXPECT_ERROR, value, error, lost);
+    if (last_round_trip - normal_trip < 20 || last_round_trip - normal_trip > 40)
+      fail($sformatf("time-out frame took %0d ring cycles, a normal one %0d", last_round_trip, normal_trip));
+    phase($sformatf("time-out frame took %0d ring_clk cycles, a normal one %0d", last_round_trip, normal_trip));
+    ring_access(2, 1'b1, CHAIN_THR_LOW, 'h0777, EXPECT_ERROR, value, error, lost);
+    ring_access(2, 1'b0, CHAIN_ID, 0, EXPECT_ERROR, value, error, lost);
+    ring_access(NUM_CHAINS + 2, 1'b0, 0, 0, EXPECT_ERROR, value, error, lost);
+    model_writes = 1'b1;
+    wait_ring(5);
+    sample_run = 1'b1;
+    wait_cycles(20);
+    model.chains[1].write_register(CHAIN_THR_HIGH, 'h1234);
+    reg_check(2, CHAIN_THR_HIGH);
+    reg_check(2, CHAIN_THR_LOW);
+    reg_check(2, CHAIN_ID);
+
+    phase("traffic with settings away from their reset values");
+    set_chains(CHAIN_THR_HIGH, 'h6000);
+    set_chains(CHAIN_THR_LOW, 'h0800);
+    set_chains(CHAIN_ATTACK_HOLD, 200);
+    set_chains(CHAIN_RELEASE_HOLD, 300);
+    set_chains(CHAIN_WINDOW_LOG2, 4);
+    set_chains(CHAIN_LOOP_HOLD, 20);
+    set_latency(30);
+    write_and_check(0, TOP_RSSI_LOG2, 1);
+    set_all_signals(KIND_NOISE, 8000.0, 0);
+    for (int k = 0; k < NUM_CHAINS; k++) report_percent[k] = 20;
+    wait_cycles(2000);
+    wait_attack_ready(1);
+    spike_size(1, cycle + 2, 1);
+    wait_cycles(200);
+
+    phase("finding 11: history reads of the entry being written, across the wrap");
+    for (int n = 0; n < 24; n++) begin
+      reg_check(1, CHAIN_HISTORY + model.chains[0].hist_ptr);
+      if (n % 4 == 0) reg_check(1, CHAIN_HIST_PTR);
+      if (n % 4 == 1) reg_check(1 + n % NUM_CHAINS, CHAIN_HISTORY + (model.chains[n % NUM_CHAINS].hist_ptr + 511) % 512);
+      wait_cycles(random_range(200, 400));
+    end
+    reg_check(0, TOP_LOG_PTR);
+    reg_check(0, TOP_UPDATES);
+
+    phase("unmapped addresses next to live registers read 0 in traffic");
+    for (int n = NUM_CHAINS; n < 8; n++) reg_expect(0, TOP_RSSI + n, 0);
+    for (int node = 1; node <= NUM_CHAINS; node++) begin
+      reg_expect(node, CHAIN_LOOP_ACC + NUM_CARRIERS + node - 1, 0);
+      reg_expect(node, CHAIN_TARGET + NUM_CARRIERS + node - 1, 0);
+      reg_expect(node, CHAIN_HIST_PTR + 1, 0);
+    end
+    reg_expect(0, TOP_UPDATES + 1, 0);
+    reg_expect(0, TOP_EVENT_LOG + 2 * LOG_SIZE, 0);
+    reg_expect(1, CHAIN_HISTORY + 512, 0);
+
+    phase("sample reset with every register away from its reset value, traffic stopped");
+    set_all_signals(KIND_OFF, 0.0, 0);
+    for (int k = 0; k < NUM_CHAINS; k++) report_percent[k] = 0;
+    wait_cycles(100);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_recovery();
+    read_top_registers();
+    read_chain_registers(1, 1'b1);
+    for (int node = 2; node <= NUM_CHAINS; node++) read_chain_registers(node, 1'b0);
+  endtask
+
+  // Window power, history and antenna-referred RSSI
+  task automatic test_power();
+    real amplitude;
+    int dropped;
+    int value;
+    real expected;
+    int settle;
+    start_up();
+    phase("power: RSSI period 4 windows, analog latency 40, window 16 and 1,024 on chains 1 and 2");
+    write_and_check(0, TOP_RSSI_LOG2, 2);
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_latency(40);
+    reg_write(2, CHAIN_WINDOW_LOG2, 4);
+    reg_write(3, CHAIN_WINDOW_LOG2, 10);
+    reg_write(4, CHAIN_THR_HIGH, 4096);
+    reg_write(4, CHAIN_THR_LOW, 0);
+    reg_write(0, TOP_ATTEN_POWER + 12, random_range(1000, 65535));
+    gaps_shared = 1'b0;
+    set_signal(0, KIND_TONE, 14000.0, 0);
+    set_signal(1, KIND_NOISE, 9000.0, 20);
+    set_signal(2, KIND_NOISE, 36000.0, 0);
+    set_signal(3, KIND_NOISE, 2000.0, 0);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+
+    phase("finding 12 and case e: steps under constant antenna power interrupt windows");
+    amplitude = 15900.0;
+    for (int step = 0; step < 4; step++) begin
+      settle = (32 - 50 - model.chains[0].window_count) % 64;
+      if (settle < 0) settle += 64;
+      wait_cycles(settle);
+      dropped = model.chains[0].windows_dropped;
+      signal_amp[0] = amplitude;
+      wait_cycles(80);
+      if (code_of(0) != step + 1) fail($sformatf("chain 0 at code %0d after step %0d", code_of(0), step + 1));
+      if (model.chains[0].windows_dropped != dropped + 1)
+        fail("case e: the step did not interrupt a window in progress");
+      wait_cycles(700);
+      reg_read(0, TOP_RSSI, value);
+      expected = amplitude * amplitude / 32768.0;
+      if (real'(value) < expected * 0.99 || real'(value) > expected * 1.01)
+        fail($sformatf("finding 12: RSSI %0d at code %0d, antenna power gives %0.1f", value, code_of(0), expected));
+      phase($sformatf("code %0d: RSSI %0d, antenna power %0.1f", code_of(0), value, expected));
+      reg_check(1, CHAIN_HIST_PTR);
+      reg_check(1, CHAIN_POWER);
+      reg_check(1, CHAIN_PEAK);
+      amplitude = amplitude * (10.0 ** (1.0 / 20.0));
+      wait_attack_ready(0);
+    end
+
+    phase("chain 3 at code 12 with a programmed power attenuation");
+    wait_attack_ready(3);
+    spike_size(3, cycle + 2, 12);
+    wait_cycles(1200);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      reg_check(0, TOP_RSSI + k);
+      reg_check(k + 1, CHAIN_PEAK);
+      reg_check(k + 1, CHAIN_POWER);
+      reg_check(k + 1, CHAIN_HIST_PTR);
+      reg_check(k + 1, CHAIN_HISTORY + (model.chains[k].hist_ptr + 511) % 512);
+      reg_check(k + 1, CHAIN_HISTORY + (model.chains[k].hist_ptr + 510) % 512);
+    end
+  endtask
+
+  // Carrier loops
+  task automatic pause_reports();
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      report_percent[k] = 0;
+      report_plan[k].delete();
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic test_loops();
+    int holds [4];
+    int shifts [4];
+    start_up();
+    phase("carrier loops: holds 100, 0, 64 and 300, shifts 0, 3, 5 and 7, delay 300");
+    holds = '{100, 0, 64, 300};
+    shifts = '{0, 3, 5, 7};
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      reg_write(k + 1, CHAIN_LOOP_HOLD, holds[k]);
+      reg_write(k + 1, CHAIN_LOOP_SHIFT, shifts[k]);
+      for (int n = 0; n < NUM_CARRIERS; n++) reg_write(k + 1, CHAIN_TARGET + n, random_range(0, 255));
+    end
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_latency(30);
+    set_all_signals(KIND_NOISE, 6000.0, 0);
+    delay_change(300);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+
+    phase("random reports on every carrier number, back to back included");
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      report_percent[k] = 35;
+      report_carriers[k] = 8;
+    end
+    wait_cycles(1500);
+
+    phase("steps start loop holds");
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < NUM_CHAINS; k++) wait_attack_ready(k);
+      for (int k = 0; k < NUM_CHAINS; k++) spike_size(k, cycle + 2 + 50 * k, 1);
+      wait_cycles(900);
+    end
+
+    phase("accumulator limits on chain 0 carrier 1");
+    pause_reports();
+    reg_write(1, CHAIN_TARGET + 1, 255);
+    for (int n = 0; n < 60; n++) report_plan[0].push_back('{cycle: cycle + 4 + n, carrier: 1, power: 1});
+    wait_cycles(80);
+    reg_check(1, CHAIN_LOOP_ACC + 1);
+    pause_reports();
+    reg_write(1, CHAIN_TARGET + 1, 0);
+    for (int n = 0; n < 80; n++) report_plan[0].push_back('{cycle: cycle + 4 + n, carrier: 1, power: 65535});
+    wait_cycles(100);
+    reg_check(1, CHAIN_LOOP_ACC + 1);
+    for (int n = 0; n < 8; n++) report_plan[0].push_back('{cycle: cycle + 4 + 2 * n, carrier: n, power: 0});
+    wait_cycles(30);
+    for (int k = 0; k < NUM_CHAINS; k++) report_percent[k] = 35;
+    wait_cycles(600);
+    for (int k = 0; k < NUM_CHAINS; k++)
+      for (int n = 0; n < NUM_CARRIERS; n++) reg_check(k + 1, CHAIN_LOOP_ACC + n);
+    for (int k = 0; k < NUM_CHAINS; k++)
+      phase($sformatf("chain %0d: loop holds start %0d to %0d cycles after the apply at the multiplier", k,
+                      model.chains[k].hold_offset_low, model.chains[k].hold_offset_high));
+  endtask
+
+  // Sustained traffic with steps on every chain; prints the figures
+  task automatic random_event(int k);
+    int choice;
+    choice = random_range(0, 9);
+    if (choice < 3) begin
+      blocker_amp[k] = real'(random_range(15000, 60000));
+      blocker_until[k] = cycle + random_range(100, 1500);
+    end else if (choice < 5) begin
+      if (!model.chains[k].attack_blocked && model.chains[k].thr_high * 20 / 11 <= 32767)
+        spike_size(k, cycle + 2, random_range(0, 1) == 0 ? 1 : 6);
+    end else begin
+      signal_amp[k] = real'(random_range(500, 9000));
+    end
+  endtask
+
+  task automatic test_workload();
+    int length;
+    real lowest;
+    start_up();
+    phase("workload: delay 512, analog latency 60, holds 150 and 300, reports on every chain");
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 300);
+    set_latency(60);
+    write_and_check(0, TOP_RSSI_LOG2, 3);
+    set_all_signals(KIND_NOISE, 6000.0, 0);
+    delay_change(512);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+    for (int k = 0; k < NUM_CHAINS; k++) report_percent[k] = 10;
+    length = 24000;
+    measure_from = cycle + 4;
+    measure_to = measure_from + length;
+
+    phase("independent mode");
+    while (cycle < measure_from + length / 2) begin
+      wait_cycles(random_range(20, 120));
+      random_event(random_range(0, NUM_CHAINS - 1));
+    end
+    phase("linked mode");
+    reg_write(0, TOP_MODE, 1);
+    while (cycle < measure_to - 100) begin
+      wait_cycles(random_range(20, 120));
+      random_event(random_range(0, NUM_CHAINS - 1));
+    end
+    wait_until(measure_to + 2);
+    read_top_status();
+    read_log_tail(2);
+
+    lowest = 1.0;
+    for (int k = 0; k < NUM_CHAINS; k++)
+      if (real'(measured_valid[k]) / real'(length) < lowest) lowest = real'(measured_valid[k]) / real'(length);
+    if (served_attacks == 0) fail("workload: no step was measured");
+    phase($sformatf("workload: %0d updates, %0d crossings measured to the gain port", model.updates, served_attacks));
+    $display("FIGURE samples_per_cycle %0.4f", lowest);
+    $display("FIGURE path_excess_cycles %0d", max_path_excess);
+    $display("FIGURE step_latency_cycles %0d", max_step_latency);
+  endtask
+
+  // Random settings and traffic
+  task automatic test_random();
+    int latency;
+    int lowest_threshold;
+    int length;
+    start_up();
+    phase($sformatf("random settings, seed %0d", seed));
+    latency = random_range(LATENCY_MIN, LATENCY_MAX);
+    lowest_threshold = 65535;
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      int threshold;
+      threshold = random_range(9000, 20000);
+      if (threshold < lowest_threshold) lowest_threshold = threshold;
+      reg_write(k + 1, CHAIN_THR_HIGH, threshold);
+      reg_write(k + 1, CHAIN_THR_LOW, random_range(500, threshold / 2));
+      reg_write(k + 1, CHAIN_ATTACK_HOLD, random_range(150, 400));
+      reg_write(k + 1, CHAIN_RELEASE_HOLD, random_range(150, 800));
+      reg_write(k + 1, CHAIN_WINDOW_LOG2, random_range(4, 10));
+      reg_write(k + 1, CHAIN_LOOP_HOLD, random_range(0, 200));
+      reg_write(k + 1, CHAIN_LOOP_SHIFT, random_range(0, 7));
+      for (int n = 0; n < NUM_CARRIERS; n++) reg_write(k + 1, CHAIN_TARGET + n, random_range(0, 255));
+      for (int c = 1; c < 16; c++) if (random_range(0, 2) == 0) reg_write(k + 1, CHAIN_COMP + c, random_range(1, 'h3FFFF));
+    end
+    set_latency(latency);
+    reg_write(0, TOP_RSSI_LOG2, random_range(0, 8));
+    for (int c = 1; c < 16; c++) if (random_range(0, 2) == 0) reg_write(0, TOP_ATTEN_POWER + c, random_range(0, 'hFFFF));
+    reg_write(0, TOP_LINK_MASK, random_range(0, 15));
+    reg_write(0, TOP_MODE, random_range(0, 1));
+    gaps_shared = 1'b1;
+    set_all_signals(KIND_NOISE, real'(lowest_threshold) / 2.0, 0);
+    delay_change(random_range(DELAY_MIN, DELAY_MAX));
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 450);
+
+    phase("random traffic with gaps, blockers, spikes and reports");
+    gaps_shared = 1'b0;
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      gap_percent[k] = random_range(0, 30);
+      report_percent[k] = random_range(5, 30);
+      report_carriers[k] = 8;
+    end
+    length = 5000;
+    for (int part = 0; part < 2; part++) begin
+      int stop;
+      stop = cycle + length;
+      while (cycle < stop) begin
+        int k;
+        wait_cycles(random_range(20, 200));
+        k = random_range(0, NUM_CHAINS - 1);
+        if (random_range(0, 3) == 0) gap_percent[k] = random_range(0, 30);
+        else random_event(k);
+        if (random_range(0, 9) == 0) reg_check(random_range(1, NUM_CHAINS), random_range(CHAIN_STATUS, CHAIN_HIST_PTR));
+      end
+      phase("mode change in traffic");
+      reg_write(0, TOP_MODE, 1 - model.mode);
+    end
+
+    phase("delay change in traffic, with one gap pattern for all chains");
+    gaps_shared = 1'b1;
+    for (int k = 0; k < NUM_CHAINS; k++) gap_percent[k] = 10;
+    wait_cycles(model.delay + 20);
+    for (int k = 0; k < NUM_CHAINS; k++) gap_percent[k] = 0;
+    wait_cycles(8);
+    delay_change(random_range(DELAY_MIN, DELAY_MAX));
+    for (int k = 0; k < NUM_CHAINS; k++) gap_percent[k] = random_range(0, 30);
+    wait_cycles(3000);
+    read_top_status();
+    read_log_tail(3);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      reg_check(0, TOP_RSSI + k);
+      reg_check(k + 1, CHAIN_STATUS);
+      reg_check(k + 1, CHAIN_POWER);
+    end
+  endtask
+
+  // Run selection; each test has its own process, which keeps the generated code small
+  bit test_known = 1'b0;
+
+  initial begin
+    model = new();
+    wait (period_ns > 0.0);
+    watchdog_ns = 60.0e6;
+  end
+
+  `define AGC_RUN(NAME, TASK) \
+    initial begin \
+      #0.001; \
+      if (test_name == NAME) begin \
+        test_known = 1'b1; \
+        TASK(); \
+        finish_run(); \
+      end \
+    end
+
+  `AGC_RUN("sample_path", test_sample_path)
+  `AGC_RUN("delay_sweep_full", test_delay_sweep_full)
+  `AGC_RUN("steps", test_steps)
+  `AGC_RUN("linked", test_linked)
+  `AGC_RUN("resets", test_resets)
+  `AGC_RUN("ring", test_ring)
+  `AGC_RUN("power", test_power)
+  `AGC_RUN("loops", test_loops)
+  `AGC_RUN("workload", test_workload)
+  `AGC_RUN("random", test_random)
+
+  initial begin
+    #0.002;
+    if (!test_known) fail($sformatf("unknown test %s", test_name));
+  end
+
+  initial begin
+    #1;
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0t ns in test %s", $realtime, test_name));
+  end
+
+endmodule
