@@ -1,0 +1,66 @@
+{
+  "top": "agc_chain",
+  "files": [
+    "rtl/agc_chain_pkg.sv",
+    "rtl/agc_sync.sv",
+    "rtl/agc_reset_sync.sv",
+    "rtl/agc_clock_gate.sv",
+    "rtl/agc_sram_2p_512x32.sv",
+    "rtl/agc_sram_2p_512x16.sv",
+    "rtl/agc_delay_line.sv",
+    "rtl/agc_detector.sv",
+    "rtl/agc_gain_mult.sv",
+    "rtl/agc_step_ctrl.sv",
+    "rtl/agc_carrier_loop.sv",
+    "rtl/agc_chain_regs.sv",
+    "rtl/agc_ring_node.sv",
+    "rtl/agc_chain.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "sample_clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "sample_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/agc_chain/config.mk",
+    "sdc": [
+      "constraints/agc_chain.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
