@@ -41,9 +41,40 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "agc_top_tb",
+    "files": [
+      "rtl/agc_sram_1p_512x64.sv",
+      "rtl/agc_event_log.sv",
+      "rtl/agc_coordinator.sv",
+      "rtl/agc_rssi.sv",
+      "rtl/agc_top_regs.sv",
+      "rtl/agc_top.sv",
+      "model/agc_model_pkg.sv",
+      "tb/agc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "instance": "dut.u_chain0",
+    "plusargs": [
+      "+test=sample_path",
+      "+test=steps",
+      "+test=linked",
+      "+test=resets",
+      "+test=ring",
+      "+test=power",
+      "+test=loops",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/agc_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_512x16_c2_bm_bist"

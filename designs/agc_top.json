@@ -47,11 +47,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "agc_top_tb",
+    "files": [
+      "model/agc_model_pkg.sv",
+      "tb/agc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "plusargs": [
+      "+test=sample_path",
+      "+test=steps",
+      "+test=linked",
+      "+test=resets",
+      "+test=ring",
+      "+test=power",
+      "+test=loops",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/agc_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
     "agc_chain"
   ],
   "platform": "ihp-sg13g2",

@@ -4,7 +4,7 @@ package agc_chain_pkg;
 
   // Sizing
   localparam int NUM_CHAINS   = 4;
-  localparam int NUM_CARRIERS = 4;
+  localparam int NUM_CARRIERS = 2;
 
   // Widths
   localparam int SAMPLE_W = 16;

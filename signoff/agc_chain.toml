@@ -111,3 +111,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Event-log SRAM of the top, which the chain's bench also simulates
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
