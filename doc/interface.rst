@@ -263,7 +263,8 @@ Register ring
 -------------
 
 The ring runs on ``ring_clk``. A frame is 7 bytes on consecutive cycles with ``ring_*_frame`` high;
-the bus is idle (frame low) between frames. Only one frame may be in flight: send the next one after
+the bus is idle (frame low) between frames. Hold ``ring_in_data`` at 0 between frames; then
+``ring_out_data`` is 0 whenever ``ring_out_frame`` is low, from reset on. Only one frame may be in flight: send the next one after
 the previous has come back on ``ring_out_*``.
 
 .. list-table::
@@ -532,3 +533,7 @@ domains see it.
   reset. The sample path and its configuration are not affected. An access in flight completes in the
   sample domain or is abandoned before it starts; it is never made twice.
 * Both: all of the above.
+
+With ``scan_mode`` = 1 the reset synchronizers are bypassed, so a reset pin acts on its domain
+directly: while ``sample_rst_n`` is low, ``chzN_valid`` and ``rf_strobe`` are low from the next
+``sample_clk`` edge on.
