@@ -21,6 +21,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all macros chain-synth chain-floorplan chain-place chain-gp top-synth stamps \
+        chain-cts chain-grt chain-route chain-final \
         check-withdrawn test-withdrawn check-floorplan test-check-floorplan \
         chain-report ci-flow early-chain early-top clean-chain clean-top FORCE
 
@@ -48,7 +49,9 @@ STAGE_tapcell := $(CHAIN_FLOW)/tapcell.tcl $(CHAIN_FLOW)/geometry.tcl
 STAGE_pdn := $(CHAIN_FLOW)/pdn.tcl
 STAGE_global_place := $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tcl \
     $(COMMON_FLOW)/connect_supplies.tcl
-STAGES := synth floorplan macro_place tapcell pdn global_place
+STAGE_cts := $(CHAIN_FLOW)/layout.mk $(CHAIN_FLOW)/post_cts.tcl $(CHAIN_FLOW)/slack.tcl
+STAGE_global_route := $(CHAIN_FLOW)/global_route.tcl $(CHAIN_FLOW)/post_global_route.tcl
+STAGES := synth floorplan macro_place tapcell pdn global_place cts global_route
 
 stamps: $(foreach stage,$(STAGES),$(CHAIN_STAMPS)/$(stage).sha)
 
@@ -69,6 +72,20 @@ chain-place: macros stamps
 
 chain-gp: macros stamps
 	$(ORFS_CHAIN) $(CHAIN_RESULTS)/3_3_place_gp.odb
+
+chain-cts: macros stamps
+	$(ORFS_CHAIN) cts
+	@grep -E "^post_cts" $(CHAIN_WORK)/logs/ihp-sg13g2/agc_chain/base/4_1_cts.log
+
+chain-grt: macros stamps
+	$(ORFS_CHAIN) grt
+	@grep -E "^global_route:|GRT-0096" $(CHAIN_WORK)/logs/ihp-sg13g2/agc_chain/base/5_1_grt.log
+
+chain-route: macros stamps
+	$(ORFS_CHAIN) route
+
+chain-final: macros stamps
+	$(ORFS_CHAIN) finish
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHAIN_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -139,3 +156,8 @@ early-top: top-synth
 	signoff run signoff/agc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/agc_top.early
 
 FORCE:
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh

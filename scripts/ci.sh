@@ -1,0 +1,67 @@
+#!/bin/bash
+# Continuous integration checks
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log=build/ci
+passed=0
+failed=0
+failures=""
+
+# Record one step's result
+result() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: PASS $1"
+  else
+    failed=$((failed + 1))
+    failures="$failures $1"
+    echo "ci: FAIL $1 (see $log/$1.log)"
+    tail -n 20 "$log/$1.log"
+  fi
+}
+
+# Start the function checks beside the flow
+echo "ci: function checks of both levels, in the background"
+signoff run signoff/agc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top >"$log/function_top.log" 2>&1 &
+top_pid=$!
+signoff run signoff/agc_chain.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_chain >"$log/function_chain.log" 2>&1 &
+chain_pid=$!
+
+# Run the chain through global placement
+echo "ci: agc_chain through global placement"
+make --no-print-directory ci-flow NUM_CORES=8 >"$log/ci_flow.log" 2>&1
+result ci_flow $?
+
+# Synthesize the top
+echo "ci: agc_top synthesis"
+make --no-print-directory top-synth NUM_CORES=4 >"$log/top_synth.log" 2>&1
+result top_synth $?
+
+# Hold both levels to their limits before routing
+echo "ci: early sign-off of both levels"
+signoff run signoff/agc_chain.toml --early build/agc_chain/results/ihp-sg13g2/agc_chain/base/3_3_place_gp.odb \
+  --out build/ci/early_chain >"$log/early_chain.log" 2>&1
+result early_chain $?
+signoff run signoff/agc_top.toml --early build/agc_top/results/ihp-sg13g2/agc_top/base/1_2_yosys.v \
+  --out build/ci/early_top >"$log/early_top.log" 2>&1
+result early_top $?
+
+# Check the project's own checks on their bad inputs
+echo "ci: own checks on bad inputs"
+make --no-print-directory test-withdrawn >"$log/test_withdrawn.log" 2>&1
+result test_withdrawn $?
+make --no-print-directory test-check-floorplan CHECK_LEGAL=0 \
+  CHECK_DB=build/agc_chain/results/ihp-sg13g2/agc_chain/base/3_3_place_gp.odb >"$log/test_check_floorplan.log" 2>&1
+result test_check_floorplan $?
+
+# Collect the function checks
+echo "ci: waiting for the function checks"
+wait $top_pid
+result function_top $?
+wait $chain_pid
+result function_chain $?
+
+echo "ci: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
