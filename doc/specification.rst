@@ -63,9 +63,11 @@ Levels and units
      - ``agc_top_regs``, ``agc_ring_node``
      - the top's registers, ring node and return check
 
-``NUM_CARRIERS`` sits in ``agc_chain_pkg`` and is never overridden per instance. It is 4, the
-planned value, and may be set from 2 to 6. Throughput is one sample per cycle per antenna for any
-value.
+``NUM_CARRIERS`` sits in ``agc_chain_pkg`` and is never overridden per instance. It may be set
+from 2 to 6, and throughput is one sample per cycle per antenna for any value. The plan had 4. The
+first placement (run chain-place-1) held 26,283 instances with 4 carriers against a planned 16,000,
+mostly because the pending-step queue holds 40 entries, so ``NUM_CARRIERS`` is 2, the value that
+comes nearest the plan. A carrier loop is about 450 cells.
 
 Clocks, resets and modes
 ------------------------
