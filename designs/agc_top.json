@@ -69,7 +69,8 @@
       "+test=loops",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

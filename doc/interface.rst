@@ -263,8 +263,10 @@ Register ring
 -------------
 
 The ring runs on ``ring_clk``. A frame is 7 bytes on consecutive cycles with ``ring_*_frame`` high;
-the bus is idle (frame low) between frames. Hold ``ring_in_data`` at 0 between frames; then
-``ring_out_data`` is 0 whenever ``ring_out_frame`` is low, from reset on. Only one frame may be in flight: send the next one after
+the bus is idle (frame low) between frames. Hold ``ring_in_data`` at 0 between frames. Then
+``ring_out_data`` is 0 during a ring reset and from its end until the first frame leaves. After
+that, ``ring_out_data`` carries no meaning while ``ring_out_frame`` is low (an executing node leaves
+its last byte on it). Only one frame may be in flight: send the next one after
 the previous has come back on ``ring_out_*``.
 
 .. list-table::
@@ -293,7 +295,8 @@ An access fails, and the frame carries error = 1, when
 * a previous access of that node timed out and is still open.
 
 A timed-out access stays open until the sample side completes it, so a timed-out write can still take
-effect later. Every frame that node executes in the meantime gets error = 1 and makes no access. An
+effect later. If the handshake of an earlier access had not yet finished when the time-out came,
+the request was never raised and no access is made. Every frame that node executes in the meantime gets error = 1 and makes no access. An
 unmapped address reads 0 and ignores writes, without error, and so does a write to a read-only
 register. A frame must start at least 3 ``ring_clk`` cycles after ``ring_rst_n`` is released. A node
 that receives a frame while it holds another drops the new one, which the one-frame rule excludes.

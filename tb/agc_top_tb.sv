@@ -50,6 +50,7 @@ module agc_top_tb;
   logic        ring_out_frame;
   logic [7:0]  ring_out_data;
   logic [2:0]  scan_out;
+  logic        scan_mode = 1'b0;
 
   agc_top dut (
     .dec0_valid        (dec_valid[0]),
@@ -110,7 +111,7 @@ module agc_top_tb;
     .sample_rst_n      (sample_rst_n),
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_rst_n),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_en           (1'b0),
     .scan_in           (3'b000),
     .scan_out          (scan_out)
@@ -528,6 +529,8 @@ module agc_top_tb;
   bit ring_judge = 1'b0;
   int frame_start = 0;
   int last_round_trip = 0;
+  bit ring_idle_zero = 1'b0;
+  bit ring_quiet = 1'b0;
   event ring_done;
 
   always @(posedge ring_clk) begin
@@ -538,6 +541,9 @@ module agc_top_tb;
       if (ring_reset_edges >= 2) ring_judge = 1'b1;
       if (ring_judge && ring_reset_edges >= 2 && ring_out_frame !== 1'b0)
         fail($sformatf("ring_out_frame high during ring reset at %0t ns", $realtime));
+      if (ring_judge && ring_reset_edges >= 2 && ring_out_data !== 8'h00)
+        fail($sformatf("ring_out_data 0x%02h during ring reset at %0t ns", ring_out_data, $realtime));
+      ring_quiet = ring_judge;
       if (frame_open) frame_lost = 1'b1;
       rx_count = 0;
     end else begin
@@ -552,18 +558,24 @@ module agc_top_tb;
           if (rx_count == 7) rx_done = 1'b1;
         end else if (ring_out_frame !== 1'b0) begin
           fail($sformatf("ring_out_frame unknown at %0t ns", $realtime));
+        end else if (ring_quiet && ring_out_data !== 8'h00) begin
+          fail($sformatf("ring_out_data 0x%02h with ring_out_frame low at %0t ns, before any frame since the ring reset",
+                         ring_out_data, $realtime));
         end else if (rx_count > 0 && rx_count < 7) begin
           fail($sformatf("returned frame broken after %0d bytes at %0t ns", rx_count, $realtime));
         end
       end
     end
+    // Judge idle data only from a ring reset to the next frame. After a frame the design leaves stale
+    // bytes on ring_out_data with the frame low.
     if (tx_left > 0) begin
+      ring_quiet = 1'b0;
       ring_in_frame <= 1'b1;
       ring_in_data <= tx_bytes[7 - tx_left];
       tx_left--;
     end else begin
       ring_in_frame <= 1'b0;
-      ring_in_data <= random_word();
+      ring_in_data <= ring_idle_zero ? 8'h00 : 8'(random_word());
     end
     ->ring_done;
   end
@@ -718,10 +730,18 @@ module agc_top_tb;
     if (lost) fail($sformatf("write to node %0d address 0x%03h lost", node, address));
   endtask
 
+  // Fill read frames with data bytes
+  int unsigned read_fill = 32'h1357_9BDF;
+
+  function automatic int next_read_fill();
+    read_fill = read_fill * 32'd1664525 + 32'd1013904223;
+    return int'(read_fill);
+  endfunction
+
   task automatic reg_read(int node, int address, output int data);
     bit error;
     bit lost;
-    ring_access(node, 1'b0, address, 0, EXPECT_OK, data, error, lost);
+    ring_access(node, 1'b0, address, next_read_fill(), EXPECT_OK, data, error, lost);
     if (lost) fail($sformatf("read of node %0d address 0x%03h lost", node, address));
   endtask
 
@@ -866,12 +886,13 @@ module agc_top_tb;
     phase("both resets held for the minimum length from the start state");
     sample_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    ring_idle_zero = 1'b1;
     #(RESET_MIN_NS);
     sample_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     wait_recovery();
     phase($sformatf("recovery update in cycle %0d", model.recovery_cycle));
-    wait_ring(2);
+    wait_ring(14);
   endtask
 
   task automatic finish_run();
@@ -1252,6 +1273,13 @@ module agc_top_tb;
     if (lost) fail("frame lost after a sample reset alone");
     phase($sformatf("access after the sample reset returned with error %0d", error));
     wait_recovery();
+    for (int k = 0; k < NUM_CHAINS; k++) reg_check(k + 1, CHAIN_STATUS);
+    wait_cycles(300);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      reg_check(k + 1, CHAIN_POWER);
+      reg_check(k + 1, CHAIN_HIST_PTR);
+      reg_check(k + 1, CHAIN_HISTORY + (model.chains[k].hist_ptr + 511) % 512);
+    end
     phase("case d: analog latency back at 255 and no sample with the old code marked valid");
     for (int k = 0; k < NUM_CHAINS; k++) reg_expect(k + 1, CHAIN_ANALOG_LATENCY, 255);
     wait_comp_ready();
@@ -1343,6 +1371,62 @@ module agc_top_tb;
     if (model.in_reset || model.awaiting_recovery) wait_recovery();
     wait_comp_ready();
     wait_cycles(200);
+
+    phase("ring reset while chain 3 holds, sends or passes a frame");
+    for (int n = 0; n < 40; n++) begin
+      fork
+        ring_access(NUM_CHAINS + n % 2, 1'b0, CHAIN_ID, 0, EXPECT_EITHER, value, error, lost);
+        begin
+          wait_ring(4 + n / 2);
+          pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+        end
+      join
+      wait_ring(16);
+      reg_check(NUM_CHAINS, CHAIN_ID);
+    end
+
+    phase("sample reset swept in 2 ns steps across the access of a write to chain 0");
+    set_all_signals(KIND_OFF, 0.0, 0);
+    wait_cycles(20);
+    for (int n = 0; n < 100; n++) begin
+      model_writes = 1'b0;
+      wait_ring(3);
+      fork
+        ring_access(1, 1'b1, CHAIN_THR_LOW, 'h0900 + n, EXPECT_EITHER, value, error, lost);
+        begin
+          #(330.0 + 2.0 * real'(n));
+          pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+        end
+      join
+      model_writes = 1'b1;
+      if (lost) fail("frame lost in a sample reset alone");
+      wait_recovery();
+      wait_ring(3);
+      write_and_check(1, CHAIN_THR_LOW, 'h0500 + n);
+    end
+
+    phase("scan mode: the sample reset acts directly, in traffic");
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_comp_ready();
+    wait_cycles(model.delay + 50);
+    for (int n = 0; n < 2; n++) begin
+      #(0.31);
+      scan_mode = 1'b1;
+      #(period_ns * 0.3);
+      sample_rst_n = 1'b0;
+      @(posedge sample_clk);
+      #(0.1);
+      for (int k = 0; k < NUM_CHAINS; k++)
+        if (chz_valid[k] !== 1'b0) fail($sformatf("scan mode: chz%0d_valid high after the reset edge", k));
+      if (rf_strobe !== 1'b0) fail("scan mode: rf_strobe high after the reset edge");
+      #(RESET_MIN_NS);
+      scan_mode = 1'b0;
+      #(period_ns * 0.5);
+      sample_rst_n = 1'b1;
+      wait_recovery();
+      wait_comp_ready();
+      wait_cycles(model.delay + 50);
+    end
   endtask
 
   // A frame exactly as given, returned bytes as they come
@@ -1394,6 +1478,48 @@ module agc_top_tb;
     reg_check(node, address);
   endtask
 
+  // Time out a write with sample_clk stopped, then send frames while it is open
+  task automatic stale_access(int node);
+    int value;
+    int normal_trip;
+    int first_address;
+    int second_address;
+    int read_address;
+    bit error;
+    bit lost;
+    first_address = (node == 0) ? TOP_ATTEN_POWER + 3 : CHAIN_THR_HIGH;
+    second_address = (node == 0) ? TOP_ATTEN_POWER + 4 : CHAIN_THR_LOW;
+    read_address = (node == 0) ? TOP_ID : CHAIN_ID;
+    reg_check(node, second_address);
+    normal_trip = last_round_trip;
+    sample_run = 1'b0;
+    wait_ring(3);
+    model_writes = 1'b0;
+    ring_access(node, 1'b1, first_address, 'h1234 + node, EXPECT_ERROR, value, error, lost);
+    if (last_round_trip - normal_trip < 20 || last_round_trip - normal_trip > 40)
+      fail($sformatf("node %0d: time-out frame took %0d ring cycles, a normal one %0d", node, last_round_trip,
+                     normal_trip));
+    phase($sformatf("node %0d: time-out frame took %0d ring_clk cycles, a normal one %0d", node, last_round_trip,
+                    normal_trip));
+    if (value != 'h1234 + node) fail($sformatf("node %0d: time-out frame returned data 0x%08h", node, value));
+    ring_access(node, 1'b1, second_address, 'h0777, EXPECT_ERROR, value, error, lost);
+    if (value != 'h0777) fail($sformatf("node %0d: frame while a time-out is open returned data 0x%08h", node, value));
+    ring_access(node, 1'b0, read_address, 'h5A5A_A5A5, EXPECT_ERROR, value, error, lost);
+    if (value != 'h5A5A_A5A5)
+      fail($sformatf("node %0d: read while a time-out is open returned data 0x%08h", node, value));
+    ring_access(NUM_CHAINS + 2, 1'b0, 0, 0, EXPECT_ERROR, value, error, lost);
+    model_writes = 1'b1;
+    wait_ring(5);
+    sample_run = 1'b1;
+    wait_ring(12);
+    model.write_register(node, first_address, 'h1234 + node);
+    reg_check(node, first_address);
+    reg_check(node, second_address);
+    reg_check(node, read_address);
+    wait_ring(4);
+    reg_check(node, first_address);
+  endtask
+
   // Register ring: every node, every register, errors and time-outs
   task automatic test_ring();
     int value;
@@ -1439,11 +1565,21 @@ module agc_top_tb;
     for (int c = 1; c < 16; c++) write_and_check(1, CHAIN_COMP + c, (random_word() & 'hFFFC_0000) | random_range(1, 'h3FFFF));
     for (int n = 0; n < NUM_CARRIERS; n++) write_and_check(1, CHAIN_TARGET + n, 'h5500 | random_range(0, 255));
     for (int node = 2; node <= NUM_CHAINS; node++) begin
-      write_and_check(node, CHAIN_COMP + 15, random_range(0, 'h3FFFF));
+      write_and_check(node, CHAIN_ANALOG_LATENCY, node + 3);
+      write_and_check(node, CHAIN_ANALOG_LATENCY, 'h100 + node);
+      write_and_check(node, CHAIN_ANALOG_LATENCY, 8);
+      write_and_check(node, CHAIN_ATTACK_HOLD, node);
+      write_and_check(node, CHAIN_RELEASE_HOLD, 'h3_0000 + node);
+      write_and_check(node, CHAIN_WINDOW_LOG2, node - 2);
+      write_and_check(node, CHAIN_WINDOW_LOG2, 'h1C + node);
+      for (int c = 0; c < 16; c++) write_and_check(node, CHAIN_COMP + c, (c % 2 == 0) ? 'h3FFFF : random_range(0, 'h3FFFF));
       write_and_check(node, CHAIN_TARGET + NUM_CARRIERS - 1, random_range(0, 255));
       write_and_check(node, CHAIN_LOOP_SHIFT, random_range(0, 7));
       write_and_check(node, CHAIN_LOOP_HOLD, random_range(0, 'hFFFF));
     end
+
+    phase("reads of every register on every chain, with data bytes in the read frames");
+    for (int node = 1; node <= NUM_CHAINS; node++) read_chain_registers(node, 1'b1);
 
     phase("every writable register of the top with its clamps");
     write_and_check(0, TOP_LINK_MASK, 'hF6);
@@ -1451,6 +1587,7 @@ module agc_top_tb;
     write_and_check(0, TOP_RSSI_LOG2, 9);
     write_and_check(0, TOP_RSSI_LOG2, 'hF);
     write_and_check(0, TOP_RSSI_LOG2, 0);
+    for (int c = 0; c < 16; c++) write_and_check(0, TOP_ATTEN_POWER + c, 'hFFFF);
     for (int c = 0; c < 16; c++) write_and_check(0, TOP_ATTEN_POWER + c, 'h7777_0000 | random_range(0, 'hFFFF));
 
     phase("read-only registers ignore writes and unmapped addresses read 0");
@@ -1485,27 +1622,8 @@ module agc_top_tb;
                      returned[3], returned[4], returned[5], returned[6]));
     reg_check(2, CHAIN_THR_HIGH);
 
-    phase("finding 14: a write with sample_clk stopped times out and lands after the restart");
-    reg_check(2, CHAIN_THR_LOW);
-    normal_trip = last_round_trip;
-    sample_run = 1'b0;
-    wait_ring(3);
-    model_writes = 1'b0;
-    ring_access(2, 1'b1, CHAIN_THR_HIGH, 'h1234, EXPECT_ERROR, value, error, lost);
-    if (last_round_trip - normal_trip < 20 || last_round_trip - normal_trip > 40)
-      fail($sformatf("time-out frame took %0d ring cycles, a normal one %0d", last_round_trip, normal_trip));
-    phase($sformatf("time-out frame took %0d ring_clk cycles, a normal one %0d", last_round_trip, normal_trip));
-    ring_access(2, 1'b1, CHAIN_THR_LOW, 'h0777, EXPECT_ERROR, value, error, lost);
-    ring_access(2, 1'b0, CHAIN_ID, 0, EXPECT_ERROR, value, error, lost);
-    ring_access(NUM_CHAINS + 2, 1'b0, 0, 0, EXPECT_ERROR, value, error, lost);
-    model_writes = 1'b1;
-    wait_ring(5);
-    sample_run = 1'b1;
-    wait_cycles(20);
-    model.chains[1].write_register(CHAIN_THR_HIGH, 'h1234);
-    reg_check(2, CHAIN_THR_HIGH);
-    reg_check(2, CHAIN_THR_LOW);
-    reg_check(2, CHAIN_ID);
+    phase("finding 14: a write with sample_clk stopped times out and lands after the restart, on every node");
+    for (int node = 0; node <= NUM_CHAINS; node++) stale_access(node);
 
     phase("traffic with settings away from their reset values");
     set_chains(CHAIN_THR_HIGH, 'h6000);
@@ -1683,6 +1801,168 @@ module agc_top_tb;
                       model.chains[k].hold_offset_low, model.chains[k].hold_offset_high));
   endtask
 
+  // Limits of holds, queue and log
+  function automatic bit attack_ready_now(int k);
+    return model.chains[k].arrivals.size() == 0 && model.chains[k].input_pending.size() == 0
+           && !model.chains[k].attack_blocked
+           && cycle >= model.chains[k].last_apply + model.chains[k].attack_hold + 2;
+  endfunction
+
+  task automatic wait_codes_zero(int limit_cycles);
+    int limit;
+    limit = cycle + limit_cycles;
+    while (model.packed_codes(model.codes) != 0) begin
+      @(cycle_done);
+      if (cycle > limit) fail($sformatf("codes 0x%04h not released after %0d cycles", model.packed_codes(model.codes),
+                                        limit_cycles));
+    end
+    wait_settled(4000);
+  endtask
+
+  task automatic test_limits();
+    int first;
+    int value;
+    int sizes [3];
+    int holds [3];
+    int lead;
+    start_up();
+    phase("limits: holds at the floor, analog latency 20, quiet tones");
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 150);
+    set_latency(20);
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+
+    for (int releasing = 0; releasing < NUM_CHAINS; releasing++) begin
+      int holding;
+      int idle;
+      holding = (releasing + 1) % NUM_CHAINS;
+      idle = (releasing + 2) % NUM_CHAINS;
+      phase($sformatf("linked entry: chain %0d releasing when the mask changes keeps its code", releasing));
+      set_signal(releasing, KIND_TONE, LOUD_TONE, 0);
+      set_signal(holding, KIND_TONE, LOUD_TONE, 0);
+      step_chain_to(releasing, 9);
+      step_chain_to(holding, 9);
+      reg_write(0, TOP_LINK_MASK, (1 << releasing) | (1 << holding));
+      reg_write(0, TOP_MODE, 1);
+      wait_settled(2000);
+      set_signal(releasing, KIND_TONE, QUIET_TONE, 0);
+      wait_cycles(400);
+      if (model.chains[releasing].code_wanted != 8 || code_of(releasing) != 9)
+        fail($sformatf("linked entry: chain %0d wants %0d at code %0d", releasing,
+                       model.chains[releasing].code_wanted, code_of(releasing)));
+      first = cycle;
+      reg_write(0, TOP_LINK_MASK, (1 << releasing) | (1 << idle));
+      wait_cycles(40);
+      value = -1;
+      foreach (strobe_cycles[n])
+        if (strobe_cycles[n] >= first && value < 0) value = strobe_codes[n];
+      if (value != (9 << (4 * releasing)) + (9 << (4 * holding)) + (9 << (4 * idle)))
+        fail($sformatf("linked entry: first update after the mask write gave 0x%04h", value));
+      reg_write(0, TOP_MODE, 0);
+      set_all_signals(KIND_TONE, QUIET_TONE, 0);
+      wait_codes_zero(8000);
+    end
+
+    phase("attack holds of 695 and 1,234 and release holds of 4,660 and 8,200 on every chain");
+    holds = '{695, 1234, 150};
+    for (int round = 0; round < 2; round++) begin
+      int release_hold;
+      release_hold = (round == 0) ? 4660 : 8200;
+      set_chains(CHAIN_ATTACK_HOLD, holds[round]);
+      set_chains(CHAIN_RELEASE_HOLD, release_hold);
+      for (int k = 0; k < NUM_CHAINS; k++) wait_attack_ready(k);
+      for (int k = 0; k < NUM_CHAINS; k++) begin
+        blocker_amp[k] = 60000.0;
+        blocker_until[k] = cycle + 2 + 40 * k + holds[round] + holds[round] / 2;
+      end
+      wait_cycles(2 * holds[round]);
+      phase($sformatf("attack hold %0d: codes 0x%04h", holds[round], model.packed_codes(model.codes)));
+      wait_codes_zero(3 * release_hold + 1000);
+      phase($sformatf("release hold %0d: codes released in cycle %0d", release_hold, cycle));
+    end
+    set_chains(CHAIN_RELEASE_HOLD, 150);
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+
+    phase("window power one rounding step below the next integer on every chain");
+    set_chains(CHAIN_WINDOW_LOG2, 4);
+    set_all_signals(KIND_DC, 2284.0, 0);
+    wait_cycles(200);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      reg_check(k + 1, CHAIN_POWER);
+      reg_check(k + 1, CHAIN_PEAK);
+      reg_check(k + 1, CHAIN_HISTORY + (model.chains[k].hist_ptr + 511) % 512);
+      reg_check(0, TOP_RSSI + k);
+    end
+    set_chains(CHAIN_WINDOW_LOG2, 6);
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+
+    phase("event log across the wrap at 512 updates");
+    set_chains(CHAIN_THR_HIGH, 8192);
+    while (model.log_ptr + model.codes[0] + model.codes[1] + model.codes[2] + model.codes[3] < 470) begin
+      wait_cycles(23);
+      for (int k = 0; k < NUM_CHAINS; k++)
+        if (code_of(k) == 0 && model.chains[k].code_wanted == 0 && attack_ready_now(k)) begin
+          spike_size(k, cycle + 2 + 5 * k, 12);
+          break;
+        end
+    end
+    wait_codes_zero(12000);
+    phase($sformatf("log pointer %0d after the bulk updates", model.log_ptr));
+    set_chains(CHAIN_THR_LOW, 500);
+    set_all_signals(KIND_TONE, 6000.0, 0);
+    while (model.log_ptr != LOG_SIZE - 1) begin
+      int k;
+      k = 0;
+      while (k < NUM_CHAINS && code_of(k) >= 15) k++;
+      if (k == NUM_CHAINS || model.log_wrapped) fail("event log: no way left to the last entry");
+      wait_attack_ready(k);
+      spike_size(k, cycle + 2, 1);
+      wait_cycles(16);
+      wait_settled(4000);
+    end
+    reg_check(0, TOP_LOG_PTR);
+    reg_check(0, TOP_UPDATES);
+    lead = (code_of(0) < 15) ? 0 : NUM_CHAINS - 1;
+    wait_attack_ready(lead);
+    spike_size(lead, cycle + 2, 1);
+    wait_cycles(16);
+    wait_settled(4000);
+    reg_check(0, TOP_LOG_PTR);
+    reg_check(0, TOP_UPDATES);
+    read_log_tail(3);
+    set_all_signals(KIND_OFF, 0.0, 0);
+    wait_cycles(20);
+    set_chains(CHAIN_THR_LOW, 'h1000);
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_codes_zero(12000);
+    reg_check(0, TOP_LOG_PTR);
+
+    phase("close queue entries: linked chains hit 1 to 3 cycles apart, 12 rounds at delay 1,024 and 30 at 64");
+    set_chains(CHAIN_THR_HIGH, 8192);
+    reg_write(0, TOP_LINK_MASK, 'hF);
+    reg_write(0, TOP_MODE, 1);
+    sizes = '{1, 6, 12};
+    for (int round = 0; round < 42; round++) begin
+      int at;
+      if (round == 0) delay_change(1024);
+      if (round == 12) delay_change(64);
+      while (code_of(0) > 2) @(cycle_done);
+      for (int k = 0; k < NUM_CHAINS; k++) wait_attack_ready(k);
+      lead = random_range(0, NUM_CHAINS - 1);
+      at = cycle + 2;
+      for (int n = 0; n < 3; n++) begin
+        spike_size((lead + n) % NUM_CHAINS, at, sizes[n]);
+        at += random_range(1, 3);
+      end
+      wait_cycles(model.delay + 100);
+    end
+    wait_codes_zero(12000);
+    reg_write(0, TOP_MODE, 0);
+
+  endtask
+
   // Sustained traffic with steps on every chain; prints the figures
   task automatic random_event(int k);
     int choice;
@@ -1845,6 +2125,7 @@ module agc_top_tb;
   `AGC_RUN("loops", test_loops)
   `AGC_RUN("workload", test_workload)
   `AGC_RUN("random", test_random)
+  `AGC_RUN("limits", test_limits)
 
   initial begin
     #0.002;
