@@ -21,7 +21,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all macros chain-synth chain-floorplan chain-place chain-gp top-synth stamps \
-        chain-cts chain-grt chain-route chain-final \
+        chain-cts chain-grt chain-route chain-final chain-eco chain-views chain-records \
         check-withdrawn test-withdrawn check-floorplan test-check-floorplan \
         chain-report ci-flow early-chain early-top clean-chain clean-top FORCE
 
@@ -79,13 +79,51 @@ chain-cts: macros stamps
 
 chain-grt: macros stamps
 	$(ORFS_CHAIN) grt
-	@grep -E "^global_route:|GRT-0096" $(CHAIN_WORK)/logs/ihp-sg13g2/agc_chain/base/5_1_grt.log
+	@grep -E "^global_route:" $(CHAIN_WORK)/logs/ihp-sg13g2/agc_chain/base/5_1_grt.log
+	@grep -A9 "GRT-0096" $(CHAIN_WORK)/logs/ihp-sg13g2/agc_chain/base/5_1_grt.log | grep -E "^Total" | tail -1
 
 chain-route: macros stamps
 	$(ORFS_CHAIN) route
 
 chain-final: macros stamps
 	$(ORFS_CHAIN) finish
+
+# ECO on the routed partition
+# eco.tcl writes a patched database for the eco variant only when something
+# is left to fix, and the variant's final stage then runs on it.
+CHAIN_ECO := $(CHAIN_WORK)/results/ihp-sg13g2/agc_chain/eco
+
+chain-eco: chain-final
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/extract_$$corner.log $(CHAIN_FLOW)/extract.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+	    ECO_MODE=$$mode $(OPENROAD) -log $(CHAIN_WORK)/eco_$$mode.log $(CHAIN_FLOW)/eco.tcl || exit 1; \
+	    if [ $(CHAIN_ECO)/6_1_fill.odb -nt $(CHAIN_RESULTS)/6_final.odb ]; then break; fi; \
+	done
+	if [ $(CHAIN_ECO)/6_1_fill.odb -nt $(CHAIN_RESULTS)/6_final.odb ]; then \
+	    $(ORFS_CHAIN) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
+
+# Hand-off views for the top
+# Each corner gets a session of its own, so that no corner's clock-to-output
+# leaks into another corner's view.
+chain-views: chain-final
+	for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/views_$$corner.log $(CHAIN_FLOW)/views.tcl || exit 1; \
+	done
+	@ls -l $(CHAIN_RESULTS)/agc_chain.lef $(CHAIN_RESULTS)/agc_chain_*.lib $(CHAIN_RESULTS)/6_final.v
+
+# Run record of the routed partition
+CHAIN_RECORDS := $(BUILD)/chain_records
+
+chain-records: chain-final
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/report_final_$$corner.log $(CHAIN_FLOW)/report_final.tcl || exit 1; \
+	done
+	grep -c "violation type" $(CHAIN_WORK)/reports/ihp-sg13g2/agc_chain/base/5_route_drc.rpt \
+	    > $(CHAIN_RECORDS)/route_drc_count.txt || true
+	python3 scripts/layout_picture.py $(CHAIN_RESULTS)/6_final.def $(BUILD)/agc_chain_routed.png $(CHAIN_LEFS)
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHAIN_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -105,6 +143,53 @@ top-synth: macros
 	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
 	@grep -E "Chip area|cells$$" $(TOP_WORK)/reports/ihp-sg13g2/agc_top/base/synth_stat.txt | tail -3
 
+# Top layout
+# TOP_CHAIN_VIEWS names the folder of partition views that the top reads.
+
+.PHONY: top-stamps top-floorplan top-place top-cts top-route top-final flat-timing
+
+TOP_FLOW := flow/agc_top
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_CHAIN_VIEWS ?= $(CHAIN_RESULTS)
+TOP_STAGE_views := $(TOP_CHAIN_VIEWS)/agc_chain.lef $(TOP_CHAIN_VIEWS)/agc_chain_slow.lib \
+    $(TOP_CHAIN_VIEWS)/agc_chain_fast.lib
+TOP_STAGE_floorplan := $(TOP_FLOW)/config.mk $(TOP_FLOW)/sizes.tcl $(TOP_FLOW)/size_die.tcl \
+    $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/pins.tcl constraints/agc_top.sdc \
+    $(COMMON_FLOW)/make_tracks.tcl $(COMMON_FLOW)/fastroute.tcl \
+    $(COMMON_FLOW)/scan_replace.tcl $(COMMON_FLOW)/scan_util.tcl
+TOP_STAGE_macro_place := $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.tcl
+TOP_STAGE_tapcell := $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.tcl
+TOP_STAGE_pdn := $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.tcl
+TOP_STAGE_global_place := $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tcl
+TOP_STAGE_cts := $(TOP_FLOW)/clock_trunks.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/geometry.tcl
+TOP_STAGE_global_route := $(TOP_FLOW)/antennas.tcl
+TOP_STAGES := views floorplan macro_place tapcell pdn global_place cts global_route
+ORFS_TOP_LAYOUT = $(ORFS_TOP) CHAIN_VIEWS=$(abspath $(TOP_CHAIN_VIEWS)) STAMP_DIR=$(TOP_STAMPS)
+
+top-stamps: $(foreach stage,$(TOP_STAGES),$(TOP_STAMPS)/$(stage).sha)
+
+$(TOP_STAMPS)/%.sha: FORCE
+	@scripts/update_stamp.sh $@ $(TOP_STAGE_$*)
+
+top-floorplan: macros top-stamps
+	$(ORFS_TOP_LAYOUT) floorplan
+
+top-place: macros top-stamps
+	$(ORFS_TOP_LAYOUT) place
+
+top-cts: macros top-stamps
+	$(ORFS_TOP_LAYOUT) cts
+
+top-route: macros top-stamps
+	$(ORFS_TOP_LAYOUT) route
+
+top-final: macros top-stamps
+	$(ORFS_TOP_LAYOUT) finish
+
+# Flat timing across both levels
+flat-timing:
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(TOP_WORK)/flat_timing.log
+
 clean-top:
 	rm -rf $(TOP_WORK)
 
@@ -119,9 +204,11 @@ check-withdrawn:
 
 test-withdrawn:
 	@echo "test-withdrawn: a netlist naming the withdrawn macro must fail"
-	@if scripts/check_withdrawn_macro.sh tests/cases/withdrawn_macro.v; then \
+	@if scripts/check_withdrawn_macro.sh tests/cases/withdrawn_macro.v > $(BUILD)/test_withdrawn.log 2>&1; then \
 	    echo "test-withdrawn: FAIL, the check passed a bad netlist"; exit 1; \
-	else echo "test-withdrawn: PASS, the check failed as it should"; fi
+	elif ! grep -q "names RM_IHPSG13_2P_1024x32_c2_bm_bist" $(BUILD)/test_withdrawn.log; then \
+	    echo "test-withdrawn: FAIL, the check failed for another reason"; exit 1; \
+	else echo "test-withdrawn: PASS, the check failed on the withdrawn name"; fi
 
 # Floorplan and scan check
 
@@ -136,7 +223,9 @@ test-check-floorplan:
 	@if CHECK_DB=$(CHECK_DB) CHECK_CONFIG="$(CHAIN_FLOW)/config.mk $(CHAIN_FLOW)/synth.mk tests/cases/wrong_orientation.mk" \
 	    $(OPENROAD) -log $(CHAIN_WORK)/check_floorplan_bad.log scripts/check_floorplan.tcl; then \
 	    echo "test-check-floorplan: FAIL, the check passed a bad config"; exit 1; \
-	else echo "test-check-floorplan: PASS, the check failed as it should"; fi
+	elif ! grep -q "the settings say MX" $(CHAIN_WORK)/check_floorplan_bad.log; then \
+	    echo "test-check-floorplan: FAIL, the check failed for another reason"; exit 1; \
+	else echo "test-check-floorplan: PASS, the check failed on the bank orientation"; fi
 
 # Continuous integration
 
@@ -161,3 +250,50 @@ FORCE:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Gate-level checks
+# The partition's scan netlist is written from its latest placed database
+# until the final netlist exists. Give SCAN_TOP_NETLIST to shift the top's
+# chains through the partitions too.
+.PHONY: check-scan test-scan check-reset-x test-reset-x check-withdrawn-final test-withdrawn-final
+
+SCAN_NETLIST ?= $(firstword $(wildcard $(CHAIN_RESULTS)/3_6_place_repair_timing.odb) $(CHAIN_RESULTS)/3_place.odb)
+SCAN_TOP_NETLIST ?=
+
+check-scan:
+	tests/scan_shift/run.sh chain $(SCAN_NETLIST)
+	$(if $(SCAN_TOP_NETLIST),tests/scan_shift/run.sh top $(SCAN_TOP_NETLIST) $(SCAN_NETLIST))
+
+test-scan:
+	@echo "test-scan: a chain with a flop out of shift must fail"
+	@if SCAN_WORK=$(BUILD)/tests/scan_shift/bad_case tests/scan_shift/run.sh chain tests/cases/scan_enable_open.v; then \
+	    echo "test-scan: FAIL, the check passed a broken chain"; exit 1; \
+	else echo "test-scan: PASS, the check failed as it should"; fi
+
+check-reset-x:
+	CHAIN_NETLIST=$(CHAIN_RESULTS)/1_2_yosys.v tests/reset_x/run.sh chain
+	CHAIN_NETLIST=$(CHAIN_RESULTS)/1_2_yosys.v TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v tests/reset_x/run.sh top
+
+test-reset-x:
+	@echo "test-reset-x: a valid output from an unreset flop must fail"
+	@if CHAIN_NETLIST=tests/cases/reset_x_unreset_flop.v RESET_X_WORK=$(BUILD)/tests/reset_x/bad_case \
+	    tests/reset_x/run.sh chain; then \
+	    echo "test-reset-x: FAIL, the check passed an unreset output"; exit 1; \
+	else echo "test-reset-x: PASS, the check failed as it should"; fi
+
+FINAL_VIEWS := 1_2_yosys.v 6_final.v 6_final.gds
+WITHDRAWN_FINAL_FILES ?= $(foreach view,$(FINAL_VIEWS),$(CHAIN_RESULTS)/$(view) $(TOP_RESULTS)/$(view))
+
+check-withdrawn-final:
+	scripts/check_withdrawn_macro.sh $(WITHDRAWN_FINAL_FILES)
+
+test-withdrawn-final:
+	@echo "test-withdrawn-final: a final netlist naming the withdrawn macro and a missing GDS must fail"
+	@mkdir -p $(BUILD)/tests/withdrawn_final && rm -f $(BUILD)/tests/withdrawn_final/6_final.gds
+	@if $(MAKE) --no-print-directory check-withdrawn-final WITHDRAWN_FINAL_FILES="tests/cases/withdrawn_macro.v \
+	    $(BUILD)/tests/withdrawn_final/6_final.gds" 2>&1 | tee $(BUILD)/tests/withdrawn_final/check.log; then \
+	    echo "test-withdrawn-final: FAIL, the check passed bad final views"; exit 1; fi
+	@if grep -q "withdrawn_macro.v names" $(BUILD)/tests/withdrawn_final/check.log && \
+	    grep -q "6_final.gds is missing" $(BUILD)/tests/withdrawn_final/check.log; then \
+	    echo "test-withdrawn-final: PASS, the check failed on both files as it should"; \
+	else echo "test-withdrawn-final: FAIL, the check failed for another reason"; exit 1; fi

@@ -36,7 +36,12 @@ if {$mode eq "shift"} {
 }
 
 # Set drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written with SKIP_INPUT_DRIVERS set, because
+# write_timing_model would count the driver into every arc that the top
+# then times with its own.
+if {![info exists ::env(SKIP_INPUT_DRIVERS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Apply the on-chip variation

@@ -27,3 +27,23 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - not run
      - 708,369 synthesized
      - ``chain-place-1.rst``
+   * - chain-route-1
+     - ``agc_chain``, 2 carriers
+     - detailed route at 0 markers, antenna reroute unfinished
+     - +0.049 (global route, flow mode)
+     - 0
+     - -0.010 fast, +0.188 slow (global route)
+     - 0
+     - not run
+     - 406,790 cells + 389,780 macros
+     - ``chain-route-1.rst``
+   * - top-dev-1
+     - ``agc_top`` on early partition views
+     - routed, no GDS
+     - +1.629 (abstract), +0.379 (flat estimate)
+     - 0
+     - -0.572 (abstract), -0.032 (flat estimate)
+     - 0
+     - 0 router markers
+     - 8.11 mm2 die
+     - ``top-dev-1.rst``

@@ -55,6 +55,17 @@ make --no-print-directory test-check-floorplan CHECK_LEGAL=0 \
   CHECK_DB=build/agc_chain/results/ihp-sg13g2/agc_chain/base/3_3_place_gp.odb >"$log/test_check_floorplan.log" 2>&1
 result test_check_floorplan $?
 
+# Shift every scan chain and look for unknown outputs after reset
+echo "ci: scan shift and four-state reset simulations"
+make --no-print-directory check-scan SCAN_NETLIST=build/agc_chain/results/ihp-sg13g2/agc_chain/base/3_3_place_gp.odb >"$log/check_scan.log" 2>&1
+result check_scan $?
+make --no-print-directory test-scan >"$log/test_scan.log" 2>&1
+result test_scan $?
+make --no-print-directory check-reset-x >"$log/check_reset_x.log" 2>&1
+result check_reset_x $?
+make --no-print-directory test-reset-x >"$log/test_reset_x.log" 2>&1
+result test_reset_x $?
+
 # Collect the function checks
 echo "ci: waiting for the function checks"
 wait $top_pid

@@ -60,11 +60,8 @@ export POST_RESIZE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_FLOW)/connect_supplies.tcl
 
-# Clock tree
-# Liberty limits every net to a fanout of 8, clock nets included.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
+# Clock tree, routing and finishing
+include $(CHAIN_FLOW)/layout.mk
 
 # Rerun a stage when its scripts change
 # The root Makefile keeps a content stamp of each stage's own scripts.
@@ -78,4 +75,6 @@ $(CHAIN_RESULTS)/2_2_floorplan_macro.odb: $(STAMP_DIR)/macro_place.sha
 $(CHAIN_RESULTS)/2_3_floorplan_tapcell.odb: $(STAMP_DIR)/tapcell.sha
 $(CHAIN_RESULTS)/2_4_floorplan_pdn.odb: $(STAMP_DIR)/pdn.sha
 $(CHAIN_RESULTS)/3_3_place_gp.odb: $(STAMP_DIR)/global_place.sha
+$(CHAIN_RESULTS)/4_1_cts.odb: $(STAMP_DIR)/cts.sha
+$(CHAIN_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/global_route.sha
 endif

@@ -1,0 +1,245 @@
+# Flat timing across agc_top and agc_chain
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set top_results $root/build/agc_top/results/ihp-sg13g2/agc_top/base
+set chain_results $root/build/agc_chain/results/ihp-sg13g2/agc_chain/base
+set out $root/build/agc_top/flat_timing
+
+# Take other result folders when they are given
+# FLAT_TOP_RESULTS and FLAT_CHAIN_RESULTS must hold 6_final.v and 6_final.spef.
+if {[info exists ::env(FLAT_TOP_RESULTS)]} {
+    set top_results $::env(FLAT_TOP_RESULTS)
+}
+if {[info exists ::env(FLAT_CHAIN_RESULTS)]} {
+    set chain_results $::env(FLAT_CHAIN_RESULTS)
+}
+if {[info exists ::env(FLAT_OUT)]} {
+    set out $::env(FLAT_OUT)
+}
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macros $root/build/macros/lib
+set chains {u_chain0 u_chain1 u_chain2 u_chain3}
+
+proc fail {message} {
+    puts "flat_timing: FAIL $message"
+    exit 1
+}
+
+# Run each mode in a session of its own
+# Both modes read the same SDC with different case analysis, which OpenSTA
+# can't take back within a session.
+if {![info exists ::env(FLAT_MODE)]} {
+    set failed {}
+    foreach mode {func shift} {
+        puts "flat_timing: $mode mode"
+        set ::env(FLAT_MODE) $mode
+        if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr}]} {
+            lappend failed $mode
+        }
+    }
+    unset ::env(FLAT_MODE)
+    if {[llength $failed]} {
+        fail "modes $failed"
+    }
+    puts "flat_timing: both modes reported in $out"
+    exit 0
+}
+set mode $::env(FLAT_MODE)
+file mkdir $out
+
+# Check that every input is there
+set files [dict create \
+    top_netlist $top_results/6_final.v top_spef $top_results/6_final.spef \
+    chain_netlist $chain_results/6_final.v chain_spef $chain_results/6_final.spef \
+    sdc $root/constraints/agc_top.sdc]
+dict for {key path} $files {
+    if {![file readable $path]} {
+        fail "$key $path is missing"
+    }
+}
+
+# Load both corners
+# The partition is read as its netlist, so its Liberty view stays out.
+define_corners slow fast
+foreach lib [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        $macros/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+        $macros/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+        $macros/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib] {
+    read_liberty -corner slow $lib
+}
+foreach lib [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $macros/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+        $macros/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+        $macros/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib] {
+    read_liberty -corner fast $lib
+}
+
+# Read the layout views in openroad, which links into a database
+if {[info commands read_lef] ne ""} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+        read_lef $root/build/macros/lef/$macro.lef
+    }
+}
+
+# Link the top over the partition netlist
+# The partition netlist is read once and serves all four instances.
+read_verilog [dict get $files chain_netlist]
+read_verilog [dict get $files top_netlist]
+link_design agc_top
+puts "flat_timing: linked agc_top with [llength $chains] partitions"
+
+# Annotate each level
+read_spef [dict get $files top_spef]
+foreach chain $chains {
+    read_spef -path $chain [dict get $files chain_spef]
+}
+
+# Read the constraints with the tree built
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc [dict get $files sdc]
+
+# Report setup and hold at each corner
+set report $out/$mode.txt
+set channel [open $report w]
+foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack -group_path_count 1]
+        if {![llength $paths]} {
+            close $channel
+            fail "no $check path at the $corner corner in $mode mode"
+        }
+        set path [lindex $paths 0]
+        set line [format "%s %s %s WNS %.3f ns, %s to %s" $mode $corner $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        puts "flat_timing: $line"
+        puts $channel $line
+    }
+}
+close $channel
+report_tns -max -digits 3 > $out/${mode}_tns_setup.txt
+report_tns -min -digits 3 > $out/${mode}_tns_hold.txt
+report_checks -corner slow -path_delay max -group_path_count 10 -format end > $out/${mode}_slow_setup.txt
+report_checks -corner fast -path_delay min -group_path_count 10 -format end > $out/${mode}_fast_hold.txt
+report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 3 > $out/${mode}_slow_worst.txt
+foreach name [list ${mode}_tns_setup ${mode}_tns_hold ${mode}_slow_setup ${mode}_fast_hold ${mode}_slow_worst] {
+    if {[file size $out/$name.txt] == 0} {
+        fail "report $name is empty"
+    }
+}
+
+# Mean, spread and count of clock arrivals over a set of clock pins, in ns
+proc arrival_summary {pins clock corner} {
+    set times {}
+    foreach pin $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrivals $clock $corner]} {
+            lappend times [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+        }
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+# Index the register clock pins by instance
+set ::register_clock [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set ::register_clock [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
+# Clock pins of the registers that a set of ports reaches
+proc port_registers {ports} {
+    set pins {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            set ends [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set ends [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach end $ends {
+            set inst [get_cells -quiet -of_objects $end]
+            if {$inst ne "" && [dict exists $::register_clock [get_full_name $inst]]} {
+                lappend pins [dict get $::register_clock [get_full_name $inst]]
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Leaf pin that drives the net on a partition pin
+proc pin_driver {pin} {
+    foreach net [get_nets -quiet -of_objects [get_pins $pin]] {
+        foreach candidate [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            if {![get_property $candidate is_hierarchical]} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+
+# Report port-register skew and partition insertion delay
+set clock_report $out/${mode}_clocks.txt
+set channel [open $clock_report w]
+set port_groups [dict create \
+    decimator [get_ports {dec*_valid dec*_i[*] dec*_q[*]}] \
+    channelizer [get_ports {chz*}] \
+    reports [get_ports {rpt*}] \
+    gain_port [get_ports {rf_strobe rf_atten[*]}] \
+    ring [get_ports {ring_in_frame ring_in_data[*] ring_out_frame ring_out_data[*]}]]
+dict for {group ports} $port_groups {
+    set clock [expr {$group eq "ring" ? "ring_clk" : "sample_clk"}]
+    set pins [port_registers $ports]
+    foreach corner {slow fast} {
+        set summary [arrival_summary $pins $clock $corner]
+        if {![llength $summary]} {
+            close $channel
+            fail "no $clock arrival at the $group port registers at the $corner corner"
+        }
+        lassign $summary mean low high count
+        set line [format "%s %s port registers %s: %d, mean %.3f ns, skew %.3f ns" \
+            $mode $corner $group $count $mean [expr {$high - $low}]]
+        puts "flat_timing: $line"
+        puts $channel $line
+    }
+}
+foreach clock {sample_clk ring_clk} {
+    foreach corner {slow fast} {
+        set means {}
+        foreach chain $chains {
+            set pins {}
+            dict for {name pin} $::register_clock {
+                if {[string match "$chain/*" $name]} {
+                    lappend pins $pin
+                }
+            }
+            set summary [arrival_summary $pins $clock $corner]
+            if {![llength $summary]} {
+                close $channel
+                fail "no $clock arrival inside $chain at the $corner corner"
+            }
+            lassign $summary mean low high count
+            set driver [pin_driver $chain/$clock]
+            set edge "none"
+            if {$driver ne ""} {
+                set edge [format "%.3f ns" [lindex [arrival_summary [list $driver] $clock $corner] 0]]
+            }
+            set line [format "%s %s %s %s: pin %s, registers mean %.3f ns from %.3f to %.3f" \
+                $mode $corner $clock $chain $edge $mean $low $high]
+            puts "flat_timing: $line"
+            puts $channel $line
+            lappend means $mean
+        }
+        set line [format "%s %s %s spread of the partition means %.3f ns" $mode $corner $clock \
+            [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+        puts "flat_timing: $line"
+        puts $channel $line
+    }
+}
+close $channel
+puts "flat_timing: $mode mode done"
