@@ -69,7 +69,11 @@ Other targets:
 | `make macros` | the run-time macro set under `build/macros`, without the withdrawn 1,024x32 macro |
 | `make chain-place` | `agc_chain` through detailed placement |
 | `make top-synth` | `agc_top` synthesized with the partitions as hardened blocks |
-| `make check-withdrawn` | the withdrawn-macro check on the netlists |
+| `make chain-cts`, `chain-grt`, `chain-route`, `chain-final`, `chain-eco`, `chain-views` | the partition's later stages, its ECO stage and its hand-off views |
+| `make top-floorplan` to `make top-final` | the top's stages on the partition views |
+| `make flat-timing` | setup and hold across both levels from the final netlists and SPEF |
+| `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
+| `make check-withdrawn`, `make check-withdrawn-final` | the withdrawn-macro check on the synthesized and final views |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 30 s) |
 
 `build/` is a link to a folder outside the checkout on the development machine and a plain folder
