@@ -89,41 +89,56 @@ chain-final: macros stamps
 	$(ORFS_CHAIN) finish
 
 # ECO on the routed partition
-# eco.tcl writes a patched database for the eco variant only when something
-# is left to fix, and the variant's final stage then runs on it.
+# eco.tcl writes a patched database for the eco variant when something is
+# left to fix, and the variant's final stage then runs on it. With nothing to
+# fix the routed database is taken over unchanged, so that the eco variant is
+# always the partition's final result.
 CHAIN_ECO := $(CHAIN_WORK)/results/ihp-sg13g2/agc_chain/eco
 
-chain-eco: chain-final
-	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/extract_$$corner.log $(CHAIN_FLOW)/extract.tcl || exit 1; \
-	done
-	for mode in func shift; do \
-	    ECO_MODE=$$mode $(OPENROAD) -log $(CHAIN_WORK)/eco_$$mode.log $(CHAIN_FLOW)/eco.tcl || exit 1; \
-	    if [ $(CHAIN_ECO)/6_1_fill.odb -nt $(CHAIN_RESULTS)/6_final.odb ]; then break; fi; \
-	done
-	if [ $(CHAIN_ECO)/6_1_fill.odb -nt $(CHAIN_RESULTS)/6_final.odb ]; then \
-	    $(ORFS_CHAIN) FLOW_VARIANT=eco do-6_report do-gds; \
+chain-eco: $(CHAIN_ECO)/6_final.odb
+
+$(CHAIN_ECO)/6_final.odb: $(CHAIN_RESULTS)/6_final.odb $(CHAIN_FLOW)/eco.tcl
+	rm -rf $(CHAIN_ECO) $(CHAIN_WORK)/results/ihp-sg13g2/agc_chain/views/eco_*
+	ECO_MODE=func $(OPENROAD) -log $(CHAIN_WORK)/eco_func.log $(CHAIN_FLOW)/eco.tcl
+	if [ -f $(CHAIN_ECO)/6_1_fill.odb ]; then \
+	    ECO_MODE=shift VIEW_DB=$(CHAIN_ECO)/6_1_fill.odb $(OPENROAD) -log $(CHAIN_WORK)/eco_shift.log $(CHAIN_FLOW)/eco.tcl; \
+	else \
+	    ECO_MODE=shift $(OPENROAD) -log $(CHAIN_WORK)/eco_shift.log $(CHAIN_FLOW)/eco.tcl; \
 	fi
+	if [ ! -f $(CHAIN_ECO)/6_1_fill.odb ]; then \
+	    mkdir -p $(CHAIN_ECO) && cp $(CHAIN_RESULTS)/6_final.odb $(CHAIN_ECO)/6_1_fill.odb && \
+	    cp $(CHAIN_RESULTS)/6_final.sdc $(CHAIN_ECO)/6_1_fill.sdc; \
+	fi
+	$(ORFS_CHAIN) FLOW_VARIANT=eco do-6_report do-gds
+	@grep -h "^eco.tcl" $(CHAIN_WORK)/eco_func.log $(CHAIN_WORK)/eco_shift.log
+
+$(CHAIN_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory chain-final
 
 # Hand-off views for the top
 # Each corner gets a session of its own, so that no corner's clock-to-output
-# leaks into another corner's view.
-chain-views: chain-final
+# leaks into another corner's view. The views come from the eco variant.
+chain-views: $(CHAIN_ECO)/agc_chain_fast.lib
+
+$(CHAIN_ECO)/agc_chain_fast.lib: $(CHAIN_ECO)/6_final.odb $(CHAIN_FLOW)/views.tcl
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/views_$$corner.log $(CHAIN_FLOW)/views.tcl || exit 1; \
+	    CHAIN_RESULTS=$(CHAIN_ECO) VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/views_$$corner.log \
+	        $(CHAIN_FLOW)/views.tcl || exit 1; \
 	done
-	@ls -l $(CHAIN_RESULTS)/agc_chain.lef $(CHAIN_RESULTS)/agc_chain_*.lib $(CHAIN_RESULTS)/6_final.v
+	@ls -l $(CHAIN_ECO)/agc_chain.lef $(CHAIN_ECO)/agc_chain_*.lib $(CHAIN_ECO)/6_final.v
 
 # Run record of the routed partition
 CHAIN_RECORDS := $(BUILD)/chain_records
 
-chain-records: chain-final
+chain-records: chain-views
+	mkdir -p $(CHAIN_RECORDS)
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/report_final_$$corner.log $(CHAIN_FLOW)/report_final.tcl || exit 1; \
+	    CHAIN_RESULTS=$(CHAIN_ECO) VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/report_final_$$corner.log \
+	        $(CHAIN_FLOW)/report_final.tcl || exit 1; \
 	done
 	grep -c "violation type" $(CHAIN_WORK)/reports/ihp-sg13g2/agc_chain/base/5_route_drc.rpt \
 	    > $(CHAIN_RECORDS)/route_drc_count.txt || true
-	python3 scripts/layout_picture.py $(CHAIN_RESULTS)/6_final.def $(BUILD)/agc_chain_routed.png $(CHAIN_LEFS)
+	python3 scripts/layout_picture.py $(CHAIN_ECO)/6_final.def $(CHAIN_RECORDS)/agc_chain_final.png $(CHAIN_LEFS)
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHAIN_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -150,7 +165,7 @@ top-synth: macros
 
 TOP_FLOW := flow/agc_top
 TOP_STAMPS := $(TOP_WORK)/stamps
-TOP_CHAIN_VIEWS ?= $(CHAIN_RESULTS)
+TOP_CHAIN_VIEWS ?= $(CHAIN_ECO)
 TOP_STAGE_views := $(TOP_CHAIN_VIEWS)/agc_chain.lef $(TOP_CHAIN_VIEWS)/agc_chain_slow.lib \
     $(TOP_CHAIN_VIEWS)/agc_chain_fast.lib
 TOP_STAGE_floorplan := $(TOP_FLOW)/config.mk $(TOP_FLOW)/sizes.tcl $(TOP_FLOW)/size_die.tcl \

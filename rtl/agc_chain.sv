@@ -77,6 +77,7 @@ module agc_chain
   logic [GAIN_W-1:0]                   gain_value;
   logic                                hold_start;
   logic                                comp_ready;
+  logic                                report_ready;
   logic [CODE_W-1:0]                   wanted;
   logic                                busy;
   logic [CODE_W-1:0]                   code_at_mult;
@@ -238,15 +239,16 @@ module agc_chain
     .gain_value     (gain_value),
     .hold_start     (hold_start),
     .comp_ready     (comp_ready),
+    .report_ready   (report_ready),
     .wanted         (wanted),
     .busy           (busy),
     .code_at_mult   (code_at_mult),
     .queue_count    (queue_count)
   );
 
-  // Run the carrier loops. Reports wait for the first apply after reset,
-  // as the gain words stay invalid until then.
-  assign report_valid = rpt_valid_q && comp_ready;
+  // Run the carrier loops. Reports wait for the hold of the first apply
+  // after reset, as the gain words stay invalid until then.
+  assign report_valid = rpt_valid_q && report_ready;
 
   for (genvar n = 0; n < NUM_CARRIERS; n++) begin : g_loop
     agc_carrier_loop #(

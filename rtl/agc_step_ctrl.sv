@@ -24,6 +24,7 @@ module agc_step_ctrl
   output logic [GAIN_W-1:0]                gain_value,
   output logic                             hold_start,
   output logic                             comp_ready,
+  output logic                             report_ready,
   output logic [CODE_W-1:0]                wanted,
   output logic                             busy,
   output logic [CODE_W-1:0]                code_at_mult,
@@ -80,6 +81,8 @@ module agc_step_ctrl
   logic [GAIN_W-1:0]  gain_value_q;
   logic [CODE_W-1:0]  code_at_mult_q;
   logic               comp_ready_q;
+  logic               hold_start_q;
+  logic               report_ready_q;
   logic               busy_q;
   logic [CODE_W-1:0]  force_q;
   logic [CODE_W-1:0]  force_code;
@@ -289,6 +292,22 @@ module agc_step_ctrl
     end
   end
 
+  // Start the loop hold a cycle after the load
+  // The hold then covers the reports from two cycles before the first
+  // compensated sample leaves. Reports are taken only after the first hold
+  // has started, so none from before the recovery update reaches a loop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_start_q   <= 1'b0;
+      report_ready_q <= 1'b0;
+    end else begin
+      hold_start_q <= gain_load_q;
+      if (hold_start_q) begin
+        report_ready_q <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     gain_value_q <= comp_table[head_code];
   end
@@ -372,8 +391,9 @@ module agc_step_ctrl
   assign code_at_input  = code_at_input_q;
   assign gain_load      = gain_load_q;
   assign gain_value     = gain_value_q;
-  assign hold_start     = gain_load_q;
+  assign hold_start     = hold_start_q;
   assign comp_ready     = comp_ready_q;
+  assign report_ready   = report_ready_q;
   assign wanted         = wanted_q;
   assign busy           = busy_q;
   assign code_at_mult   = code_at_mult_q;

@@ -2,7 +2,7 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set top_results $root/build/agc_top/results/ihp-sg13g2/agc_top/base
-set chain_results $root/build/agc_chain/results/ihp-sg13g2/agc_chain/base
+set chain_results $root/build/agc_chain/results/ihp-sg13g2/agc_chain/eco
 set out $root/build/agc_top/flat_timing
 
 # Take other result folders when they are given

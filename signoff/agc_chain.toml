@@ -3,8 +3,8 @@ design = "designs/agc_chain.json"
 
 [files]
 synth = "build/agc_chain/results/ihp-sg13g2/agc_chain/base/1_2_yosys.v"
-odb = "build/agc_chain/results/ihp-sg13g2/agc_chain/base/6_final.odb"
-gds = "build/agc_chain/results/ihp-sg13g2/agc_chain/base/6_final.gds"
+odb = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/6_final.odb"
+gds = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/6_final.gds"
 
 # Modes
 [[mode]]
@@ -89,8 +89,8 @@ reason = "four-phase request and acknowledge of the ring access, and the ready f
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.hold_write_q", "u_ring_node.hold_addr_q", "u_ring_node.hold_data_q", "u_ring_node.rdata_hold_q"]
-reason = "address, data and read data held while the synchronized request or acknowledge stands"
+from = ["u_ring_node.reg_write", "u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.rdata_hold_q"]
+reason = "write flag, address, data and read data held while the synchronized request or acknowledge stands; synthesis names the first three registers (hold_write_q, hold_addr_q, hold_data_q in the RTL) after the outputs they drive"
 
 # Resets
 [[crossing]]

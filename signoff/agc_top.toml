@@ -41,9 +41,9 @@ lib = { slow = "build/macros/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C
 # Hardened partition, placed four times
 [[macro]]
 name = "agc_chain"
-lef = "build/agc_chain/results/ihp-sg13g2/agc_chain/base/agc_chain.lef"
-gds = "build/agc_chain/results/ihp-sg13g2/agc_chain/base/6_final.gds"
-lib = { slow = "build/agc_chain/results/ihp-sg13g2/agc_chain/base/agc_chain_slow.lib", typical = "build/agc_chain/results/ihp-sg13g2/agc_chain/base/agc_chain_typ.lib", fast = "build/agc_chain/results/ihp-sg13g2/agc_chain/base/agc_chain_fast.lib" }
+lef = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain.lef"
+gds = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/6_final.gds"
+lib = { slow = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain_slow.lib", typical = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain_typ.lib", fast = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain_fast.lib" }
 
 # Clock crossings of the ring handshake
 [[crossing]]
@@ -53,8 +53,8 @@ reason = "four-phase request and acknowledge of the ring access, and the ready f
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.hold_write_q", "u_ring_node.hold_addr_q", "u_ring_node.hold_data_q", "u_ring_node.rdata_hold_q"]
-reason = "address, data and read data held while the synchronized request or acknowledge stands"
+from = ["u_ring_node.reg_write", "u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.rdata_hold_q"]
+reason = "write flag, address, data and read data held while the synchronized request or acknowledge stands; synthesis names the first three registers (hold_write_q, hold_addr_q, hold_data_q in the RTL) after the outputs they drive"
 
 # Resets
 [[crossing]]

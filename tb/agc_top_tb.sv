@@ -10,6 +10,7 @@ module agc_top_tb;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RESET_MIN_NS   = 4.0 * RING_PERIOD_NS + 0.1;
   localparam int  RING_RESET_CYCLES = 3;
+  localparam real RESET_CHECK_NS = 2.0;
   localparam int  EXPECT_OK      = 0;
   localparam int  EXPECT_ERROR   = 1;
   localparam int  EXPECT_EITHER  = 2;
@@ -580,6 +581,94 @@ module agc_top_tb;
     ->ring_done;
   end
 
+  // Reset values at the assertion
+  // Both resets are asserted asynchronously, so ring_out_*, chzN_valid and chzN_gain_valid are judged
+  // 2 ns after each assertion, before a clock edge of their domain could reload them, and from then
+  // until the release. rf_strobe and rf_atten have a synchronous reset and are left to the cycle checks.
+  // In scan mode the sample reset acts only from the next edge, which the scan-mode test checks.
+  realtime last_ring_edge = 0.0;
+  bit sample_outputs_busy = 1'b0;
+  logic ring_frame_held = 1'b0;
+  logic [7:0] ring_data_held = 8'h00;
+  int sample_busy_checks = 0;
+  int ring_frame_checks = 0;
+  int ring_data_checks = 0;
+
+  always @(posedge ring_clk) last_ring_edge = $realtime;
+
+  function automatic bit sample_outputs_clear();
+    for (int k = 0; k < NUM_CHAINS; k++)
+      if (chz_valid[k] !== 1'b0 || gain_valid[k] !== 1'b0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string sample_outputs_text();
+    string text;
+    text = "";
+    for (int k = 0; k < NUM_CHAINS; k++)
+      text = {text, $sformatf(" chz%0d_valid %b chz%0d_gain_valid %b", k, chz_valid[k], k, gain_valid[k])};
+    return text;
+  endfunction
+
+  // Keep the outputs as they were before the assertion, which clears them in the same time step
+  always @(chz_valid[0], chz_valid[1], chz_valid[2], chz_valid[3], gain_valid[0], gain_valid[1], gain_valid[2],
+           gain_valid[3], posedge sample_rst_n)
+    if (sample_rst_n === 1'b1) sample_outputs_busy = !sample_outputs_clear();
+
+  always @(ring_out_frame, ring_out_data, posedge ring_rst_n)
+    if (ring_rst_n === 1'b1) begin
+      ring_frame_held = ring_out_frame;
+      ring_data_held = ring_out_data;
+    end
+
+  always @(negedge sample_rst_n) begin : sample_assert_check
+    realtime asserted;
+    bit busy;
+    asserted = $realtime;
+    busy = sample_outputs_busy;
+    if (scan_mode !== 1'b1) begin
+      #(RESET_CHECK_NS);
+      if (sample_rst_n === 1'b0) begin
+        if (!sample_outputs_clear())
+          fail($sformatf("sample_rst_n asserted at %0.1f ns, %0.1f ns later%s", asserted, RESET_CHECK_NS,
+                         sample_outputs_text()));
+        if (busy && last_sample_edge < asserted) sample_busy_checks++;
+      end
+      while (sample_rst_n === 1'b0) begin
+        @(chz_valid[0], chz_valid[1], chz_valid[2], chz_valid[3], gain_valid[0], gain_valid[1], gain_valid[2],
+          gain_valid[3], sample_rst_n);
+        if (sample_rst_n === 1'b0 && !sample_outputs_clear())
+          fail($sformatf("sample_rst_n asserted at %0.1f ns, at %0.1f ns%s", asserted, $realtime,
+                         sample_outputs_text()));
+      end
+    end
+  end
+
+  always @(negedge ring_rst_n) begin : ring_assert_check
+    realtime asserted;
+    logic frame;
+    logic [7:0] data;
+    asserted = $realtime;
+    frame = ring_frame_held;
+    data = ring_data_held;
+    if (scan_mode !== 1'b1) begin
+      #(RESET_CHECK_NS);
+      if (ring_rst_n === 1'b0) begin
+        if (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00)
+          fail($sformatf("ring_rst_n asserted at %0.1f ns, %0.1f ns later ring_out_frame %b ring_out_data 0x%02h",
+                         asserted, RESET_CHECK_NS, ring_out_frame, ring_out_data));
+        if (frame === 1'b1 && last_ring_edge < asserted) ring_frame_checks++;
+        if (data !== 8'h00 && last_ring_edge < asserted) ring_data_checks++;
+      end
+      while (ring_rst_n === 1'b0) begin
+        @(ring_out_frame, ring_out_data, ring_rst_n);
+        if (ring_rst_n === 1'b0 && (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00))
+          fail($sformatf("ring_rst_n asserted at %0.1f ns, at %0.1f ns ring_out_frame %b ring_out_data 0x%02h",
+                         asserted, $realtime, ring_out_frame, ring_out_data));
+      end
+    end
+  end
+
   bit model_writes = 1'b1;
   bit check_reads = 1'b1;
   int log_offset = 0;
@@ -878,6 +967,81 @@ module agc_top_tb;
     #(length_ns);
     if (sample) sample_rst_n = 1'b1;
     if (ring) ring_rst_n = 1'b1;
+  endtask
+
+  // Sample reset in a cycle with every chzN_valid and chzN_gain_valid high, offset_ns after its edge
+  task automatic sample_reset_in_traffic(real offset_ns);
+    int limit;
+    int judged;
+    bit busy;
+    limit = cycle + 400;
+    busy = 1'b0;
+    while (!busy) begin
+      @(cycle_done);
+      #(offset_ns);
+      busy = 1'b1;
+      for (int k = 0; k < NUM_CHAINS; k++) if (chz_valid[k] !== 1'b1 || gain_valid[k] !== 1'b1) busy = 1'b0;
+      if (cycle > limit) fail("no cycle with every chzN_valid and chzN_gain_valid high in 400 cycles");
+    end
+    judged = sample_busy_checks;
+    sample_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    sample_rst_n = 1'b1;
+    if (sample_busy_checks == judged)
+      fail("sample reset in traffic was not judged before the next sample_clk edge");
+  endtask
+
+  // Assert a ring reset offset_ns into the cycle in which byte 'bytes' of a returning read is on ring_out_*
+  task automatic ring_reset_in_frame(int node, int address, int bytes, real offset_ns);
+    int value;
+    int judged;
+    bit error;
+    bit lost;
+    judged = ring_frame_checks;
+    fork
+      ring_access(node, 1'b0, address, 0, EXPECT_EITHER, value, error, lost);
+      begin
+        @(ring_done);
+        while (frame_open && rx_count < bytes) @(ring_done);
+        #(offset_ns);
+        ring_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    if (!lost) fail($sformatf("frame to node %0d survived a ring reset after %0d returned bytes", node, bytes));
+    if (ring_frame_checks == judged)
+      fail($sformatf("ring reset after %0d returned bytes of a frame to node %0d did not meet ring_out_frame high before the next ring_clk edge",
+                     bytes, node));
+    wait_ring(RING_RESET_CYCLES);
+  endtask
+
+  // Assert a ring reset offset_ns into a cycle in which a node executes a read and ring_out_data is not 0
+  task automatic ring_reset_in_execution(int node, int address, real offset_ns, output logic [7:0] data);
+    int value;
+    bit error;
+    bit lost;
+    bit found;
+    found = 1'b0;
+    data = 8'h00;
+    fork
+      ring_access(node, 1'b0, address, 0, EXPECT_EITHER, value, error, lost);
+      begin
+        @(ring_done);
+        while (frame_open && !found) begin
+          @(ring_done);
+          #(offset_ns);
+          found = frame_open && tx_left == 0 && rx_count == 0 && ring_out_frame === 1'b0 && ring_out_data !== 8'h00;
+        end
+        if (found) begin
+          data = ring_out_data;
+          ring_rst_n = 1'b0;
+          #(RESET_MIN_NS);
+          ring_rst_n = 1'b1;
+        end
+      end
+    join
+    wait_ring(RING_RESET_CYCLES);
   endtask
 
   // Resets start high so that their synchronizers see a falling edge from the start state
@@ -1254,6 +1418,7 @@ module agc_top_tb;
     bit lost;
     int trip;
     int first;
+    int data_checks;
     start_up();
     phase("resets: holds at the floor, analog latency 40, tones on every chain");
     set_chains(CHAIN_ATTACK_HOLD, 150);
@@ -1284,6 +1449,19 @@ module agc_top_tb;
     for (int k = 0; k < NUM_CHAINS; k++) reg_expect(k + 1, CHAIN_ANALOG_LATENCY, 255);
     wait_comp_ready();
     wait_cycles(100);
+
+    phase("sample resets with every chzN_valid and chzN_gain_valid high, judged 2 ns after the assertion");
+    for (int n = 0; n < 3; n++) begin
+      for (int k = 0; k < NUM_CHAINS; k++) report_percent[k] = 100;
+      wait_cycles(8);
+      sample_reset_in_traffic(0.1 + real'(n) * (period_ns - RESET_CHECK_NS - 0.5) / 2.0);
+
+      // Keep the reports running through the recovery, which must ignore them until its hold starts
+      wait_recovery();
+      wait_comp_ready();
+      wait_cycles(model.delay + 200);
+    end
+    phase($sformatf("%0d sample resets judged on a high chzN_valid or chzN_gain_valid so far", sample_busy_checks));
 
     phase("finding 9: sample reset in the strobe cycle");
     set_chains(CHAIN_ATTACK_HOLD, 150);
@@ -1384,6 +1562,23 @@ module agc_top_tb;
       wait_ring(16);
       reg_check(NUM_CHAINS, CHAIN_ID);
     end
+
+    phase("ring resets while a frame returns on ring_out_*, judged 2 ns after the assertion");
+    data_checks = ring_data_checks;
+    for (int n = 0; n < 12; n++)
+      ring_reset_in_frame((n < 6) ? NUM_CHAINS : 0, (n < 6) ? CHAIN_ID : TOP_ID, 1 + n % 6, 1.5 + 3.0 * real'(n));
+    if (ring_data_checks == data_checks) fail("no ring reset in a returning frame met a non-zero byte on ring_out_data");
+    reg_check(NUM_CHAINS, CHAIN_ID);
+
+    phase("ring resets while chain 3 and the top execute a read, with ring_out_frame low");
+    for (int n = 0; n < 2; n++) begin
+      logic [7:0] data;
+      ring_reset_in_execution((n == 0) ? NUM_CHAINS : 0, (n == 0) ? CHAIN_ID : TOP_ID, 7.0, data);
+      phase($sformatf("ring_out_data 0x%02h with ring_out_frame low before the reset", data));
+    end
+    reg_check(1, CHAIN_ID);
+    phase($sformatf("%0d ring resets judged on ring_out_frame high and %0d on a non-zero ring_out_data so far",
+                    ring_frame_checks, ring_data_checks));
 
     phase("sample reset swept in 2 ns steps across the access of a write to chain 0");
     set_all_signals(KIND_OFF, 0.0, 0);

@@ -34,7 +34,7 @@ dict for {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVi
 # Extract with the kit's rules and spread the capacitance for the corner
 # The rules are nominal. Sign-off takes 12% more capacitance at the slow
 # corner and 12% less at the fast one, and so does this.
-set spef_dir [file join [file dirname $results] views]
+set spef_dir [file join [file dirname $results] views [file tail $results]]
 file mkdir $spef_dir
 set spef $spef_dir/agc_chain_$corner.spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {

@@ -4,6 +4,12 @@
 # Liberty limits every net to a fanout of 8, clock nets included.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The stock tree gives its root nets double spacing. In chain-route-1 two such
+# nets kept two or three shorts through 41 detailed-route iterations, so the
+# tree is built without the rule. CTS_ARGS replaces the settings above, which
+# are repeated here as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+    -sink_clustering_size 8 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow erases SDC_FILE before the clock tree stage, so the hook gets the
 # constraints under a name of its own.

@@ -53,9 +53,21 @@ dict for {root members} $flops {
         set first [expr {$index * $total / [llength $chains]}]
         set last [expr {($index + 1) * $total / [llength $chains] - 1}]
         incr index
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set head [[$block findInst u_chain0] findITerm "scan_in\[$chain\]"]
-        if {$net eq "NULL" || [$head getNet] ne $net} {
+        set net [$head getNet]
+
+        # Follow back through the buffers that timing-driven placement adds
+        set source $net
+        while {$source ne "NULL" && $source ne $port_net} {
+            set driver [$source getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                set source NULL
+                break
+            }
+            set source [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$port_net eq "NULL" || $source ne $port_net} {
             error "scan_stitch: scan_in\[$chain\] does not reach u_chain0"
         }
         set ordered [snake [lrange $members $first $last]]
