@@ -97,20 +97,26 @@ CHAIN_ECO := $(CHAIN_WORK)/results/ihp-sg13g2/agc_chain/eco
 
 chain-eco: $(CHAIN_ECO)/6_final.odb
 
-$(CHAIN_ECO)/6_final.odb: $(CHAIN_RESULTS)/6_final.odb $(CHAIN_FLOW)/eco.tcl
-	rm -rf $(CHAIN_ECO) $(CHAIN_WORK)/results/ihp-sg13g2/agc_chain/views/eco_*
-	ECO_MODE=func $(OPENROAD) -log $(CHAIN_WORK)/eco_func.log $(CHAIN_FLOW)/eco.tcl
-	if [ -f $(CHAIN_ECO)/6_1_fill.odb ]; then \
-	    ECO_MODE=shift VIEW_DB=$(CHAIN_ECO)/6_1_fill.odb $(OPENROAD) -log $(CHAIN_WORK)/eco_shift.log $(CHAIN_FLOW)/eco.tcl; \
-	else \
-	    ECO_MODE=shift $(OPENROAD) -log $(CHAIN_WORK)/eco_shift.log $(CHAIN_FLOW)/eco.tcl; \
-	fi
+CHAIN_ECO_VIEWS := $(CHAIN_WORK)/results/ihp-sg13g2/agc_chain/views
+
+$(CHAIN_ECO)/6_final.odb: $(CHAIN_RESULTS)/6_final.odb $(CHAIN_FLOW)/eco.tcl $(CHAIN_FLOW)/extract.tcl
+	rm -rf $(CHAIN_ECO) $(CHAIN_ECO_VIEWS)/eco_*
+	database=$(CHAIN_RESULTS)/6_final.odb; \
+	for round in func_1 func_2 func_3 shift_1; do \
+	    for corner in slow typ fast; do \
+	        VIEW_DB=$$database EXTRACT_DIR=$(CHAIN_ECO_VIEWS)/eco_$$round VIEW_CORNER=$$corner \
+	            $(OPENROAD) -log $(CHAIN_WORK)/eco_extract.log $(CHAIN_FLOW)/extract.tcl || exit 1; \
+	    done; \
+	    ECO_MODE=$${round%_*} ECO_ROUND=$$round VIEW_DB=$$database ECO_SPEF_DIR=$(CHAIN_ECO_VIEWS)/eco_$$round \
+	        $(OPENROAD) -log $(CHAIN_WORK)/eco_$$round.log $(CHAIN_FLOW)/eco.tcl || exit 1; \
+	    if [ -f $(CHAIN_ECO)/6_1_fill.odb ]; then database=$(CHAIN_ECO)/6_1_fill.odb; fi; \
+	done
 	if [ ! -f $(CHAIN_ECO)/6_1_fill.odb ]; then \
 	    mkdir -p $(CHAIN_ECO) && cp $(CHAIN_RESULTS)/6_final.odb $(CHAIN_ECO)/6_1_fill.odb && \
 	    cp $(CHAIN_RESULTS)/6_final.sdc $(CHAIN_ECO)/6_1_fill.sdc; \
 	fi
 	$(ORFS_CHAIN) FLOW_VARIANT=eco do-6_report do-gds
-	@grep -h "^eco.tcl" $(CHAIN_WORK)/eco_func.log $(CHAIN_WORK)/eco_shift.log
+	@grep -h "^eco.tcl" $(CHAIN_WORK)/eco_*_[0-9].log
 
 $(CHAIN_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory chain-final
@@ -202,11 +208,46 @@ top-final: macros top-stamps
 	$(ORFS_TOP_LAYOUT) finish
 
 # Flat timing across both levels
+# It reads the netlists and parasitics of both levels' signoff runs.
+.PHONY: test-flat-timing
 flat-timing:
+	mkdir -p $(TOP_WORK)
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(TOP_WORK)/flat_timing.log
+
+test-flat-timing:
+	@echo "test-flat-timing: a top folder without parasitics must fail"
+	@mkdir -p $(BUILD)/tests/flat_timing/top/layout $(BUILD)/tests/flat_timing/top/parasitics
+	@touch $(BUILD)/tests/flat_timing/top/layout/final.v
+	@if FLAT_TOP_DIR=$(BUILD)/tests/flat_timing/top FLAT_OUT=$(BUILD)/tests/flat_timing/out \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/tests/flat_timing/check.log 2>&1; then \
+	    echo "test-flat-timing: FAIL, the script passed without parasitics"; exit 1; \
+	elif ! grep -q "top_slow_spef .* is missing" $(BUILD)/tests/flat_timing/check.log; then \
+	    echo "test-flat-timing: FAIL, the script failed for another reason"; exit 1; \
+	else echo "test-flat-timing: PASS, the script failed on the missing parasitics"; fi
 
 clean-top:
 	rm -rf $(TOP_WORK)
+
+# Outline of the top
+# Partition row and order, channels of at most 40 um, the 5:1 die, the event
+# log in the west region and the top's straps on TopMetal2.
+.PHONY: check-outline test-check-outline
+OUTLINE_DB ?= $(TOP_RESULTS)/6_final.odb
+
+check-outline:
+	OUTLINE_DB=$(OUTLINE_DB) $(OPENROAD) -log $(TOP_WORK)/check_outline.log scripts/check_outline.tcl
+
+test-check-outline:
+	@echo "test-check-outline: a top with u_chain1 moved 10 um east must fail"
+	@mkdir -p $(BUILD)/tests/outline
+	OUTLINE_SOURCE_DB=$(OUTLINE_DB) OUTLINE_BAD_DB=$(BUILD)/tests/outline/bad.odb \
+	    $(OPENROAD) -log $(BUILD)/tests/outline/move.log tests/cases/move_partition.tcl
+	@if OUTLINE_DB=$(BUILD)/tests/outline/bad.odb $(OPENROAD) -log $(BUILD)/tests/outline/check.log \
+	    scripts/check_outline.tcl > /dev/null; then \
+	    echo "test-check-outline: FAIL, the check passed a bad outline"; exit 1; \
+	elif ! grep -q "channel west of u_chain1 is 48.40 um" $(BUILD)/tests/outline/check.log; then \
+	    echo "test-check-outline: FAIL, the check failed for another reason"; exit 1; \
+	else echo "test-check-outline: PASS, the check failed on the channel"; fi
 
 # Withdrawn macro
 
@@ -241,6 +282,13 @@ test-check-floorplan:
 	elif ! grep -q "the settings say MX" $(CHAIN_WORK)/check_floorplan_bad.log; then \
 	    echo "test-check-floorplan: FAIL, the check failed for another reason"; exit 1; \
 	else echo "test-check-floorplan: PASS, the check failed on the bank orientation"; fi
+
+# Full build and sign-off of both levels
+# Rebuilds each level to GDS, runs signoff on the partition and the top, and
+# then the project's own checks. Not for CI, which stays within 20 minutes.
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh
 
 # Continuous integration
 
@@ -297,7 +345,8 @@ test-reset-x:
 	else echo "test-reset-x: PASS, the check failed as it should"; fi
 
 FINAL_VIEWS := 1_2_yosys.v 6_final.v 6_final.gds
-WITHDRAWN_FINAL_FILES ?= $(foreach view,$(FINAL_VIEWS),$(CHAIN_RESULTS)/$(view) $(TOP_RESULTS)/$(view))
+WITHDRAWN_FINAL_FILES ?= $(CHAIN_RESULTS)/1_2_yosys.v $(CHAIN_ECO)/6_final.v $(CHAIN_ECO)/6_final.gds \
+    $(foreach view,$(FINAL_VIEWS),$(TOP_RESULTS)/$(view))
 
 check-withdrawn-final:
 	scripts/check_withdrawn_macro.sh $(WITHDRAWN_FINAL_FILES)

@@ -1,17 +1,18 @@
 # Flat timing across agc_top and agc_chain
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set top_results $root/build/agc_top/results/ihp-sg13g2/agc_top/base
-set chain_results $root/build/agc_chain/results/ihp-sg13g2/agc_chain/eco
 set out $root/build/agc_top/flat_timing
 
-# Take other result folders when they are given
-# FLAT_TOP_RESULTS and FLAT_CHAIN_RESULTS must hold 6_final.v and 6_final.spef.
-if {[info exists ::env(FLAT_TOP_RESULTS)]} {
-    set top_results $::env(FLAT_TOP_RESULTS)
+# Read the netlists and parasitics that sign-off exported
+# Each level's signoff run leaves layout/final.v and parasitics/CORNER.spef in
+# its output folder. FLAT_TOP_DIR and FLAT_CHAIN_DIR name other folders.
+set top_dir $root/build/signoff/agc_top
+set chain_dir $root/build/signoff/agc_chain
+if {[info exists ::env(FLAT_TOP_DIR)]} {
+    set top_dir $::env(FLAT_TOP_DIR)
 }
-if {[info exists ::env(FLAT_CHAIN_RESULTS)]} {
-    set chain_results $::env(FLAT_CHAIN_RESULTS)
+if {[info exists ::env(FLAT_CHAIN_DIR)]} {
+    set chain_dir $::env(FLAT_CHAIN_DIR)
 }
 if {[info exists ::env(FLAT_OUT)]} {
     set out $::env(FLAT_OUT)
@@ -49,8 +50,10 @@ file mkdir $out
 
 # Check that every input is there
 set files [dict create \
-    top_netlist $top_results/6_final.v top_spef $top_results/6_final.spef \
-    chain_netlist $chain_results/6_final.v chain_spef $chain_results/6_final.spef \
+    top_netlist $top_dir/layout/final.v chain_netlist $chain_dir/layout/final.v \
+    top_slow_spef $top_dir/parasitics/slow_1p08V_125C.spef top_fast_spef $top_dir/parasitics/fast_1p32V_m40C.spef \
+    chain_slow_spef $chain_dir/parasitics/slow_1p08V_125C.spef \
+    chain_fast_spef $chain_dir/parasitics/fast_1p32V_m40C.spef \
     sdc $root/constraints/agc_top.sdc]
 dict for {key path} $files {
     if {![file readable $path]} {
@@ -90,10 +93,12 @@ read_verilog [dict get $files top_netlist]
 link_design agc_top
 puts "flat_timing: linked agc_top with [llength $chains] partitions"
 
-# Annotate each level
-read_spef [dict get $files top_spef]
-foreach chain $chains {
-    read_spef -path $chain [dict get $files chain_spef]
+# Annotate each level at each corner
+foreach corner {slow fast} {
+    read_spef -corner $corner [dict get $files top_${corner}_spef]
+    foreach chain $chains {
+        read_spef -corner $corner -path $chain [dict get $files chain_${corner}_spef]
+    }
 }
 
 # Read the constraints with the tree built

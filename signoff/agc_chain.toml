@@ -81,6 +81,12 @@ lef = "build/macros/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef"
 gds = "build/macros/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds"
 lib = { slow = "build/macros/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/macros/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/macros/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# Carrier number of the gain word
+[[allow]]
+what = "constant_output"
+names = ["chz_gain_carrier[1]", "chz_gain_carrier[2]"]
+reason = "the port carries a carrier number 0 to 7 as the interface fixes it, and with NUM_CARRIERS = 2 its upper bits are always 0"
+
 # Clock crossings of the ring handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -45,6 +45,13 @@ lef = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain.lef"
 gds = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/6_final.gds"
 lib = { slow = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain_slow.lib", typical = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain_typ.lib", fast = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain_fast.lib" }
 
+# Carrier numbers of the gain words
+[[allow]]
+what = "constant_output"
+names = ["chz0_gain_carrier[1]", "chz0_gain_carrier[2]", "chz1_gain_carrier[1]", "chz1_gain_carrier[2]",
+         "chz2_gain_carrier[1]", "chz2_gain_carrier[2]", "chz3_gain_carrier[1]", "chz3_gain_carrier[2]"]
+reason = "each port carries a carrier number 0 to 7 as the interface fixes it, and with NUM_CARRIERS = 2 its upper bits are always 0"
+
 # Clock crossings of the ring handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -35,6 +35,9 @@ dict for {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVi
 # The rules are nominal. Sign-off takes 12% more capacitance at the slow
 # corner and 12% less at the fast one, and so does this.
 set spef_dir [file join [file dirname $results] views [file tail $results]]
+if {[info exists ::env(EXTRACT_DIR)]} {
+    set spef_dir $::env(EXTRACT_DIR)
+}
 file mkdir $spef_dir
 set spef $spef_dir/agc_chain_$corner.spef
 if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
