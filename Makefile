@@ -20,6 +20,11 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(ROOT)/flow/agc_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# Date the sources from the history
+# A fresh checkout would otherwise look newer than every result in build/, and
+# the flow's own date checks would rerun each stage.
+RESTORED_MTIMES := $(shell python3 $(ROOT)/scripts/restore_mtimes.py)
+
 .PHONY: all macros chain-synth chain-floorplan chain-place chain-gp top-synth stamps \
         chain-cts chain-grt chain-route chain-final chain-eco chain-views chain-records \
         check-withdrawn test-withdrawn check-floorplan test-check-floorplan \
@@ -51,7 +56,9 @@ STAGE_global_place := $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tc
     $(COMMON_FLOW)/connect_supplies.tcl
 STAGE_cts := $(CHAIN_FLOW)/layout.mk $(CHAIN_FLOW)/post_cts.tcl $(CHAIN_FLOW)/slack.tcl
 STAGE_global_route := $(CHAIN_FLOW)/global_route.tcl $(CHAIN_FLOW)/post_global_route.tcl
-STAGES := synth floorplan macro_place tapcell pdn global_place cts global_route
+STAGE_eco := $(CHAIN_FLOW)/eco.tcl $(CHAIN_FLOW)/extract.tcl
+STAGE_views := $(CHAIN_FLOW)/views.tcl $(CHAIN_FLOW)/extract.tcl constraints/agc_chain.sdc
+STAGES := synth floorplan macro_place tapcell pdn global_place cts global_route eco views
 
 stamps: $(foreach stage,$(STAGES),$(CHAIN_STAMPS)/$(stage).sha)
 
@@ -99,7 +106,7 @@ chain-eco: $(CHAIN_ECO)/6_final.odb
 
 CHAIN_ECO_VIEWS := $(CHAIN_WORK)/results/ihp-sg13g2/agc_chain/views
 
-$(CHAIN_ECO)/6_final.odb: $(CHAIN_RESULTS)/6_final.odb $(CHAIN_FLOW)/eco.tcl $(CHAIN_FLOW)/extract.tcl
+$(CHAIN_ECO)/6_final.odb: $(CHAIN_RESULTS)/6_final.odb $(CHAIN_STAMPS)/eco.sha
 	rm -rf $(CHAIN_ECO) $(CHAIN_ECO_VIEWS)/eco_*
 	database=$(CHAIN_RESULTS)/6_final.odb; \
 	for round in func_1 func_2 func_3 shift_1; do \
@@ -126,7 +133,7 @@ $(CHAIN_RESULTS)/6_final.odb:
 # leaks into another corner's view. The views come from the eco variant.
 chain-views: $(CHAIN_ECO)/agc_chain_fast.lib
 
-$(CHAIN_ECO)/agc_chain_fast.lib: $(CHAIN_ECO)/6_final.odb $(CHAIN_FLOW)/views.tcl
+$(CHAIN_ECO)/agc_chain_fast.lib: $(CHAIN_ECO)/6_final.odb $(CHAIN_STAMPS)/views.sha
 	for corner in slow typ fast; do \
 	    CHAIN_RESULTS=$(CHAIN_ECO) VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/views_$$corner.log \
 	        $(CHAIN_FLOW)/views.tcl || exit 1; \

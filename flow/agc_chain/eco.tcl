@@ -68,20 +68,27 @@ proc unbuffered_ports {} {
 }
 
 # Put a buffer between a port and its net, beside the pin
+# The port keeps its net, whose name the netlist gives the port, and every
+# cell but the antenna diodes moves to a new net behind the buffer.
 proc buffer_port {bterm name} {
     set net [$bterm getNet]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-    set port_net [odb::dbNet_create $::block ${name}_net]
-    $bterm connect $port_net
+    set inner [odb::dbNet_create $::block ${name}_net]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$inst findITerm A] connect $port_net
-        [$inst findITerm X] connect $net
-    } else {
         [$inst findITerm A] connect $net
-        [$inst findITerm X] connect $port_net
+        [$inst findITerm X] connect $inner
+    } else {
+        [$inst findITerm A] connect $inner
+        [$inst findITerm X] connect $net
     }
     set box [$bterm getBBox]
     set core [$::block getCoreArea]
