@@ -191,7 +191,7 @@ TOP_STAGE_pdn := $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.
 TOP_STAGE_global_place := $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tcl
 TOP_STAGE_cts := $(TOP_FLOW)/clock_trunks.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/geometry.tcl
 TOP_STAGE_global_route := $(TOP_FLOW)/antennas.tcl
-TOP_STAGES := views floorplan macro_place tapcell pdn global_place cts global_route
+TOP_STAGES := views floorplan macro_place tapcell pdn global_place cts global_route eco
 ORFS_TOP_LAYOUT = $(ORFS_TOP) CHAIN_VIEWS=$(abspath $(TOP_CHAIN_VIEWS)) STAMP_DIR=$(TOP_STAMPS)
 
 top-stamps: $(foreach stage,$(TOP_STAGES),$(TOP_STAMPS)/$(stage).sha)
@@ -213,6 +213,38 @@ top-route: macros top-stamps
 
 top-final: macros top-stamps
 	$(ORFS_TOP_LAYOUT) finish
+
+# ECO on the routed top
+# The same rounds as the partition's, with flow/common/eco.tcl and the top's
+# settings. The eco variant is the top's final result.
+TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/agc_top/eco
+TOP_ECO_VIEWS := $(TOP_WORK)/results/ihp-sg13g2/agc_top/views
+TOP_STAGE_eco := flow/common/eco.tcl flow/common/extract.tcl $(TOP_FLOW)/eco_design.tcl
+.PHONY: top-eco
+
+top-eco: $(TOP_ECO)/6_final.odb
+
+$(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.sha
+	rm -rf $(TOP_ECO) $(TOP_ECO_VIEWS)/eco_*
+	database=$(TOP_RESULTS)/6_final.odb; \
+	for round in func_1 func_2 func_3 shift_1; do \
+	    for corner in slow typ fast; do \
+	        ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl VIEW_DB=$$database EXTRACT_DIR=$(TOP_ECO_VIEWS)/eco_$$round \
+	            VIEW_CORNER=$$corner $(OPENROAD) -log $(TOP_WORK)/eco_extract.log flow/common/extract.tcl || exit 1; \
+	    done; \
+	    ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_MODE=$${round%_*} ECO_ROUND=$$round VIEW_DB=$$database \
+	        ECO_SPEF_DIR=$(TOP_ECO_VIEWS)/eco_$$round $(OPENROAD) -log $(TOP_WORK)/eco_$$round.log flow/common/eco.tcl || exit 1; \
+	    if [ -f $(TOP_ECO)/6_1_fill.odb ]; then database=$(TOP_ECO)/6_1_fill.odb; fi; \
+	done
+	if [ ! -f $(TOP_ECO)/6_1_fill.odb ]; then \
+	    mkdir -p $(TOP_ECO) && cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_1_fill.odb && \
+	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc; \
+	fi
+	$(ORFS_TOP_LAYOUT) FLOW_VARIANT=eco do-6_report do-gds
+	@grep -h "^eco.tcl" $(TOP_WORK)/eco_*_[0-9].log
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory top-final
 
 # Flat timing across both levels
 # It reads the netlists and parasitics of both levels' signoff runs.
@@ -239,7 +271,7 @@ clean-top:
 # Partition row and order, channels of at most 40 um, the 5:1 die, the event
 # log in the west region and the top's straps on TopMetal2.
 .PHONY: check-outline test-check-outline
-OUTLINE_DB ?= $(TOP_RESULTS)/6_final.odb
+OUTLINE_DB ?= $(TOP_ECO)/6_final.odb
 
 check-outline:
 	OUTLINE_DB=$(OUTLINE_DB) $(OPENROAD) -log $(TOP_WORK)/check_outline.log scripts/check_outline.tcl
@@ -351,9 +383,8 @@ test-reset-x:
 	    echo "test-reset-x: FAIL, the check passed an unreset output"; exit 1; \
 	else echo "test-reset-x: PASS, the check failed as it should"; fi
 
-FINAL_VIEWS := 1_2_yosys.v 6_final.v 6_final.gds
 WITHDRAWN_FINAL_FILES ?= $(CHAIN_RESULTS)/1_2_yosys.v $(CHAIN_ECO)/6_final.v $(CHAIN_ECO)/6_final.gds \
-    $(foreach view,$(FINAL_VIEWS),$(TOP_RESULTS)/$(view))
+    $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds
 
 check-withdrawn-final:
 	scripts/check_withdrawn_macro.sh $(WITHDRAWN_FINAL_FILES)

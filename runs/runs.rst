@@ -47,3 +47,23 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - 0 router markers
      - 8.11 mm2 die
      - ``top-dev-1.rst``
+   * - chain-final-1
+     - ``agc_chain``, RTL 27590f0
+     - GDS, 3 ECO rounds, full sign-off
+     - +0.127 (signoff)
+     - 0
+     - +0.031 (signoff, fast)
+     - 0
+     - signoff drc and lvs pass
+     - 407,970 cells, core 1,306,770
+     - ``chain-final-1.rst``
+   * - top-final-1
+     - ``agc_top`` on the chain-final-1 views
+     - GDS, 3 ECO rounds, full sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 8,113,979 die
+     - ``top-final-1.rst``

@@ -98,9 +98,12 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match sg13g2_fill_* [$master getName]]} {
+        continue
+    }
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts [format "check_floorplan: placed utilization %.2f%% with scan, buffers and ties" \
+puts [format "check_floorplan: placed utilization %.2f%% with scan, buffers, ties and macros, fill left out" \
     [expr {100.0 * $placed_area / $core_area}]]
 
 # Find the macros

@@ -54,6 +54,10 @@ result test_withdrawn $?
 make --no-print-directory test-check-floorplan CHECK_LEGAL=0 \
   CHECK_DB=build/agc_chain/results/ihp-sg13g2/agc_chain/base/3_3_place_gp.odb >"$log/test_check_floorplan.log" 2>&1
 result test_check_floorplan $?
+make --no-print-directory test-withdrawn-final >"$log/test_withdrawn_final.log" 2>&1
+result test_withdrawn_final $?
+make --no-print-directory test-flat-timing >"$log/test_flat_timing.log" 2>&1
+result test_flat_timing $?
 
 # Shift every scan chain and look for unknown outputs after reset
 echo "ci: scan shift and four-state reset simulations"

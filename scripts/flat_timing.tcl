@@ -123,6 +123,27 @@ foreach corner {slow fast} {
         puts $channel $line
     }
 }
+
+# Report register-to-register paths apart
+# Port paths above use the SDC's raw port delays against the propagated
+# clock, while sign-off moves port budgets by the port registers' latency.
+set registers [all_registers]
+foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -from $registers -to $registers -corner $corner -path_delay $delay \
+            -sort_by_slack -group_path_count 1]
+        if {![llength $paths]} {
+            close $channel
+            fail "no register-to-register $check path at the $corner corner in $mode mode"
+        }
+        set path [lindex $paths 0]
+        set line [format "%s %s %s register to register WNS %.3f ns, %s to %s" $mode $corner $check \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+        puts "flat_timing: $line"
+        puts $channel $line
+    }
+}
 close $channel
 report_tns -max -digits 3 > $out/${mode}_tns_setup.txt
 report_tns -min -digits 3 > $out/${mode}_tns_hold.txt

@@ -3,17 +3,17 @@ design = "designs/agc_top.json"
 
 [files]
 synth = "build/agc_top/results/ihp-sg13g2/agc_top/base/1_2_yosys.v"
-odb = "build/agc_top/results/ihp-sg13g2/agc_top/base/6_final.odb"
-gds = "build/agc_top/results/ihp-sg13g2/agc_top/base/6_final.gds"
+odb = "build/agc_top/results/ihp-sg13g2/agc_top/eco/6_final.odb"
+gds = "build/agc_top/results/ihp-sg13g2/agc_top/eco/6_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/agc_top.sdc"]
+sdc = ["constraints/agc_top.sdc", "constraints/agc_top_views.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/agc_top.sdc"]
+sdc = ["constraints/agc_top.sdc", "constraints/agc_top_views.sdc"]
 
 [timing]
 max_delay_ns = 8.0
@@ -45,13 +45,6 @@ lef = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain.lef"
 gds = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/6_final.gds"
 lib = { slow = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain_slow.lib", typical = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain_typ.lib", fast = "build/agc_chain/results/ihp-sg13g2/agc_chain/eco/agc_chain_fast.lib" }
 
-# Carrier numbers of the gain words
-[[allow]]
-what = "constant_output"
-names = ["chz0_gain_carrier[1]", "chz0_gain_carrier[2]", "chz1_gain_carrier[1]", "chz1_gain_carrier[2]",
-         "chz2_gain_carrier[1]", "chz2_gain_carrier[2]", "chz3_gain_carrier[1]", "chz3_gain_carrier[2]"]
-reason = "each port carries a carrier number 0 to 7 as the interface fixes it, and with NUM_CARRIERS = 2 its upper bits are always 0"
-
 # Clock crossings of the ring handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -64,6 +57,12 @@ from = ["u_ring_node.reg_write", "u_ring_node.reg_addr", "u_ring_node.reg_wdata"
 reason = "write flag, address, data and read data held while the synchronized request or acknowledge stands; synthesis names the first three registers (hold_write_q, hold_addr_q, hold_data_q in the RTL) after the outputs they drive"
 
 # Resets
+[[crossing]]
+scheme = "other"
+from = ["sample_rst_n", "ring_rst_n"]
+to = ["u_chain*.sample_rst_n", "u_chain*.ring_rst_n"]
+reason = "each partition releases its resets through its own agc_reset_sync, which the partition's own crossings check passes"
+
 [[crossing]]
 scheme = "reset"
 from = ["sample_rst_n", "ring_rst_n"]
@@ -79,6 +78,6 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 # Scan added by the flow
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_chain0/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"

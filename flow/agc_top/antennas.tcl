@@ -1,5 +1,10 @@
 # agc_top antenna cells at the partition edges
 
+# Reserve less of Metal2 and Metal3 than the common 0.3
+# After timing repair a few gcells east of the event log overflowed by one
+# track on Metal3 (GRT-0116), while the top as a whole used under 17% of it.
+set_global_routing_layer_adjustment Metal2-Metal3 0.2
+
 # Protect every net that crosses a partition edge
 # The partition view carries no antenna figures, so check_antennas can't see
 # the gates inside it. A diode goes beside each partition input, and beside

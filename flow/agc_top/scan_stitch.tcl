@@ -35,10 +35,11 @@ proc snake {members} {
     return $ordered
 }
 
-# Put each clock's flops at the head of its partition chains
-# Chain j enters at scan_in[j], which the RTL wires straight to
-# u_chain0/scan_in[j]. The top's flops go in between, split into bands south
-# to north when a clock has more than one chain.
+# Put each clock's flops at the tail of its partition chains
+# Chain j leaves the partitions at u_chain0/scan_out[j + 3], which the RTL
+# wires to scan_out[j]. The top's flops go in between, split into bands south
+# to north when a clock has more than one chain. The partition's scan inputs
+# stay as the RTL has them, so that the functional netlist still matches it.
 dict for {root members} $flops {
     set chains {}
     for {set chain 0} {$chain < [llength $clocks]} {incr chain} {
@@ -53,23 +54,28 @@ dict for {root members} $flops {
         set first [expr {$index * $total / [llength $chains]}]
         set last [expr {($index + 1) * $total / [llength $chains] - 1}]
         incr index
-        set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set head [[$block findInst u_chain0] findITerm "scan_in\[$chain\]"]
-        set net [$head getNet]
+        set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set tail [[$block findInst u_chain0] findITerm "scan_out\[[expr {$chain + 3}]\]"]
+        set tail_net [$tail getNet]
 
-        # Follow back through the buffers that timing-driven placement adds
-        set source $net
-        while {$source ne "NULL" && $source ne $port_net} {
-            set driver [$source getFirstOutput]
+        # Follow forward through the buffers that timing-driven placement adds
+        set sink $port_net
+        while {$sink ne "NULL" && $sink ne $tail_net} {
+            set driver [$sink getFirstOutput]
             if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-                set source NULL
+                set sink NULL
                 break
             }
-            set source [[[$driver getInst] findITerm A] getNet]
+            set sink [[[$driver getInst] findITerm A] getNet]
         }
-        if {$port_net eq "NULL" || $source ne $port_net} {
-            error "scan_stitch: scan_in\[$chain\] does not reach u_chain0"
+        if {$port_net eq "NULL" || $sink ne $tail_net} {
+            error "scan_stitch: u_chain0/scan_out\[[expr {$chain + 3}]\] does not reach scan_out\[$chain\]"
         }
+
+        # Move the partition's output to a net of its own and thread the flops
+        set net [odb::dbNet_create $block "scan_tail_$chain"]
+        $tail disconnect
+        $tail connect $net
         set ordered [snake [lrange $members $first $last]]
         foreach inst $ordered {
             set pin [$inst findITerm SCD]
@@ -82,9 +88,14 @@ dict for {root members} $flops {
                 $output connect $net
             }
         }
-        $head disconnect
-        $head connect $net
-        puts "scan_stitch: chain $chain on $root, [llength $ordered] top flops ahead of u_chain0"
+
+        # Drive the old net, and with it the port, from the last flop
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_tail_buffer_$chain"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $tail_net
+        $buffer setLocation {*}[[lindex $ordered end] getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "scan_stitch: chain $chain on $root, [llength $ordered] top flops after u_chain0"
     }
 }
 

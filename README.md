@@ -8,29 +8,46 @@ four chains, drives the RF transceiver's parallel gain port, accumulates RSSI an
 update. The partition `agc_chain` is hardened once and placed four times beside the top logic of
 `agc_top`, with 13 SRAM macros in all.
 
-![agc_chain after global route](runs/chain-route-1/agc_chain_global_route.png)
+![agc_chain after ECO](runs/chain-final-1/agc_chain_final.png)
 
-The picture shows `agc_chain` after global route (run chain-route-1): the two delay banks face each
-other across the channel at the east side, and the history macro sits in the south-east corner.
+The picture shows the routed `agc_chain` (run chain-final-1): the two delay banks face each other
+across the channel at the east side, the history macro sits in the south-east corner, and the
+logic fills the west half.
 
-**Status: not signed off.** No level has a final database, GDS or `signoff run` result yet. The
-RTL is not frozen. What is open is listed below and in `signoff/pending`.
+![agc_top](runs/top-final-1/agc_top_final.png)
+
+The top (run top-final-1) places the four partitions in a row with 38.40 um channels, the event
+log macro and the top logic in the west region, on a 5:1 die.
+
+**Status: `agc_chain` is signed off (SIGNOFF PASS, run chain-final-1). `agc_top` is not signed
+off yet** (run top-final-1, see below and `signoff/pending`).
+
+## RTL freeze
+
+The RTL is frozen at commit 27590f0. Every later commit changes flows, constraints, the bench or
+documents, and no file under `rtl/` has changed since. At freeze `size_core.tcl` sized the
+partition core to 1126.08 x 1160.46 um, so that the synthesized standard cells (289,486 um2) and
+the three SRAMs (389,782 um2) fill 52% of it. With its ring and pin margins the partition is
+1146.24 x 1183.14 um, and the top outline that follows is 6369.60 x 1273.86 um, a
+die_area_um2 of 8,113,979 (8.11 mm2), with channels of 38.40 um (runs chain-final-1 and
+top-final-1, measured by `make check-floorplan` and `make check-outline`).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.361 ns after placement (4 carriers); +0.049 ns at global route (2 carriers, flow mode, estimate). `agc_top`: +0.379 ns flat, estimate on early views | chain-place-1, c68edb1; chain-route-1, top-dev-1, 668d663 |
-| Hold | both corners, 50 ps uncertainty | `agc_chain` at global route: +0.188 ns slow, -0.010 ns fast (estimate). `agc_top` flat: -0.002 ns slow, -0.032 ns fast (estimate) | chain-route-1, top-dev-1, 668d663 |
+| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: see top-final-1 | chain-final-1, top-final-1 |
+| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff, fast corner) | chain-final-1 |
 | Throughput | 1 sample per cycle per antenna | 1.0 (`bench_samples_per_cycle`) | bench `workload` |
 | Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (`bench_path_excess_cycles` = 6) | bench `workload`, `tests/delay_sweep.sh` |
 | Step latency | at most 10 cycles | 8 cycles (`bench_step_latency_cycles`) | bench `workload` |
-| Utilization | 52% per partition at RTL freeze | 52.0% from the synthesized netlist; 60.9% at global route with 2 carriers | chain-place-1, chain-route-1 |
-| Partition cells | 16,000 planned | 26,283 placed instances with 4 carriers; 26,286 logic cells at global route with 2 carriers | chain-place-1, chain-route-1 |
-| Outline | 5:1, channels of at most 40 um | 6369.60 x 1273.86 um (8.11 mm2), channels 38.40 um, partition 1164.48 x 1183.14 um (early views) | top-dev-1 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | `agc_top` 25 and 18; `agc_chain` 27 and 20 | bench, 8ef30e3 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | not measured yet | |
-| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized netlists | `make check-withdrawn` |
+| Utilization | 52% per partition at RTL freeze | 51.98% from the synthesized netlist; 61.05% in the final partition with scan, repair, clock and hold cells | chain-final-1 |
+| Partition cells | 16,000 planned | 22,330 synthesized; 26,328 logic cells in the final partition | chain-final-1 |
+| Outline | 5:1, channels of at most 40 um | 6369.60 x 1273.86 um (8.11 mm2), channels 38.40 um, partition 1146.24 x 1183.14 um | top-final-1 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | `agc_chain` 27 and 20 (signoff); `agc_top` 25 and 18 | chain-final-1, bench |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.14% VSS, 0.12% VDD | chain-final-1 |
+| Power | reported | `agc_chain`: 32.8 mW on the bench workload, typical corner | chain-final-1 |
+| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final` |
 
 ## What is in here
 
@@ -69,12 +86,19 @@ Other targets:
 | `make macros` | the run-time macro set under `build/macros`, without the withdrawn 1,024x32 macro |
 | `make chain-place` | `agc_chain` through detailed placement |
 | `make top-synth` | `agc_top` synthesized with the partitions as hardened blocks |
-| `make chain-cts`, `chain-grt`, `chain-route`, `chain-final`, `chain-eco`, `chain-views` | the partition's later stages, its ECO stage and its hand-off views |
-| `make top-floorplan` to `make top-final` | the top's stages on the partition views |
-| `make flat-timing` | setup and hold across both levels from the final netlists and SPEF |
+| `make chain-cts`, `chain-grt`, `chain-route`, `chain-final` | the partition's later stages |
+| `make chain-eco`, `make chain-views` | the partition's scripted ECO rounds on the routed database, and its hand-off views (LEF, Liberty per corner in a session of its own) from the ECO'd database |
+| `make top-floorplan` to `make top-final`, `make top-eco` | the top's stages on the partition views, and its ECO rounds |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the partition and the top, flat timing and the project's own checks (about two hours on 8 cores; not for CI) |
+| `make flat-timing` | setup and hold across both levels from the netlists and per-corner SPEF that sign-off exports, with port-register skew and partition insertion delay |
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make check-withdrawn`, `make check-withdrawn-final` | the withdrawn-macro check on the synthesized and final views |
+| `make check-floorplan`, `make check-outline` | the partition's floorplan, utilization and scan chains, and the top's row, channels, outline and TopMetal2 grid |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 30 s) |
+
+Each own check has a bad-input test (`make test-withdrawn`, `test-withdrawn-final`,
+`test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-check-outline`).
+All but `test-check-outline`, which needs the routed top, run in CI.
 
 `build/` is a link to a folder outside the checkout on the development machine and a plain folder
 elsewhere. Every result is rebuilt from committed files.
