@@ -93,12 +93,43 @@ read_verilog [dict get $files top_netlist]
 link_design agc_top
 puts "flat_timing: linked agc_top with [llength $chains] partitions"
 
-# Annotate each level at each corner
+# Annotate both levels at each corner
+# This sta keeps one SPEF per corner, and read_spef -path replaces what an
+# earlier read gave, so the levels are merged into one flat file first.
 foreach corner {slow fast} {
-    read_spef -corner $corner [dict get $files top_${corner}_spef]
-    foreach chain $chains {
-        read_spef -corner $corner -path $chain [dict get $files chain_${corner}_spef]
+    set merged $out/${mode}_$corner.spef
+    exec python3 $root/scripts/merge_spef.py [dict get $files top_${corner}_spef] \
+        [dict get $files chain_${corner}_spef] $merged {*}$chains >@ stdout
+    read_spef -corner $corner $merged
+}
+
+# Stop when a driver of a loaded net has no parasitics
+# Dummy clock loads, ties and unused SRAM outputs drive nothing and are left
+# out. Nets into a partition pin are only partly annotated, because the top's
+# SPEF ends at the pin and the partition's starts there.
+set annotation_file $out/${mode}_annotation.txt
+report_parasitic_annotation -report_unannotated > $annotation_file
+set channel [open $annotation_file]
+set annotation [read $channel]
+close $channel
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
+    fail "no annotation summary in $annotation_file"
+}
+set section [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} $annotation] 1]
+set missing 0
+foreach name [split $section "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} {
+        continue
     }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1} {
+        incr missing
+    }
+}
+puts "flat_timing: $mode, $missing loaded drivers without parasitics"
+if {$missing > 0} {
+    fail "$missing drivers of loaded nets have no parasitics (see $annotation_file)"
 }
 
 # Read the constraints with the tree built

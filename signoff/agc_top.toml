@@ -56,6 +56,13 @@ scheme = "qualified"
 from = ["u_ring_node.reg_write", "u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.rdata_hold_q"]
 reason = "write flag, address, data and read data held while the synchronized request or acknowledge stands; synthesis names the first three registers (hold_write_q, hold_addr_q, hold_data_q in the RTL) after the outputs they drive"
 
+# Scan data into the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_chain0.scan_in"]
+reason = "scan data reaches only the partition's scan flops, which take it while scan_en is 1; the functional mode holds scan_en at 0"
+
 # Resets
 [[crossing]]
 scheme = "other"
