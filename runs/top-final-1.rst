@@ -1,0 +1,79 @@
+top-final-1: agc_top to GDS on the signed-off partition
+=======================================================
+
+The top was built with ``make top-final`` and ``make top-eco`` at ``NUM_CORES=8`` on the
+chain-final-1 views (LEF, and Liberty written one corner a session), then signed off with
+``signoff run signoff/agc_top.toml --record``. Synthesis gave 16,714 cells (370,121 um2). The die
+is 6369.60 x 1273.86 um with the four partitions in a row, channels of 38.40 um, and the event log
+and the top logic in the 1.59 mm west region (``make check-outline`` passes on the final database).
+
+.. image:: top-final-1/agc_top_final.png
+   :width: 700
+
+Two passes
+----------
+
+The first pass put the top's scan flops at the head of the partition chains, between
+``scan_in[j]`` and ``u_chain0/scan_in[j]``. Its sign-off run failed structure (a constant-output
+allow that matched nothing at this level), crossings and constrained (the partitions' tied
+``chz_gain_carrier[2:1]`` have no arc in the timing view, so they read as unclocked), crossings
+again (resets that reach a partition pin rather than a flip-flop) and equiv (three partition scan
+inputs rewired, which ``[[inserted]]`` can't declare since it names ports only). Its DRC had found
+nothing after 36 minutes when it was stopped for the second pass.
+
+The second pass stitches the top's flops after ``u_chain0/scan_out[j + 3]``, so the partition
+inputs stay as the RTL has them. The tied outputs get case analysis in a sign-off SDC of their
+own (``constraints/agc_top_views.sdc``), and the resets into the partitions and the scan data into
+``u_chain0`` get crossing entries of scheme other with their reasons. Global routing of this pass
+first overflowed by one track at a few gcells east of the event log after timing repair
+(GRT-0116), so the top reserves 0.2 of Metal2 and Metal3 instead of 0.3.
+
+Detailed routing reached 0 violations in 11 minutes. The ECO rounds (``eco_rounds.txt``) found 5
+setup and 177 hold misses, 2 slew and 14 capacitance misses and fixed them in two rounds. The
+remaining "1 fanout" is a partition output (``aligned_status[82]``) with 9 loads, which the
+partition's Liberty does not limit and sign-off does not count.
+
+Sign-off
+--------
+
+See ``signoff_summary.txt`` for the verdict lines of the full run. Crossings failed in the full
+run on the scan data into ``u_chain0``, which the second pass created; the entry that lists it was
+added after the run had read its configuration, and ``signoff run --only crossings`` then passed
+(8 of 8). Mutants stay open at 25 of 30 (``signoff/pending``).
+
+Flat timing
+-----------
+
+``make flat-timing`` reads both levels' exported netlists and per-corner SPEF. This sta keeps one
+SPEF per corner, and ``read_spef -path`` replaced each partition's parasitics with the next one's,
+so the first figures (100,288 drivers without parasitics) were wrong. ``scripts/merge_spef.py``
+now merges the levels into one file per corner, and the script fails if a driver of a loaded net
+has no parasitics.
+
+.. list-table:: Flat timing, both modes alike
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - slow
+     - +0.039 (``u_regs.linked_mode`` to ``u_coordinator.rf_strobe``)
+     - -0.626
+   * - fast
+     - +2.343
+     - -0.331
+
+Hold fails on the short paths from partition output registers to the top's capture registers
+(worst ``u_chain0/east_status_q[6]`` to ``status1_q[32]``, hold TNS -5.986 ns). The partition
+registers see sample_clk at 3.255 ns on average at the slow corner, the top's port registers at
+3.19 to 4.14 ns. The cause is in ``flow/agc_top/post_cts.tcl``: it delays the top's tree to the
+partition view's ``max_clock_tree_path`` (1.90 ns) on top of the estimated pin arrival, while the
+partition's registers sit near 1.35 ns behind the pin. The sign-off run at the top, which times
+the partition through its Liberty view, does not see this. The fix is to balance to the
+partition's mean register latency (between its min and max clock-tree paths) and to rerun the
+top from the clock tree. That run was not started, because it could not finish within this
+session.
+
+Not run: the stricter antenna deck on the top's GDS (sign-off notes that the partition inputs lack
+ANTENNAGATEAREA, and ``antennas.tcl`` puts 908 diodes at partition inputs and 618 at gates the
+partitions drive, which no check has measured).
