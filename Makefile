@@ -255,9 +255,11 @@ flat-timing:
 
 test-flat-timing:
 	@echo "test-flat-timing: a top folder without parasitics must fail"
-	@mkdir -p $(BUILD)/tests/flat_timing/top/layout $(BUILD)/tests/flat_timing/top/parasitics
-	@touch $(BUILD)/tests/flat_timing/top/layout/final.v
-	@if FLAT_TOP_DIR=$(BUILD)/tests/flat_timing/top FLAT_OUT=$(BUILD)/tests/flat_timing/out \
+	@mkdir -p $(BUILD)/tests/flat_timing/top/layout $(BUILD)/tests/flat_timing/top/parasitics \
+	    $(BUILD)/tests/flat_timing/chain/layout
+	@touch $(BUILD)/tests/flat_timing/top/layout/final.v $(BUILD)/tests/flat_timing/chain/layout/final.v
+	@if FLAT_TOP_DIR=$(BUILD)/tests/flat_timing/top FLAT_CHAIN_DIR=$(BUILD)/tests/flat_timing/chain \
+	    FLAT_OUT=$(BUILD)/tests/flat_timing/out \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/tests/flat_timing/check.log 2>&1; then \
 	    echo "test-flat-timing: FAIL, the script passed without parasitics"; exit 1; \
 	elif ! grep -q "top_slow_spef .* is missing" $(BUILD)/tests/flat_timing/check.log; then \

@@ -20,7 +20,11 @@ The top (run top-final-1) places the four partitions in a row with 38.40 um chan
 log macro and the top logic in the west region, on a 5:1 die.
 
 **Status: `agc_chain` is signed off (SIGNOFF PASS, run chain-final-1). `agc_top` is not signed
-off yet** (run top-final-1, see below and `signoff/pending`).
+off** (run top-final-1): its full `signoff run` is open on mutants (25 of 30 against a bar of 26,
+`signoff/pending`) and failed crossings on an entry added after the run read its configuration
+(`signoff run --only crossings` then passed). Flat timing across both levels misses hold by
+0.626 ns at the slow corner on partition-to-top paths, because the top's tree is balanced to the
+partition view's maximum clock-tree path. The open items below say what is left.
 
 ## RTL freeze
 
@@ -36,8 +40,8 @@ top-final-1, measured by `make check-floorplan` and `make check-outline`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: see top-final-1 | chain-final-1, top-final-1 |
-| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff, fast corner) | chain-final-1 |
+| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: signoff slack passes on the partition views; flat +0.039 ns | chain-final-1, top-final-1 |
+| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff). `agc_top`: signoff slack passes on the views; flat -0.626 ns slow, -0.331 ns fast (miss) | chain-final-1, top-final-1 |
 | Throughput | 1 sample per cycle per antenna | 1.0 (`bench_samples_per_cycle`) | bench `workload` |
 | Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (`bench_path_excess_cycles` = 6) | bench `workload`, `tests/delay_sweep.sh` |
 | Step latency | at most 10 cycles | 8 cycles (`bench_step_latency_cycles`) | bench `workload` |
@@ -45,7 +49,7 @@ top-final-1, measured by `make check-floorplan` and `make check-outline`).
 | Partition cells | 16,000 planned | 22,330 synthesized; 26,328 logic cells in the final partition | chain-final-1 |
 | Outline | 5:1, channels of at most 40 um | 6369.60 x 1273.86 um (8.11 mm2), channels 38.40 um, partition 1146.24 x 1183.14 um | top-final-1 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | `agc_chain` 27 and 20 (signoff); `agc_top` 25 and 18 | chain-final-1, bench |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.14% VSS, 0.12% VDD | chain-final-1 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.14% VSS, 0.12% VDD; `agc_top`: ir passes (see `runs/top-final-1/signoff_summary.txt`) | chain-final-1, top-final-1 |
 | Power | reported | `agc_chain`: 32.8 mW on the bench workload, typical corner | chain-final-1 |
 | Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final` |
 
@@ -105,21 +109,30 @@ elsewhere. Every result is rebuilt from committed files.
 
 ## Open items
 
-- Mutants at `agc_top`: 25 of 30 caught against a bar of 26 (`signoff/pending`). Of the five
-  survivors, one is a compare against 0xFFFF that a 16-bit window power never exceeds, and four
-  change nothing that the interface fixes at the ports. On another draw (`--seed 2`) `agc_top`
-  catches 25 and `agc_chain` 24 of 30, so the bench is still thin on the queue's read points and
-  on registers that are cleared by their inputs during reset.
-- `agc_chain`: the antenna reroute after detailed routing, then the final database, GDS, ECO stage,
-  hand-off views (LEF, Liberty per corner, netlist, SPEF) and the full `signoff run`.
-- `agc_top`: the run on the final partition views, GDS, scan stitching in a full run, the stricter
-  antenna deck and the full `signoff run`. Every top figure above rests on an abstract of the placed
-  partition and a hand-edited timing model of it, so it is an estimate.
-- Static IR drop, DRC and LVS have not run at either level.
-- The scan shift simulation and the four-state reset simulation pass on the placed partition and
-  the synthesized netlists; they have not run on final netlists or on a stitched top.
+- Flat hold at the top: -0.626 ns slow and -0.331 ns fast (TNS -5.986 ns) from partition output
+  registers to the top's registers. `flow/agc_top/post_cts.tcl` delays the top's tree by the
+  partition view's `max_clock_tree_path` (1.90 ns), while the partition registers sit about
+  1.35 ns behind the partition pin. Balance to the mean register latency and rerun the top from
+  the clock tree. Sign-off at the top, which times the partition through its Liberty view, does
+  not see this miss.
+- `agc_top` full sign-off: rerun once the crossing entry for scan data into `u_chain0` is in (it
+  passes alone), and after the clock fix above.
+- Mutants at `agc_top`: 25 of 30 caught against a bar of 26 (`signoff/pending`). The five
+  survivors are a compare against 0xFFFF that a 16-bit value never exceeds, an inverted history
+  SRAM clock (by reasoning only: the write then lands half a cycle early with the same address and
+  data, so no read that the bench makes changes), two ring-node output registers without reset
+  that their next-state logic reloads while the clock runs in reset, and a ring-node state arm that
+  changes only the byte left on the ring between frames, which the interface leaves undefined. The
+  bench now also checks the asynchronous reset assertion at the outputs, which did not catch them.
+- The stricter antenna deck has not been run on the top's GDS, and sign-off notes that the
+  partition inputs carry no ANTENNAGATEAREA.
+- The ECO counts a partition output with more than eight loads as a fanout miss although the
+  partition's Liberty sets no limit, so its rounds stop on "changed nothing".
+- The top's ECO uses `flow/common/eco.tcl`; the partition still runs its own copy in
+  `flow/agc_chain/eco.tcl`, kept so that the signed-off partition is not rebuilt. Move the partition
+  to the common script at its next rebuild.
 - The partition is well above the planned 16,000 cells, mostly because the pending-step queue
   holds 40 entries instead of the planned 8. `NUM_CARRIERS` is therefore 2, the value of the
   accepted range that comes nearest the plan.
-- The top region is 1.52 mm wide, not the planned 0.85 mm, because the partitions came out
+- The top region is 1.59 mm wide, not the planned 0.85 mm, because the partitions came out
   narrower than estimated and the outline is 5:1.
