@@ -85,6 +85,6 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 # Scan added by the flow
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_chain0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
