@@ -83,7 +83,8 @@ First round
        at the slow corner; the kit's fast SRAM view is -55 C.
      - serious
      - Hold is analysed and repaired at both corners, with the -55 C SRAM views.
-     - flow hold report after repair; signoff hold items at both corners
+     - signoff hold items at both corners in run chain-final-1 (worst +0.031 ns, an SRAM data
+       input at the fast corner, after 85 delay cells at SRAM inputs and the ECO)
    * - 11
      - A ring read of the history entry being written returned undefined data, and a delay of 1,026
        made the delay-line read meet its write.
@@ -167,3 +168,25 @@ Second round
      - The window restarts at each apply time at the input, and the interrupted window is neither
        stored nor sent.
      - ``power``
+
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With reports running through a sample-domain reset, a report from before the recovery update
+       reached the carrier loops and a gain word left inside the loop hold, and the hold started
+       one cycle before the window that the interface gives.
+     - serious
+     - The loop hold starts a cycle after the gain load, and the loops take reports only from the
+       first hold on (RTL 27590f0).
+     - ``resets`` (sample resets in traffic with reports running)
+

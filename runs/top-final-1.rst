@@ -36,10 +36,13 @@ partition's Liberty does not limit and sign-off does not count.
 Sign-off
 --------
 
-See ``signoff_summary.txt`` for the verdict lines of the full run. Crossings failed in the full
-run on the scan data into ``u_chain0``, which the second pass created; the entry that lists it was
-added after the run had read its configuration, and ``signoff run --only crossings`` then passed
-(8 of 8). Mutants stay open at 25 of 30 (``signoff/pending``).
+The full run (``signoff_summary.txt``) read a configuration that still had two faults, fixed while
+it ran: ``[[inserted]]`` named the partition's scan inputs (``ports`` takes ports only, so equiv
+and rtl stopped with an error), and the crossing entry for scan data into ``u_chain0``, which the
+second pass created, was missing. On the same database, with the corrected configuration,
+``signoff run --only crossings`` passed 8 of 8 and ``--only equiv,rtl`` passed 6 of 6 each
+(``signoff_reruns.txt``). Mutants stay open at 25 of 30 (``signoff/pending``). A whole run on the
+corrected configuration has not been made.
 
 Flat timing
 -----------
