@@ -59,11 +59,11 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - ``chain-final-1.rst``
    * - top-final-1
      - ``agc_top`` on the chain-final-1 views
-     - GDS, 3 ECO rounds, full sign-off
-     - see record
-     - see record
-     - see record
+     - GDS, ECO, full sign-off (open)
+     - signoff slack pass; flat +0.039
      - 0
-     - see record
+     - signoff pass; flat -0.626 (fast -0.331)
+     - 0
+     - DRC see record, LVS pass
      - 8,113,979 die
      - ``top-final-1.rst``
