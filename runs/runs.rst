@@ -64,6 +64,6 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - 0
      - signoff pass; flat -0.626 (fast -0.331)
      - 0
-     - DRC see record, LVS pass
+     - DRC unfinished (7 of 9 parts clean), LVS pass
      - 8,113,979 die
      - ``top-final-1.rst``

@@ -44,6 +44,11 @@ second pass created, was missing. On the same database, with the corrected confi
 (``signoff_reruns.txt``). Mutants stay open at 25 of 30 (``signoff/pending``). A whole run on the
 corrected configuration has not been made.
 
+DRC of the second pass had not finished when the session landed: it started at 02:22, and after
+70 minutes seven of its nine deck parts (front, back, wells and four extra-rule parts) had ended
+with no findings, while two extra-rule parts were still running. The levels and record checks come
+after DRC in that run and have no result either. The DRC figure is therefore not known.
+
 Flat timing
 -----------
 

@@ -22,8 +22,9 @@ log macro and the top logic in the west region, on a 5:1 die.
 **Status: `agc_chain` is signed off (SIGNOFF PASS, run chain-final-1). `agc_top` is not signed
 off** (run top-final-1). Its full `signoff run` read a configuration with two faults that were
 fixed while it ran; on the same database `signoff run --only crossings` and `--only equiv,rtl`
-then passed. Mutants stay open at 25 of 30 against a bar of 26 (`signoff/pending`), and no whole
-run has been made on the corrected configuration. Flat timing across both levels misses hold by
+then passed. Mutants stay open at 25 of 30 against a bar of 26 (`signoff/pending`), the top's DRC had not
+finished when this was written (seven of nine deck parts clean), and no whole run has been made
+on the corrected configuration. Flat timing across both levels misses hold by
 0.626 ns at the slow corner on partition-to-top paths, because the top's tree is balanced to the
 partition view's maximum clock-tree path. The open items below say what is left.
 
