@@ -266,6 +266,22 @@ test-flat-timing:
 	    echo "test-flat-timing: FAIL, the script failed for another reason"; exit 1; \
 	else echo "test-flat-timing: PASS, the script failed on the missing parasitics"; fi
 
+.PHONY: test-merge-spef
+test-merge-spef:
+	@echo "test-merge-spef: a partition port without a net must fail, a whole pair must join"
+	@mkdir -p $(BUILD)/tests/merge_spef
+	@python3 scripts/merge_spef.py tests/cases/spef/top.spef tests/cases/spef/part.spef \
+	    $(BUILD)/tests/merge_spef/good.spef u0 > $(BUILD)/tests/merge_spef/good.log 2>&1 \
+	    || { echo "test-merge-spef: FAIL, the whole pair did not merge"; exit 1; }
+	@grep -q "joined 2 nets across 2 partition pins" $(BUILD)/tests/merge_spef/good.log \
+	    || { echo "test-merge-spef: FAIL, the whole pair did not join both nets"; exit 1; }
+	@if python3 scripts/merge_spef.py tests/cases/spef/top.spef tests/cases/spef/part_missing_net.spef \
+	    $(BUILD)/tests/merge_spef/bad.spef u0 > $(BUILD)/tests/merge_spef/bad.log 2>&1; then \
+	    echo "test-merge-spef: FAIL, the script passed a port without a net"; exit 1; \
+	elif ! grep -q "have no partition net" $(BUILD)/tests/merge_spef/bad.log; then \
+	    echo "test-merge-spef: FAIL, the script failed for another reason"; exit 1; \
+	else echo "test-merge-spef: PASS, the pair joined and the port without a net failed"; fi
+
 clean-top:
 	rm -rf $(TOP_WORK)
 

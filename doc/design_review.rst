@@ -84,7 +84,9 @@ First round
      - serious
      - Hold is analysed and repaired at both corners, with the -55 C SRAM views.
      - signoff hold items at both corners in run chain-final-1 (worst +0.031 ns, an SRAM data
-       input at the fast corner, after 85 delay cells at SRAM inputs and the ECO)
+       input at the fast corner, after 85 delay cells at SRAM inputs and the ECO); ``make
+       flat-timing`` across both levels of run top-final-1: hold +0.151 ns slow (the event log
+       SRAM's data input), +0.035 ns fast
    * - 11
      - A ring read of the history entry being written returned undefined data, and a delay of 1,026
        made the delay-line read meet its write.

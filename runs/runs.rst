@@ -60,9 +60,9 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
    * - top-final-1
      - ``agc_top`` on the chain-final-1 views
      - GDS, ECO, full sign-off (open)
-     - signoff slack pass; flat +0.039
+     - signoff slack pass; flat +0.037
      - 0
-     - signoff pass; flat -0.626 (fast -0.331)
+     - signoff pass; flat +0.151 (fast +0.035)
      - 0
      - DRC unfinished (7 of 9 parts clean), LVS pass
      - 8,113,979 die

@@ -55,32 +55,39 @@ Flat timing
 ``make flat-timing`` reads both levels' exported netlists and per-corner SPEF. This sta keeps one
 SPEF per corner, and ``read_spef -path`` replaced each partition's parasitics with the next one's,
 so the first figures (100,288 drivers without parasitics) were wrong. ``scripts/merge_spef.py``
-now merges the levels into one file per corner, and the script fails if a driver of a loaded net
+then merged the levels into one file per corner, and the script fails if a driver of a loaded net
 has no parasitics.
 
-.. list-table:: Flat timing, both modes alike
+That merge still wrote a net that crosses a partition pin as two D_NETs, the top's part and the
+partition's part, while the flat netlist has one net there and OpenSTA keeps one parasitic network
+for it. The partition's part was lost: ``u_chain0/output2426`` (a ``sg13g2_buf_1``) drove 0.004 pF
+in the flat report, against 0.187 pF in the two SPEF files. Its report of -0.626 ns hold at the
+slow corner (``u_chain0/east_status_q[6]`` to ``status1_q[32]``) and -0.331 ns at the fast corner
+came from that, not from the clock tree: the same path has +0.574 ns in the top's sign-off run,
+where the partition's Liberty view carries the port net. The merge now joins the parts of each
+such net into one D_NET under the top net's name (1,239 nets across 1,715 partition pins), and
+fails when a top net names a partition pin whose port has no net in the partition's SPEF
+(``make test-merge-spef`` shows that failure on a small bad case). Figures from the database of
+this run, with the joined merge (excerpt in ``top-final-1/flat_timing.txt``):
+
+.. list-table:: Flat timing, both modes alike unless noted
    :header-rows: 1
 
    * - Corner
      - Setup WNS (ns)
      - Hold WNS (ns)
    * - slow
-     - +0.039 (``u_regs.linked_mode`` to ``u_coordinator.rf_strobe``)
-     - -0.626
+     - +0.037 func (``u_regs.linked_mode`` to ``u_coordinator.rf_strobe``), +0.127 shift
+     - +0.151 (``u_event_log.mem_fields_q[4]`` to the event log SRAM)
    * - fast
-     - +2.343
-     - -0.331
+     - +2.433 func
+     - +0.035 (``u_chain0/east_status_q[47]`` to ``aligned_status[73]``)
 
-Hold fails on the short paths from partition output registers to the top's capture registers
-(worst ``u_chain0/east_status_q[6]`` to ``status1_q[32]``, hold TNS -5.986 ns). The partition
-registers see sample_clk at 3.255 ns on average at the slow corner, the top's port registers at
-3.19 to 4.14 ns. The cause is in ``flow/agc_top/post_cts.tcl``: it delays the top's tree to the
-partition view's ``max_clock_tree_path`` (1.90 ns) on top of the estimated pin arrival, while the
-partition's registers sit near 1.35 ns behind the pin. The sign-off run at the top, which times
-the partition through its Liberty view, does not see this. The fix is to balance to the
-partition's mean register latency (between its min and max clock-tree paths) and to rerun the
-top from the clock tree. That run was not started, because it could not finish within this
-session.
+Setup and hold TNS are zero in both modes. The partition registers see sample_clk 1.48 ns behind
+the partition pin on average at the slow corner (0.68 ns at the fast one), and the four
+partitions' means lie within 0.062 ns of each other. The top's tree, balanced in
+``flow/agc_top/post_cts.tcl`` to the partition view's ``max_clock_tree_path``, therefore needs no
+change: the earlier plan to rebalance it and rerun the top from the clock tree was dropped.
 
 Not run: the stricter antenna deck on the top's GDS (sign-off notes that the partition inputs lack
 ANTENNAGATEAREA, and ``antennas.tcl`` puts 908 diodes at partition inputs and 618 at gates the

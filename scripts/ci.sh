@@ -58,6 +58,8 @@ make --no-print-directory test-withdrawn-final >"$log/test_withdrawn_final.log" 
 result test_withdrawn_final $?
 make --no-print-directory test-flat-timing >"$log/test_flat_timing.log" 2>&1
 result test_flat_timing $?
+make --no-print-directory test-merge-spef >"$log/test_merge_spef.log" 2>&1
+result test_merge_spef $?
 
 # Shift every scan chain and look for unknown outputs after reset
 echo "ci: scan shift and four-state reset simulations"

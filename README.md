@@ -24,9 +24,8 @@ off** (run top-final-1). Its full `signoff run` read a configuration with two fa
 fixed while it ran; on the same database `signoff run --only crossings` and `--only equiv,rtl`
 then passed. Mutants stay open at 25 of 30 against a bar of 26 (`signoff/pending`), the top's DRC had not
 finished when this was written (seven of nine deck parts clean), and no whole run has been made
-on the corrected configuration. Flat timing across both levels misses hold by
-0.626 ns at the slow corner on partition-to-top paths, because the top's tree is balanced to the
-partition view's maximum clock-tree path. The open items below say what is left.
+on the corrected configuration. Flat timing across both levels passes setup and hold at both
+corners and in both modes (run top-final-1). The open items below say what is left.
 
 ## RTL freeze
 
@@ -43,7 +42,7 @@ top-final-1, measured by `make check-floorplan` and `make check-outline`).
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: signoff slack passes on the partition views; flat +0.039 ns | chain-final-1, top-final-1 |
-| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff). `agc_top`: signoff slack passes on the views; flat -0.626 ns slow, -0.331 ns fast (miss) | chain-final-1, top-final-1 |
+| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff). `agc_top`: signoff slack passes on the views; flat +0.151 ns slow, +0.035 ns fast | chain-final-1, top-final-1 |
 | Throughput | 1 sample per cycle per antenna | 1.0 (`bench_samples_per_cycle`) | bench `workload` |
 | Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (`bench_path_excess_cycles` = 6) | bench `workload`, `tests/delay_sweep.sh` |
 | Step latency | at most 10 cycles | 8 cycles (`bench_step_latency_cycles`) | bench `workload` |
@@ -103,7 +102,8 @@ Other targets:
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 30 s) |
 
 Each own check has a bad-input test (`make test-withdrawn`, `test-withdrawn-final`,
-`test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-check-outline`).
+`test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-merge-spef`,
+`test-check-outline`).
 All but `test-check-outline`, which needs the routed top, run in CI.
 
 `build/` is a link to a folder outside the checkout on the development machine and a plain folder
@@ -111,14 +111,8 @@ elsewhere. Every result is rebuilt from committed files.
 
 ## Open items
 
-- Flat hold at the top: -0.626 ns slow and -0.331 ns fast (TNS -5.986 ns) from partition output
-  registers to the top's registers. `flow/agc_top/post_cts.tcl` delays the top's tree by the
-  partition view's `max_clock_tree_path` (1.90 ns), while the partition registers sit about
-  1.35 ns behind the partition pin. Balance to the mean register latency and rerun the top from
-  the clock tree. Sign-off at the top, which times the partition through its Liberty view, does
-  not see this miss.
-- `agc_top` full sign-off: rerun once the crossing entry for scan data into `u_chain0` is in (it
-  passes alone), and after the clock fix above.
+- `agc_top` full sign-off: rerun on the corrected configuration (the crossing entry for scan data
+  into `u_chain0` passes alone).
 - Mutants at `agc_top`: 25 of 30 caught against a bar of 26 (`signoff/pending`). The five
   survivors are a compare against 0xFFFF that a 16-bit value never exceeds, an inverted history
   SRAM clock (by reasoning only: the write then lands half a cycle early with the same address and
