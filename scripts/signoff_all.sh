@@ -23,12 +23,12 @@ step() {
 
 # Build the partition and sign it off
 step chain_build make --no-print-directory chain-views chain-records NUM_CORES="$cores"
-step chain_signoff signoff run signoff/agc_chain.toml
+step chain_signoff signoff run signoff/agc_chain.toml -j "$cores"
 grep -E "^SIGNOFF" "$log/chain_signoff.log"
 
 # Build the top on the partition views and sign it off
 step top_build make --no-print-directory top-eco NUM_CORES="$cores"
-step top_signoff signoff run signoff/agc_top.toml
+step top_signoff signoff run signoff/agc_top.toml -j "$cores"
 grep -E "^SIGNOFF" "$log/top_signoff.log"
 
 # Run the project's own checks
