@@ -191,7 +191,7 @@ TOP_STAGE_pdn := $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.
 TOP_STAGE_global_place := $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tcl
 TOP_STAGE_cts := $(TOP_FLOW)/clock_trunks.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/geometry.tcl
 TOP_STAGE_global_route := $(TOP_FLOW)/antennas.tcl
-TOP_STAGES := views floorplan macro_place tapcell pdn global_place cts global_route eco
+TOP_STAGES := views floorplan macro_place tapcell pdn global_place cts global_route eco antenna
 ORFS_TOP_LAYOUT = $(ORFS_TOP) CHAIN_VIEWS=$(abspath $(TOP_CHAIN_VIEWS)) STAMP_DIR=$(TOP_STAMPS)
 
 top-stamps: $(foreach stage,$(TOP_STAGES),$(TOP_STAMPS)/$(stage).sha)
@@ -246,6 +246,34 @@ $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.sha
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory top-final
 
+# Antenna ECO on the top's ECO'd database
+# Diodes beside the gates that the event log SRAM drives, for a ratio that
+# only the stricter antenna deck shows. The antenna variant is the top's final
+# result.
+TOP_ANTENNA := $(TOP_WORK)/results/ihp-sg13g2/agc_top/antenna
+TOP_STAGE_antenna := $(TOP_FLOW)/antenna_eco.tcl
+TOP_FINAL := $(TOP_ANTENNA)
+.PHONY: top-antenna
+
+top-antenna: $(TOP_ANTENNA)/6_final.odb
+
+$(TOP_ANTENNA)/6_final.odb: $(TOP_ECO)/6_final.odb $(TOP_STAMPS)/antenna.sha
+	rm -rf $(TOP_ANTENNA)
+	ANTENNA_DB=$(TOP_ECO)/6_1_fill.odb ANTENNA_RESULTS=$(TOP_ANTENNA) \
+	    ANTENNA_REPORTS=$(TOP_WORK)/reports/ihp-sg13g2/agc_top/antenna \
+	    $(OPENROAD) -log $(TOP_WORK)/antenna_eco.log $(TOP_FLOW)/antenna_eco.tcl
+	$(ORFS_TOP_LAYOUT) FLOW_VARIANT=antenna do-6_report do-gds
+
+# Layout picture of the top's final database
+TOP_RECORDS := $(BUILD)/top_records
+TOP_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+    $(BUILD)/macros/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TOP_CHAIN_VIEWS)/agc_chain.lef
+.PHONY: top-records
+
+top-records: top-antenna
+	mkdir -p $(TOP_RECORDS)
+	python3 scripts/layout_picture.py $(TOP_FINAL)/6_final.def $(TOP_RECORDS)/agc_top_final.png $(TOP_LEFS)
+
 # Flat timing across both levels
 # It reads the netlists and parasitics of both levels' signoff runs.
 .PHONY: test-flat-timing
@@ -289,7 +317,7 @@ clean-top:
 # Partition row and order, channels of at most 40 um, the 5:1 die, the event
 # log in the west region and the top's straps on TopMetal2.
 .PHONY: check-outline test-check-outline
-OUTLINE_DB ?= $(TOP_ECO)/6_final.odb
+OUTLINE_DB ?= $(TOP_FINAL)/6_final.odb
 
 check-outline:
 	OUTLINE_DB=$(OUTLINE_DB) $(OPENROAD) -log $(TOP_WORK)/check_outline.log scripts/check_outline.tcl
@@ -402,7 +430,7 @@ test-reset-x:
 	else echo "test-reset-x: PASS, the check failed as it should"; fi
 
 WITHDRAWN_FINAL_FILES ?= $(CHAIN_RESULTS)/1_2_yosys.v $(CHAIN_ECO)/6_final.v $(CHAIN_ECO)/6_final.gds \
-    $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds
+    $(TOP_RESULTS)/1_2_yosys.v $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.gds
 
 check-withdrawn-final:
 	scripts/check_withdrawn_macro.sh $(WITHDRAWN_FINAL_FILES)

@@ -27,13 +27,13 @@ step chain_signoff signoff run signoff/agc_chain.toml -j "$cores"
 grep -E "^SIGNOFF" "$log/chain_signoff.log"
 
 # Build the top on the partition views and sign it off
-step top_build make --no-print-directory top-eco NUM_CORES="$cores"
+step top_build make --no-print-directory top-antenna NUM_CORES="$cores"
 step top_signoff signoff run signoff/agc_top.toml -j "$cores"
 grep -E "^SIGNOFF" "$log/top_signoff.log"
 
 # Run the project's own checks
 chain_final=build/agc_chain/results/ihp-sg13g2/agc_chain/eco/6_final.odb
-top_final=build/agc_top/results/ihp-sg13g2/agc_top/eco/6_final.odb
+top_final=build/agc_top/results/ihp-sg13g2/agc_top/antenna/6_final.odb
 step flat_timing make --no-print-directory flat-timing
 step reset_x make --no-print-directory check-reset-x
 step scan_shift make --no-print-directory check-scan SCAN_NETLIST="$chain_final" SCAN_TOP_NETLIST="$top_final"
