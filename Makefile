@@ -264,6 +264,27 @@ $(TOP_ANTENNA)/6_final.odb: $(TOP_ECO)/6_final.odb $(TOP_STAMPS)/antenna.sha
 	    $(OPENROAD) -log $(TOP_WORK)/antenna_eco.log $(TOP_FLOW)/antenna_eco.tcl
 	$(ORFS_TOP_LAYOUT) FLOW_VARIANT=antenna do-6_report do-gds
 
+# Stricter antenna check on the top's merged GDS
+# It reads the GDS that the top's signoff run merged for DRC, with the
+# partitions and macros in it.
+ANTENNA_GDS ?= $(BUILD)/signoff/agc_top/drc/checked.gds
+PYTHON_EXE ?= python3
+.PHONY: check-antenna-strict test-antenna-strict
+
+check-antenna-strict:
+	scripts/check_antenna_strict.sh $(ANTENNA_GDS) agc_top $(TOP_WORK)/antenna_strict
+
+test-antenna-strict:
+	@echo "test-antenna-strict: a gate under a 200 um2 plate without a diode must fail"
+	@mkdir -p $(BUILD)/tests/antenna_strict
+	@$(PYTHON_EXE) tests/cases/antenna/long_plate.py $(BUILD)/tests/antenna_strict/long_plate.gds
+	@if scripts/check_antenna_strict.sh $(BUILD)/tests/antenna_strict/long_plate.gds long_plate \
+	    $(BUILD)/tests/antenna_strict/bad > $(BUILD)/tests/antenna_strict/check.log 2>&1; then \
+	    echo "test-antenna-strict: FAIL, the check passed the plate"; exit 1; \
+	elif ! grep -q "finding Ant.b_Metal1 .* ratio 1538" $(BUILD)/tests/antenna_strict/check.log; then \
+	    echo "test-antenna-strict: FAIL, the check failed for another reason"; exit 1; \
+	else echo "test-antenna-strict: PASS, the check failed on the plate"; fi
+
 # Layout picture of the top's final database
 TOP_RECORDS := $(BUILD)/top_records
 TOP_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \

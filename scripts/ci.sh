@@ -60,6 +60,8 @@ make --no-print-directory test-flat-timing >"$log/test_flat_timing.log" 2>&1
 result test_flat_timing $?
 make --no-print-directory test-merge-spef >"$log/test_merge_spef.log" 2>&1
 result test_merge_spef $?
+make --no-print-directory test-antenna-strict >"$log/test_antenna_strict.log" 2>&1
+result test_antenna_strict $?
 
 # Shift every scan chain and look for unknown outputs after reset
 echo "ci: scan shift and four-state reset simulations"

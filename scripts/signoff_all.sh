@@ -40,6 +40,7 @@ step scan_shift make --no-print-directory check-scan SCAN_NETLIST="$chain_final"
 step withdrawn make --no-print-directory check-withdrawn-final
 step floorplan make --no-print-directory check-floorplan CHECK_DB="$chain_final"
 step outline make --no-print-directory check-outline OUTLINE_DB="$top_final"
+step antenna_strict make --no-print-directory check-antenna-strict
 
 if [ -n "$failed" ]; then
   echo "signoff_all: FAIL in$failed"
