@@ -152,6 +152,7 @@ chain-records: chain-views
 	grep -c "violation type" $(CHAIN_WORK)/reports/ihp-sg13g2/agc_chain/base/5_route_drc.rpt \
 	    > $(CHAIN_RECORDS)/route_drc_count.txt || true
 	python3 scripts/layout_picture.py $(CHAIN_ECO)/6_final.def $(CHAIN_RECORDS)/agc_chain_final.png $(CHAIN_LEFS)
+	python3 scripts/congestion_map.py $(CHAIN_ECO)/6_final.def $(CHAIN_RECORDS)/agc_chain_congestion.png 20
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHAIN_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
@@ -285,7 +286,7 @@ test-antenna-strict:
 	    echo "test-antenna-strict: FAIL, the check failed for another reason"; exit 1; \
 	else echo "test-antenna-strict: PASS, the check failed on the plate"; fi
 
-# Layout picture of the top's final database
+# Layout picture and routing usage map of the top's final database
 TOP_RECORDS := $(BUILD)/top_records
 TOP_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
     $(BUILD)/macros/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TOP_CHAIN_VIEWS)/agc_chain.lef
@@ -294,6 +295,7 @@ TOP_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 top-records: top-antenna
 	mkdir -p $(TOP_RECORDS)
 	python3 scripts/layout_picture.py $(TOP_FINAL)/6_final.def $(TOP_RECORDS)/agc_top_final.png $(TOP_LEFS)
+	python3 scripts/congestion_map.py $(TOP_FINAL)/6_final.def $(TOP_RECORDS)/agc_top_congestion.png 20
 
 # Flat timing across both levels
 # It reads the netlists and parasitics of both levels' signoff runs.
