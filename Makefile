@@ -286,6 +286,22 @@ test-antenna-strict:
 	    echo "test-antenna-strict: FAIL, the check failed for another reason"; exit 1; \
 	else echo "test-antenna-strict: PASS, the check failed on the plate"; fi
 
+# Equivalence of the top's surviving limit-compare mutant
+# signoff's own proof of it ends at its CPU cap without a result. A stuck bit
+# above the limit must fail the same proof.
+.PHONY: check-mutant-equivalence test-mutant-equivalence
+
+check-mutant-equivalence:
+	tests/mutant_equivalence/run.sh 3
+
+test-mutant-equivalence:
+	@echo "test-mutant-equivalence: bit 16 stuck at 1 changes the compare and must fail"
+	@if tests/mutant_equivalence/run.sh 16 > $(BUILD)/tests/mutant_equivalence_bad.log 2>&1; then \
+	    echo "test-mutant-equivalence: FAIL, the proof passed a compare that differs"; exit 1; \
+	elif ! grep -q "the compares differ" $(BUILD)/tests/mutant_equivalence_bad.log; then \
+	    echo "test-mutant-equivalence: FAIL, the proof failed for another reason"; exit 1; \
+	else echo "test-mutant-equivalence: PASS, the proof found the difference"; fi
+
 # Layout picture and routing usage map of the top's final database
 TOP_RECORDS := $(BUILD)/top_records
 TOP_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \

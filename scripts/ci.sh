@@ -62,6 +62,10 @@ make --no-print-directory test-merge-spef >"$log/test_merge_spef.log" 2>&1
 result test_merge_spef $?
 make --no-print-directory test-antenna-strict >"$log/test_antenna_strict.log" 2>&1
 result test_antenna_strict $?
+make --no-print-directory check-mutant-equivalence >"$log/check_mutant_equivalence.log" 2>&1
+result check_mutant_equivalence $?
+make --no-print-directory test-mutant-equivalence >"$log/test_mutant_equivalence.log" 2>&1
+result test_mutant_equivalence $?
 
 # Shift every scan chain and look for unknown outputs after reset
 echo "ci: scan shift and four-state reset simulations"
