@@ -296,6 +296,7 @@ check-mutant-equivalence:
 
 test-mutant-equivalence:
 	@echo "test-mutant-equivalence: bit 16 stuck at 1 changes the compare and must fail"
+	@mkdir -p $(BUILD)/tests
 	@if tests/mutant_equivalence/run.sh 16 > $(BUILD)/tests/mutant_equivalence_bad.log 2>&1; then \
 	    echo "test-mutant-equivalence: FAIL, the proof passed a compare that differs"; exit 1; \
 	elif ! grep -q "the compares differ" $(BUILD)/tests/mutant_equivalence_bad.log; then \
