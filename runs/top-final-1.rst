@@ -44,6 +44,10 @@ second pass created, was missing. On the same database, with the corrected confi
 (``signoff_reruns.txt``). Mutants stay open at 25 of 30 (``signoff/pending``). A whole run on the
 corrected configuration has not been made.
 
+A second whole run on the corrected configuration (``signoff_summary_second_run.txt``) passed
+every group through LVS. It was stopped in DRC, with mutants still running, when the antenna ECO
+of run top-final-2 replaced the database.
+
 DRC of the second pass had not finished when the session landed: it started at 02:22, and after
 70 minutes seven of its nine deck parts (front, back, wells and four extra-rule parts) had ended
 with no findings, while two extra-rule parts were still running. The levels and record checks come
@@ -89,6 +93,7 @@ partitions' means lie within 0.062 ns of each other. The top's tree, balanced in
 ``flow/agc_top/post_cts.tcl`` to the partition view's ``max_clock_tree_path``, therefore needs no
 change: the earlier plan to rebalance it and rerun the top from the clock tree was dropped.
 
-Not run: the stricter antenna deck on the top's GDS (sign-off notes that the partition inputs lack
-ANTENNAGATEAREA, and ``antennas.tcl`` puts 908 diodes at partition inputs and 618 at gates the
-partitions drive, which no check has measured).
+The stricter antenna deck (``scripts/check_antenna_strict.sh``) was run on this database's merged GDS later.
+It found one gate, the D input of ``u_event_log.capture_time_q[22]`` on the event log SRAM's
+``A_DOUT[54]``, at a cumulative ratio of 286 after Metal5 and TopMetal1, over the 220 that may
+stand. Run top-final-2 adds the antenna ECO that fixes it.
