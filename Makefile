@@ -303,6 +303,24 @@ test-mutant-equivalence:
 	    echo "test-mutant-equivalence: FAIL, the proof failed for another reason"; exit 1; \
 	else echo "test-mutant-equivalence: PASS, the proof found the difference"; fi
 
+# Compare the final results of two builds, such as a clean checkout's
+COMPARE_BUILD ?=
+.PHONY: compare-builds test-compare-builds
+
+compare-builds:
+	python3 scripts/compare_builds.py $(BUILD) $(COMPARE_BUILD)
+
+test-compare-builds:
+	@echo "test-compare-builds: builds whose top netlists differ must fail"
+	@rm -rf $(BUILD)/tests/compare_builds
+	@python3 tests/cases/compare_builds/make_trees.py $(BUILD)/tests/compare_builds
+	@if python3 scripts/compare_builds.py $(BUILD)/tests/compare_builds/first $(BUILD)/tests/compare_builds/second \
+	    > $(BUILD)/tests/compare_builds/check.log 2>&1; then \
+	    echo "test-compare-builds: FAIL, the comparison passed different netlists"; exit 1; \
+	elif ! grep -q "DIFFERS agc_top/results/ihp-sg13g2/agc_top/antenna/6_final.v" $(BUILD)/tests/compare_builds/check.log; then \
+	    echo "test-compare-builds: FAIL, the comparison failed for another reason"; exit 1; \
+	else echo "test-compare-builds: PASS, the comparison found the netlist"; fi
+
 # Layout picture and routing usage map of the top's final database
 TOP_RECORDS := $(BUILD)/top_records
 TOP_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \

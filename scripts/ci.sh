@@ -66,6 +66,8 @@ make --no-print-directory check-mutant-equivalence >"$log/check_mutant_equivalen
 result check_mutant_equivalence $?
 make --no-print-directory test-mutant-equivalence >"$log/test_mutant_equivalence.log" 2>&1
 result test_mutant_equivalence $?
+make --no-print-directory test-compare-builds >"$log/test_compare_builds.log" 2>&1
+result test_compare_builds $?
 
 # Shift every scan chain and look for unknown outputs after reset
 echo "ci: scan shift and four-state reset simulations"
