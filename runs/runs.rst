@@ -67,3 +67,23 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - DRC unfinished (7 of 9 parts clean), LVS pass
      - 8,113,979 die
      - ``top-final-1.rst``
+   * - top-final-2
+     - ``agc_top``, top-final-1 with the antenna ECO
+     - GDS, full sign-off (SIGNOFF OPEN: mutants, pending row)
+     - +0.034 (signoff); flat +0.034
+     - 0
+     - +0.030 (signoff, fast); flat +0.035 fast, +0.151 slow
+     - 0
+     - signoff drc (main deck) and lvs pass; latch-up extra rules unfinished in 180 min
+     - 8,113,979 die
+     - ``top-final-2.rst``
+   * - signoff-all-1
+     - both levels from a clean checkout of bcd7e05
+     - ``make signoff``: partition SIGNOFF PASS, top stopped in drc, own checks pass
+     - as chain-final-1 and top-final-2 (results alike)
+     - 0
+     - as chain-final-1 and top-final-2
+     - 0
+     - partition pass; top stopped in drc
+     - as above
+     - ``signoff-all-1.rst``
