@@ -93,7 +93,7 @@ partitions' means lie within 0.062 ns of each other. The top's tree, balanced in
 ``flow/agc_top/post_cts.tcl`` to the partition view's ``max_clock_tree_path``, therefore needs no
 change: the earlier plan to rebalance it and rerun the top from the clock tree was dropped.
 
-The stricter antenna deck (``scripts/check_antenna_strict.sh``) was run on this database's merged GDS later.
-It found one gate, the D input of ``u_event_log.capture_time_q[22]`` on the event log SRAM's
+The stricter antenna deck (``scripts/check_antenna_strict.sh``) was run on this database's merged
+GDS later. It found one gate, the D input of ``u_event_log.capture_time_q[22]`` on the event log SRAM's
 ``A_DOUT[54]``, at a cumulative ratio of 286 after Metal5 and TopMetal1, over the 220 that may
 stand. Run top-final-2 adds the antenna ECO that fixes it.

@@ -146,7 +146,8 @@ elsewhere. Every result is rebuilt from committed files.
   is set, and neither level has metal fill).
 - The ECO counts a partition output with more than eight loads as a fanout miss although the
   partition's Liberty sets no limit, so its rounds stop on "changed nothing". It is left as it
-  is, because changing `flow/common/eco.tcl` would rebuild the signed-off top.
+  is, because changing `flow/common/eco.tcl` would rebuild the top's final database of run
+  top-final-2.
 - The top's ECO uses `flow/common/eco.tcl`; the partition still runs its own copy in
   `flow/agc_chain/eco.tcl`, kept so that the signed-off partition is not rebuilt. Move the partition
   to the common script at its next rebuild.
