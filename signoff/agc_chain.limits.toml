@@ -28,3 +28,8 @@ name = ["sample_clk", "ring_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: standard cells and macros at 52% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 1356200

@@ -86,3 +86,8 @@ max = 10
 [[goal]]
 figure = "bench_max_step_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: partitions at 52% utilization, 5:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 8114000
