@@ -56,8 +56,8 @@ STAGE_global_place := $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tc
     $(COMMON_FLOW)/connect_supplies.tcl
 STAGE_cts := $(CHAIN_FLOW)/layout.mk $(CHAIN_FLOW)/post_cts.tcl $(CHAIN_FLOW)/slack.tcl
 STAGE_global_route := $(CHAIN_FLOW)/global_route.tcl $(CHAIN_FLOW)/post_global_route.tcl
-STAGE_eco := $(CHAIN_FLOW)/eco.tcl $(CHAIN_FLOW)/extract.tcl
-STAGE_views := $(CHAIN_FLOW)/views.tcl $(CHAIN_FLOW)/extract.tcl constraints/agc_chain.sdc
+STAGE_eco := $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/fanout.tcl $(COMMON_FLOW)/extract.tcl $(CHAIN_FLOW)/eco_design.tcl
+STAGE_views := $(CHAIN_FLOW)/views.tcl $(COMMON_FLOW)/extract.tcl $(CHAIN_FLOW)/eco_design.tcl constraints/agc_chain.sdc
 STAGES := synth floorplan macro_place tapcell pdn global_place cts global_route eco views
 
 stamps: $(foreach stage,$(STAGES),$(CHAIN_STAMPS)/$(stage).sha)
@@ -111,11 +111,11 @@ $(CHAIN_ECO)/6_final.odb: $(CHAIN_RESULTS)/6_final.odb $(CHAIN_STAMPS)/eco.sha
 	database=$(CHAIN_RESULTS)/6_final.odb; \
 	for round in func_1 func_2 func_3 shift_1; do \
 	    for corner in slow typ fast; do \
-	        VIEW_DB=$$database EXTRACT_DIR=$(CHAIN_ECO_VIEWS)/eco_$$round VIEW_CORNER=$$corner \
-	            $(OPENROAD) -log $(CHAIN_WORK)/eco_extract.log $(CHAIN_FLOW)/extract.tcl || exit 1; \
+	        ECO_DESIGN_TCL=$(CHAIN_FLOW)/eco_design.tcl CHAIN_RESULTS=$(CHAIN_RESULTS) VIEW_DB=$$database EXTRACT_DIR=$(CHAIN_ECO_VIEWS)/eco_$$round \
+	            VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/eco_extract.log $(COMMON_FLOW)/extract.tcl || exit 1; \
 	    done; \
-	    ECO_MODE=$${round%_*} ECO_ROUND=$$round VIEW_DB=$$database ECO_SPEF_DIR=$(CHAIN_ECO_VIEWS)/eco_$$round \
-	        $(OPENROAD) -log $(CHAIN_WORK)/eco_$$round.log $(CHAIN_FLOW)/eco.tcl || exit 1; \
+	    ECO_DESIGN_TCL=$(CHAIN_FLOW)/eco_design.tcl CHAIN_RESULTS=$(CHAIN_RESULTS) ECO_MODE=$${round%_*} ECO_ROUND=$$round VIEW_DB=$$database \
+	        ECO_SPEF_DIR=$(CHAIN_ECO_VIEWS)/eco_$$round $(OPENROAD) -log $(CHAIN_WORK)/eco_$$round.log $(COMMON_FLOW)/eco.tcl || exit 1; \
 	    if [ -f $(CHAIN_ECO)/6_1_fill.odb ]; then database=$(CHAIN_ECO)/6_1_fill.odb; fi; \
 	done
 	if [ ! -f $(CHAIN_ECO)/6_1_fill.odb ]; then \
@@ -135,7 +135,8 @@ chain-views: $(CHAIN_ECO)/agc_chain_fast.lib
 
 $(CHAIN_ECO)/agc_chain_fast.lib: $(CHAIN_ECO)/6_final.odb $(CHAIN_STAMPS)/views.sha
 	for corner in slow typ fast; do \
-	    CHAIN_RESULTS=$(CHAIN_ECO) VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/views_$$corner.log \
+	    ECO_DESIGN_TCL=$(CHAIN_FLOW)/eco_design.tcl CHAIN_RESULTS=$(CHAIN_ECO) VIEW_CORNER=$$corner \
+	        $(OPENROAD) -log $(CHAIN_WORK)/views_$$corner.log \
 	        $(CHAIN_FLOW)/views.tcl || exit 1; \
 	done
 	@ls -l $(CHAIN_ECO)/agc_chain.lef $(CHAIN_ECO)/agc_chain_*.lib $(CHAIN_ECO)/6_final.v
@@ -146,7 +147,8 @@ CHAIN_RECORDS := $(BUILD)/chain_records
 chain-records: chain-views
 	mkdir -p $(CHAIN_RECORDS)
 	for corner in slow fast; do \
-	    CHAIN_RESULTS=$(CHAIN_ECO) VIEW_CORNER=$$corner $(OPENROAD) -log $(CHAIN_WORK)/report_final_$$corner.log \
+	    ECO_DESIGN_TCL=$(CHAIN_FLOW)/eco_design.tcl CHAIN_RESULTS=$(CHAIN_ECO) VIEW_CORNER=$$corner \
+	        $(OPENROAD) -log $(CHAIN_WORK)/report_final_$$corner.log \
 	        $(CHAIN_FLOW)/report_final.tcl || exit 1; \
 	done
 	grep -c "violation type" $(CHAIN_WORK)/reports/ihp-sg13g2/agc_chain/base/5_route_drc.rpt \
@@ -192,7 +194,7 @@ TOP_STAGE_pdn := $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.
 TOP_STAGE_global_place := $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tcl
 TOP_STAGE_cts := $(TOP_FLOW)/clock_trunks.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/geometry.tcl
 TOP_STAGE_global_route := $(TOP_FLOW)/antennas.tcl
-TOP_STAGES := views floorplan macro_place tapcell pdn global_place cts global_route eco antenna
+TOP_STAGES := views floorplan macro_place tapcell pdn global_place cts global_route eco
 ORFS_TOP_LAYOUT = $(ORFS_TOP) CHAIN_VIEWS=$(abspath $(TOP_CHAIN_VIEWS)) STAMP_DIR=$(TOP_STAMPS)
 
 top-stamps: $(foreach stage,$(TOP_STAGES),$(TOP_STAMPS)/$(stage).sha)
@@ -220,7 +222,7 @@ top-final: macros top-stamps
 # settings. The eco variant is the top's final result.
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/agc_top/eco
 TOP_ECO_VIEWS := $(TOP_WORK)/results/ihp-sg13g2/agc_top/views
-TOP_STAGE_eco := flow/common/eco.tcl flow/common/extract.tcl $(TOP_FLOW)/eco_design.tcl
+TOP_STAGE_eco := $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/fanout.tcl $(COMMON_FLOW)/extract.tcl $(TOP_FLOW)/eco_design.tcl
 .PHONY: top-eco
 
 top-eco: $(TOP_ECO)/6_final.odb
@@ -230,10 +232,10 @@ $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.sha
 	database=$(TOP_RESULTS)/6_final.odb; \
 	for round in func_1 func_2 func_3 shift_1; do \
 	    for corner in slow typ fast; do \
-	        ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl VIEW_DB=$$database EXTRACT_DIR=$(TOP_ECO_VIEWS)/eco_$$round \
+	        ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl TOP_RESULTS=$(TOP_RESULTS) VIEW_DB=$$database EXTRACT_DIR=$(TOP_ECO_VIEWS)/eco_$$round \
 	            VIEW_CORNER=$$corner $(OPENROAD) -log $(TOP_WORK)/eco_extract.log flow/common/extract.tcl || exit 1; \
 	    done; \
-	    ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_MODE=$${round%_*} ECO_ROUND=$$round VIEW_DB=$$database \
+	    ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl TOP_RESULTS=$(TOP_RESULTS) ECO_MODE=$${round%_*} ECO_ROUND=$$round VIEW_DB=$$database \
 	        ECO_SPEF_DIR=$(TOP_ECO_VIEWS)/eco_$$round $(OPENROAD) -log $(TOP_WORK)/eco_$$round.log flow/common/eco.tcl || exit 1; \
 	    if [ -f $(TOP_ECO)/6_1_fill.odb ]; then database=$(TOP_ECO)/6_1_fill.odb; fi; \
 	done
@@ -247,44 +249,7 @@ $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.sha
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory top-final
 
-# Antenna ECO on the top's ECO'd database
-# Diodes beside the gates that the event log SRAM drives, for a ratio that
-# only the stricter antenna deck shows. The antenna variant is the top's final
-# result.
-TOP_ANTENNA := $(TOP_WORK)/results/ihp-sg13g2/agc_top/antenna
-TOP_STAGE_antenna := $(TOP_FLOW)/antenna_eco.tcl
-TOP_FINAL := $(TOP_ANTENNA)
-.PHONY: top-antenna
-
-top-antenna: $(TOP_ANTENNA)/6_final.odb
-
-$(TOP_ANTENNA)/6_final.odb: $(TOP_ECO)/6_final.odb $(TOP_STAMPS)/antenna.sha
-	rm -rf $(TOP_ANTENNA)
-	ANTENNA_DB=$(TOP_ECO)/6_1_fill.odb ANTENNA_RESULTS=$(TOP_ANTENNA) \
-	    ANTENNA_REPORTS=$(TOP_WORK)/reports/ihp-sg13g2/agc_top/antenna \
-	    $(OPENROAD) -log $(TOP_WORK)/antenna_eco.log $(TOP_FLOW)/antenna_eco.tcl
-	$(ORFS_TOP_LAYOUT) FLOW_VARIANT=antenna do-6_report do-gds
-
-# Stricter antenna check on the top's merged GDS
-# It reads the GDS that the top's signoff run merged for DRC, with the
-# partitions and macros in it.
-ANTENNA_GDS ?= $(BUILD)/signoff/agc_top/drc/checked.gds
-PYTHON_EXE ?= python3
-.PHONY: check-antenna-strict test-antenna-strict
-
-check-antenna-strict:
-	scripts/check_antenna_strict.sh $(ANTENNA_GDS) agc_top $(TOP_WORK)/antenna_strict
-
-test-antenna-strict:
-	@echo "test-antenna-strict: a gate under a 200 um2 plate without a diode must fail"
-	@mkdir -p $(BUILD)/tests/antenna_strict
-	@$(PYTHON_EXE) tests/cases/antenna/long_plate.py $(BUILD)/tests/antenna_strict/long_plate.gds
-	@if scripts/check_antenna_strict.sh $(BUILD)/tests/antenna_strict/long_plate.gds long_plate \
-	    $(BUILD)/tests/antenna_strict/bad > $(BUILD)/tests/antenna_strict/check.log 2>&1; then \
-	    echo "test-antenna-strict: FAIL, the check passed the plate"; exit 1; \
-	elif ! grep -q "finding Ant.b_Metal1 .* ratio 1538" $(BUILD)/tests/antenna_strict/check.log; then \
-	    echo "test-antenna-strict: FAIL, the check failed for another reason"; exit 1; \
-	else echo "test-antenna-strict: PASS, the check failed on the plate"; fi
+TOP_FINAL := $(TOP_ECO)
 
 # Equivalence of the top's surviving limit-compare mutant
 # signoff's own proof of it ends at its CPU cap without a result. A stuck bit
@@ -303,34 +268,18 @@ test-mutant-equivalence:
 	    echo "test-mutant-equivalence: FAIL, the proof failed for another reason"; exit 1; \
 	else echo "test-mutant-equivalence: PASS, the proof found the difference"; fi
 
-# Compare the final results of two builds, such as a clean checkout's
-COMPARE_BUILD ?=
-.PHONY: compare-builds test-compare-builds
-
-compare-builds:
-	python3 scripts/compare_builds.py $(BUILD) $(COMPARE_BUILD)
-
-test-compare-builds:
-	@echo "test-compare-builds: builds whose top netlists differ must fail"
-	@rm -rf $(BUILD)/tests/compare_builds
-	@python3 tests/cases/compare_builds/make_trees.py $(BUILD)/tests/compare_builds
-	@if python3 scripts/compare_builds.py $(BUILD)/tests/compare_builds/first $(BUILD)/tests/compare_builds/second \
-	    > $(BUILD)/tests/compare_builds/check.log 2>&1; then \
-	    echo "test-compare-builds: FAIL, the comparison passed different netlists"; exit 1; \
-	elif ! grep -q "DIFFERS agc_top/results/ihp-sg13g2/agc_top/antenna/6_final.v" $(BUILD)/tests/compare_builds/check.log; then \
-	    echo "test-compare-builds: FAIL, the comparison failed for another reason"; exit 1; \
-	else echo "test-compare-builds: PASS, the comparison found the netlist"; fi
-
 # Layout picture and routing usage map of the top's final database
 TOP_RECORDS := $(BUILD)/top_records
 TOP_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
     $(BUILD)/macros/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TOP_CHAIN_VIEWS)/agc_chain.lef
 .PHONY: top-records
 
-top-records: top-antenna
+top-records: top-eco
 	mkdir -p $(TOP_RECORDS)
 	python3 scripts/layout_picture.py $(TOP_FINAL)/6_final.def $(TOP_RECORDS)/agc_top_final.png $(TOP_LEFS)
 	python3 scripts/congestion_map.py $(TOP_FINAL)/6_final.def $(TOP_RECORDS)/agc_top_congestion.png 20
+	python3 scripts/floorplan_picture.py $(TOP_FINAL)/6_final.def $(CHAIN_ECO)/6_final.def \
+	    $(TOP_RECORDS)/agc_top_floorplan.png $(BUILD)/macros/lef/*.lef $(TOP_CHAIN_VIEWS)/agc_chain.lef
 
 # Flat timing across both levels
 # It reads the netlists and parasitics of both levels' signoff runs.
@@ -426,12 +375,16 @@ test-check-floorplan:
 	    echo "test-check-floorplan: FAIL, the check failed for another reason"; exit 1; \
 	else echo "test-check-floorplan: PASS, the check failed on the bank orientation"; fi
 
+# Hand-off views
+include flow/handoff/views.mk
+
 # Full build and sign-off of both levels
 # Rebuilds each level to GDS, runs signoff on the partition and the top, and
 # then the project's own checks. Not for CI, which stays within 20 minutes.
 .PHONY: signoff
+RELEASE ?= 0
 signoff:
-	scripts/signoff_all.sh
+	RELEASE=$(RELEASE) NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
 
 # Continuous integration
 

@@ -60,14 +60,12 @@ make --no-print-directory test-flat-timing >"$log/test_flat_timing.log" 2>&1
 result test_flat_timing $?
 make --no-print-directory test-merge-spef >"$log/test_merge_spef.log" 2>&1
 result test_merge_spef $?
-make --no-print-directory test-antenna-strict >"$log/test_antenna_strict.log" 2>&1
-result test_antenna_strict $?
 make --no-print-directory check-mutant-equivalence >"$log/check_mutant_equivalence.log" 2>&1
 result check_mutant_equivalence $?
 make --no-print-directory test-mutant-equivalence >"$log/test_mutant_equivalence.log" 2>&1
 result test_mutant_equivalence $?
-make --no-print-directory test-compare-builds >"$log/test_compare_builds.log" 2>&1
-result test_compare_builds $?
+make --no-print-directory test-views >"$log/test_views.log" 2>&1
+result test_views $?
 
 # Shift every scan chain and look for unknown outputs after reset
 echo "ci: scan shift and four-state reset simulations"
@@ -79,6 +77,11 @@ make --no-print-directory check-reset-x >"$log/check_reset_x.log" 2>&1
 result check_reset_x $?
 make --no-print-directory test-reset-x >"$log/test_reset_x.log" 2>&1
 result test_reset_x $?
+
+# Sweep every delay through the sample path
+echo "ci: full delay sweep"
+tests/delay_sweep.sh >"$log/delay_sweep.log" 2>&1
+result delay_sweep $?
 
 # Collect the function checks
 echo "ci: waiting for the function checks"

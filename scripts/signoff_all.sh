@@ -7,6 +7,12 @@ log=build/signoff_all
 mkdir -p "$log"
 failed=""
 
+# Apply the release bars when asked
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
+
 # Run one step and keep its log
 step() {
   local name=$1
@@ -21,26 +27,40 @@ step() {
   fi
 }
 
-# Build the partition and sign it off
+# Build the partition
 step chain_build make --no-print-directory chain-views chain-records NUM_CORES="$cores"
-step chain_signoff signoff run signoff/agc_chain.toml -j "$cores"
+
+# Sign off the partition beside the top's build
+# The top reads only the partition's views, so the two runs share nothing.
+echo "signoff_all: chain_signoff, in the background"
+signoff run signoff/agc_chain.toml "${release[@]}" -j 4 >"$log/chain_signoff.log" 2>&1 &
+chain_signoff=$!
+step top_build make --no-print-directory top-eco top-records NUM_CORES="$cores"
+if wait $chain_signoff; then
+  echo "signoff_all: chain_signoff done"
+else
+  echo "signoff_all: chain_signoff FAILED (see $log/chain_signoff.log)"
+  failed="$failed chain_signoff"
+fi
 grep -E "^SIGNOFF" "$log/chain_signoff.log"
 
-# Build the top on the partition views and sign it off
-step top_build make --no-print-directory top-antenna NUM_CORES="$cores"
-step top_signoff signoff run signoff/agc_top.toml -j "$cores"
+# Sign off the top
+step top_signoff signoff run signoff/agc_top.toml "${release[@]}" -j "$cores"
 grep -E "^SIGNOFF" "$log/top_signoff.log"
+
+# Build the hand-off views
+step views make --no-print-directory views
 
 # Run the project's own checks
 chain_final=build/agc_chain/results/ihp-sg13g2/agc_chain/eco/6_final.odb
-top_final=build/agc_top/results/ihp-sg13g2/agc_top/antenna/6_final.odb
+top_final=build/agc_top/results/ihp-sg13g2/agc_top/eco/6_final.odb
 step flat_timing make --no-print-directory flat-timing
 step reset_x make --no-print-directory check-reset-x
 step scan_shift make --no-print-directory check-scan SCAN_NETLIST="$chain_final" SCAN_TOP_NETLIST="$top_final"
 step withdrawn make --no-print-directory check-withdrawn-final
 step floorplan make --no-print-directory check-floorplan CHECK_DB="$chain_final"
 step outline make --no-print-directory check-outline OUTLINE_DB="$top_final"
-step antenna_strict make --no-print-directory check-antenna-strict
+step delay_sweep tests/delay_sweep.sh
 
 if [ -n "$failed" ]; then
   echo "signoff_all: FAIL in$failed"

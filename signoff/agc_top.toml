@@ -3,8 +3,8 @@ design = "designs/agc_top.json"
 
 [files]
 synth = "build/agc_top/results/ihp-sg13g2/agc_top/base/1_2_yosys.v"
-odb = "build/agc_top/results/ihp-sg13g2/agc_top/antenna/6_final.odb"
-gds = "build/agc_top/results/ihp-sg13g2/agc_top/antenna/6_final.gds"
+odb = "build/agc_top/results/ihp-sg13g2/agc_top/eco/6_final.odb"
+gds = "build/agc_top/results/ihp-sg13g2/agc_top/eco/6_final.gds"
 
 # Modes
 [[mode]]

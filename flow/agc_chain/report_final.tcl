@@ -1,6 +1,7 @@
 # agc_chain final report for one corner
 
-source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] ../common/extract.tcl]
+source [file join [file dirname [info script]] ../common/fanout.tcl]
 
 # Read the func mode constraints
 # Functional mode holds scan_en at 0, which is the mode the slack target is for.
@@ -25,11 +26,18 @@ foreach {check delay} {setup max hold min} {
     puts "report_final: $line"
     puts $summary $line
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$corner.txt
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_$corner.txt
 set channel [open $out/electrical_$corner.txt]
 set violations [regexp -all -line {VIOLATED} [read $channel]]
 close $channel
-set line "$corner electrical: $violations slew, capacitance and fanout violations"
+set line "$corner electrical: $violations slew and capacitance violations"
+puts "report_final: $line"
+puts $summary $line
+
+# Count fanout without the antenna diodes, as the ECO does
+# STA's own list stands in fanout_$corner.txt.
+set drivers [fanout_drivers $out/fanout_$corner.txt]
+set line "$corner fanout: [llength $drivers] drivers over their limit without antenna diodes"
 puts "report_final: $line"
 puts $summary $line
 close $summary

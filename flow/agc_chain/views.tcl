@@ -1,6 +1,6 @@
 # agc_chain timing views and abstract
 
-source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] ../common/extract.tcl]
 
 # Read the flow constraints without input drivers
 # The flow mode leaves scan_en and scan_mode free, so the view keeps the scan

@@ -43,6 +43,8 @@ foreach corner {slow typ fast} {
     read_spef -corner $corner $views/${design}_$corner.spef
 }
 
+source [file join [file dirname [info script]] fanout.tcl]
+
 # Find ports that meet logic without a buffer
 proc unbuffered_ports {} {
     set ports {}
@@ -119,8 +121,6 @@ proc slow_clock_pins {} {
 }
 
 # List the pins over their slew and capacitance limits
-# Fanout is counted apart, without the antenna diodes, which add capacitance
-# but no fanout.
 proc electrical_pins {report} {
     report_check_types -max_slew -max_capacitance -violators > $report
     set channel [open $report]
@@ -137,25 +137,6 @@ proc electrical_pins {report} {
     return $pins
 }
 
-proc fanout_drivers {} {
-    set drivers {}
-    foreach net [$::block getNets] {
-        if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-                incr loads
-            }
-        }
-        if {$loads > 8} {
-            lappend drivers [$net getName]
-        }
-    }
-    return $drivers
-}
-
 # Count what is left to fix
 proc count_violations {report} {
     set pins [electrical_pins $report]
@@ -164,7 +145,7 @@ proc count_violations {report} {
         hold [sta::endpoint_violation_count min] \
         slew [llength [dict get $pins slew]] \
         capacitance [llength [dict get $pins capacitance]] \
-        fanout [llength [fanout_drivers]] \
+        fanout [llength [fanout_drivers [file rootname $report]_fanout.txt]] \
         ports [llength [unbuffered_ports]] \
         clock [llength [slow_clock_pins]] \
         antenna [check_antennas]]
