@@ -211,8 +211,101 @@ Delay-line memory map
      - D from 64 to 1,024, so the read trails the write by 62 to 1,022 words
 
 Because clipping limits samples to +/-32767, the word 0x8000_8000 never occurs in data and marks a gap.
-A delay that crosses the bank boundary reads one bank while the other is written, and a delay inside
-one bank reads and writes the same macro on its two ports at different addresses.
+
+The write pointer starts at 0 when the sample-domain reset ends and advances every cycle whatever D
+is. The first cycle after reset writes nothing, so address 0 is first written in cycle 1,024. Take
+cycle 0 as the first cycle after the partition's reset synchronizer releases. A sample on ``dec_*``
+in cycle t is placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+     - Address and bank
+   * - input register
+     - t
+     -
+   * - write (port A)
+     - t + 2
+     - A = (t + 2) mod 1,024, bank A[9], word A[8:0]
+   * - read (port B)
+     - t + D
+     - the same A, because the read address is the write address - (D - 2)
+   * - capture and bank select
+     - t + D + 1, t + D + 2
+     - bank A[9]
+   * - output on ``chz_*``
+     - t + D + 6
+     -
+
+The address of a sample does not depend on D, so you find sample n (the sample on ``dec_*`` in
+cycle n) at word (n + 2) mod 512 of bank ((n + 2) mod 1,024) >= 512. The read and the write are in
+different banks whenever they straddle address 511 or 1,023. For M = D - 2 below 512 they share a
+bank in 512 - M of every 512 cycles, and from D = 514 on never, so D = 512 to 514 covers the change.
+The read never addresses the word being written, since M is at least 62 and at most 1,022.
+
+A change of D takes effect in the cycle L in which the step notice with ``delay_valid`` leaves the
+partition's notice register. The write pointer is unchanged. The read pointer jumps to the write
+pointer - (D - 2) of the new D in cycle L + 1. The three reads in flight and the read of cycle L are
+marked invalid, and a count of D - 2 writes starts. Reads stay invalid until it runs out, so the
+first valid output is the sample on ``dec_*`` in cycle L - 1, leaving in cycle L + D + 5. Every sample
+that entered before cycle L - 1 and had not left by cycle L is dropped. A reset acts like a change to
+D = 64 in cycle 0, and the first valid output is the sample of cycle 0 (written at address 2). Note
+that the SRAM contents are not cleared, so the invalid reads return old data with ``chz_valid`` low.
+
+Worked example. At D = 600 the sample of cycle 1,000 is written in cycle 1,002 at address 1,002
+(bank 1, word 490). It is read from the same word in cycle 1,600, when the write pointer is at 576
+(bank 1, word 64), and leaves on ``chz_*`` in cycle 1,606. If D is changed to 100 with L = 1,700, the
+samples of cycles 1,095 to 1,698 never leave, ``chz_valid`` is low from cycle 1,701, and the sample of
+cycle 1,699 leaves in cycle 1,805.
+
+Measured latencies
+~~~~~~~~~~~~~~~~~~
+
+The sample path was measured by the full delay sweep (``tests/delay_sweep.sh``, bench run
+``+test=delay_sweep_full +period_ns=8.68``, run closure-1). For every D from 64 to 1,024 it prints
+the cycle in which the delay took force and the cycle in which the outputs were valid again, and
+all 961 delays gave exactly D + 6. The bench also compares every output cycle of the four chains
+with the sample that entered D + 6 cycles earlier, so the figure holds on each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Chain
+     - Mode
+     - Latency (cycles)
+     - Run
+   * - ``dec_*`` to ``chz_*``, D = 64 (smallest)
+     - 0 to 3
+     - independent
+     - 70 (D + 6)
+     - delay sweep, closure-1
+   * - ``dec_*`` to ``chz_*``, D = 510 to 515 (across the bank boundary)
+     - 0 to 3
+     - independent
+     - D + 6
+     - delay sweep, closure-1
+   * - ``dec_*`` to ``chz_*``, D = 1,024 (largest)
+     - 0 to 3
+     - independent
+     - 1,030 (D + 6)
+     - delay sweep, closure-1
+   * - high crossing at ``dec_*`` to ``rf_strobe`` with the new code in ``rf_atten``
+     - largest over the run
+     - as the workload sets it
+     - 8
+     - bench ``+test=workload`` (``FIGURE step_latency_cycles 8``), closure-1
+   * - high crossing to ``rf_strobe``, chains 0 to 3 from west to east
+     - each
+     - independent (``+test=steps``) and linked (``+test=linked``)
+     - not printed
+     - compared with the model in every ``rf_strobe`` cycle, which passed
+
+The crossing latency of each chain in each mode is not printed as a figure of its own. The bench
+compares every ``rf_strobe`` cycle and ``rf_atten`` value with the reference model, and both runs
+pass, but no run records the latency chain by chain.
 
 Floorplan
 ---------
@@ -222,11 +315,38 @@ the west it holds the top region and then ``u_chain0`` to ``u_chain3`` in a row,
 plain channels of at most 40 um between them. The west edge carries the gain port, the ring, the
 clocks and scan.
 
-A partition holds 389,780 um2 of macros (two delay banks and the history macro). At about 22 um2 a
-placed cell after scan and about 17,300 placed cells, its cells take about 380,000 um2. At 52%
-utilization, with cells and macros over the core, the core is about 1.48 mm2, so a partition is
-about 1.28 mm wide and 1.16 mm high, and the die about 6.2 mm by 1.24 mm. These are estimates; the
-outline is set from the netlist at RTL freeze.
+A partition holds 389,780 um2 of macros (two delay banks and the history macro). The trial plan of
+about 17,300 placed cells gave a partition of about 1.28 x 1.16 mm. What was built is larger in cells
+and was sized from the netlist at RTL freeze, with ``NUM_CARRIERS`` at 2 and the 40-entry pending-step
+queue. The top carries the RSSI multipliers of all four chains besides the coordinator and event log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition (chain-final-1)
+     - Top (top-final-1)
+   * - cells at synthesis
+     - 22,330 (695,998 um2 with macros)
+     - 16,714 (370,121 um2)
+   * - standard cells in the final database, without fill, decap, tap and antenna cells
+     - 26,632 (26,328 logic, 304 hold and delay)
+     - 19,457
+   * - antenna cells in the final database
+     - 121
+     - 1,618
+   * - macros
+     - 3
+     - 4 partitions and the event log
+   * - outline
+     - 1146.24 x 1183.14 um
+     - die 6369.60 x 1273.86 um, channels 38.40 um
+   * - die-area goal
+     - at most 1,356,200 um2
+     - at most 8,114,000 um2
+
+The final counts are instance counts of the eco databases read in OpenROAD. The partition outline is
+1,356,162 um2 and the die 8,113,979 um2, both inside their goals.
 
 Inside a partition the two delay banks sit at the east side, facing each other across a logic
 channel of about 100 um: the lower bank mirrored (MX) with its pins on top, the upper one in R0 with

@@ -87,3 +87,15 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - partition pass; top stopped in drc
      - as above
      - ``signoff-all-1.rst``
+   * - closure-1
+     - both levels in ``build/``; the partition's ECO repeated with the common script, the top's eco
+       variant (the database of top-final-1)
+     - GDS; top: every signoff group passed, in two ``--only`` runs; partition: results equal to
+       chain-final-1
+     - +0.037 (signoff); flat +0.037
+     - 0
+     - +0.030 (signoff, fast); flat +0.035 fast, +0.151 slow
+     - 0
+     - signoff drc (main deck) and lvs pass
+     - 8,113,979 die
+     - ``closure-1.rst``

@@ -1,0 +1,194 @@
+Didcot-AGC integration notes
+============================
+
+``agc_top`` is a hardened block of 6369.60 x 1273.86 um on IHP SG13G2. It contains four placements
+of the partition ``agc_chain`` in a row from west to east, the event-log SRAM and the top logic in
+the west region, and runs at 115.2 MHz on ``sample_clk`` and 25 MHz on ``ring_clk``. You place it
+as one macro. These notes give what you need for that, with the figures of the runs named beside
+them (records in ``runs/``).
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels from their final databases into
+``build/handoff/agc_top/`` and ``build/handoff/agc_chain/``, and fails if any view is missing or
+empty. You only need the ``agc_chain`` views to time or check inside the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``agc_top.gds``
+     - Contains the partitions and every SRAM layout
+   * - Netlist
+     - ``agc_top.v``, ``agc_top_pg.v``
+     - Without and with supply pins
+   * - Abstract
+     - ``agc_top.lef``
+     - Signal pins on Metal2 and Metal3, supply pins on TopMetal2, obstructions on the routing
+       layers
+   * - Timing
+     - ``agc_top_slow.lib``, ``agc_top_typ.lib``, ``agc_top_fast.lib``
+     - Each written in a session with that corner alone, from the func-mode constraints without
+       input driving cells
+   * - Parasitics
+     - ``agc_top_slow.spef``, ``agc_top_typ.spef``, ``agc_top_fast.spef``
+     - The top level, with the partitions as blocks, and ``agc_chain_*.spef`` for their insides
+   * - Constraints
+     - ``agc_top_func.sdc``, ``agc_top_shift.sdc``
+     - Resolved per mode, with each exception and its reason in the header
+
+The slow corner is 1.08 V and 125 C, the typical 1.20 V and 25 C, the fast 1.32 V and -40 C
+(SRAMs -55 C). The extracted capacitance is 12% higher at the slow corner and 12% lower at the fast
+one than the nominal rules.
+
+Outline and pins
+----------------
+
+The die is 6369.60 x 1273.86 um (die_area_um2 8,113,979, within the RTL freeze goal of
+8,114,000). The partitions are 1146.24 x 1183.14 um with 38.40 um channels. The sample and report
+pins of each chain sit straight below (``decN_*``) or above (``chzN_*``, ``rptN_*``) its partition,
+on Metal2. The clocks, resets, test controls, scan ports, the ring and the gain port are on the west
+edge, on Metal3. ``sample_clk`` and ``ring_clk`` enter near the south end of the west edge, level
+with the clock trunks.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. It has a core ring on TopMetal1 and
+TopMetal2 and horizontal TopMetal2 straps 4 um wide at a 75.6 um pitch. The ``VDD`` and ``VSS`` pins
+are those straps. Connect the chip grid to every strap, from TopMetal2 or from a layer above it.
+
+The specification allows a static IR drop of 3% a rail, of which 2% belongs to a partition and
+1% to the top. The rest is the chip's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - ``agc_chain``
+     - 0.118%
+     - 0.142%
+     - chain-final-1
+   * - ``agc_top``
+     - 0.110%
+     - 0.098%
+     - closure-1
+
+The top's figures are measured with the supply fed at its own straps. The block draws
+151.4 mW on the bench workload at the typical corner, 131.2 mW of it in the partitions and the
+event-log SRAM (run closure-1).
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func mode
+     - Period in shift mode
+     - Insertion delay at the port registers, slow / typical / fast
+   * - ``sample_clk``
+     - 8.68 ns
+     - 40 ns
+     - 4.13 / 2.59 / 1.77 ns
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - 3.18 / 2.00 / 1.38 ns
+
+The insertion delays are the mean clock arrival at the registers behind the ports (run closure-1).
+The port budgets count from those registers, so you must balance the launch and capture clocks
+outside the block against them. The budgets are the delay outside the block, in ns of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Func mode
+     - Shift mode
+   * - ``decN_*``
+     - in
+     - 3.5
+     - 20.0
+   * - ``rptN_*``
+     - in
+     - 3.9
+     - 20.0
+   * - ``chzN_*``
+     - out
+     - 3.5
+     - 20.0
+   * - ``rf_strobe``, ``rf_atten``
+     - out
+     - 4.7
+     - 20.0
+   * - ``ring_*``
+     - in, out
+     - 20.0 of ``ring_clk``
+     - 20.0
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20.0 (setup false for chains 0 and 1)
+     - 20.0
+
+Hold is judged with a minimum outside delay of 0. Both clocks carry 0.26 ns of setup and 0.05 ns of
+hold uncertainty, and 5% of on-chip variation is applied. The two clocks are asynchronous, and
+every crossing between them is bounded to 8 ns with hold dropped.
+
+Resets
+------
+
+``sample_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a
+synchronizer in each level. Each must be held low for at least 4 ``ring_clk`` cycles (160 ns). In
+scan mode the synchronizers are bypassed. The raw reset ports are bounded to 8 ns.
+
+Scan
+----
+
+Three chains run through the top and the partitions. Shift them on ``sample_clk`` and
+``ring_clk`` at 40 ns with ``scan_mode`` and ``scan_en`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan flops
+   * - 0
+     - ``sample_clk``
+     - 5,983
+   * - 1
+     - ``sample_clk``
+     - 5,987
+   * - 2
+     - ``ring_clk``
+     - 445
+
+The lengths are those that ``make check-scan`` traced and shifted in run top-final-2 and again in
+run closure-1.
+
+Layout checks left to the chip
+------------------------------
+
+* Metal fill and density. The block has no metal fill, so density is not checked at either level.
+  Fill the block's area with the chip.
+* The kit's latch-up rules (LU.c, LU.c1). The top's sign-off runs the kit's main DRC deck and leaves
+  the extra rules out, as a release of over 10,000 cells does. The partition passes them.
+* Antenna ratios on nets that cross a partition edge or leave an SRAM. Sign-off checks the top's
+  nets with the kit's deck and finds none, but reads no antenna figures in the partition's
+  abstract. A stricter reading of the kit's antenna deck found gates at the event-log SRAM's outputs
+  up to a ratio of 286 (run top-final-1). They are not repaired in the final database.
+
+Open items
+----------
+
+The README lists every open item of the block, with the run that found it.
