@@ -262,12 +262,24 @@ ignore reports until the recovery update has applied at the multiplier.
 Register ring
 -------------
 
-The ring runs on ``ring_clk``. A frame is 7 bytes on consecutive cycles with ``ring_*_frame`` high;
-the bus is idle (frame low) between frames. Hold ``ring_in_data`` at 0 between frames. Then
-``ring_out_data`` is 0 during a ring reset and from its end until the first frame leaves. After
-that, ``ring_out_data`` carries no meaning while ``ring_out_frame`` is low (an executing node leaves
-its last byte on it). Only one frame may be in flight: send the next one after
-the previous has come back on ``ring_out_*``.
+The ring runs on ``ring_clk``. A frame is 7 bytes on consecutive cycles with ``ring_*_frame`` high,
+and the bus is idle (frame low) between frames. Hold ``ring_in_data`` at 0 between frames. Only one
+frame may be in flight: send the next one after the previous has come back on ``ring_out_*``.
+
+Every node and every stage of the return path registers the bus, so a byte takes 10 ``ring_clk``
+cycles from ``ring_in_*`` to ``ring_out_*``. ``ring_out_data`` is defined in every cycle, also while
+``ring_out_frame`` is low:
+
+* During a ring reset both outputs are 0. The nodes leave reset on the second ``ring_clk`` edge after
+  ``ring_rst_n`` rises and take ``ring_in_*`` from the third edge on, so ``ring_out_data`` stays 0
+  until the byte taken at that edge comes out 10 cycles later.
+* Outside a reset, ``ring_out_data`` with the frame low repeats ``ring_in_data`` of 10 cycles
+  earlier. Between frames this is the 0 you hold on the input. If you keep sending the rest of a frame
+  cut by a ring reset, the bytes that arrive after the reset come out this way, with the frame low.
+* A node that executes a frame holds it until it answers. In the meantime it drives the header it
+  received with the hop count reduced by one (7), with the frame low, in place of the bytes it holds.
+  On ``ring_out_data`` this byte (0x07 for a read and 0x87 for a write, with error clear) appears from
+  10 cycles after the header entered until the answer starts.
 
 .. list-table::
    :header-rows: 1

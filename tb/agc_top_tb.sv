@@ -531,46 +531,115 @@ module agc_top_tb;
   int frame_start = 0;
   int last_round_trip = 0;
   bit ring_idle_zero = 1'b0;
-  bit ring_quiet = 1'b0;
+  bit ring_keep_sending = 1'b0;
   event ring_done;
 
+  // Idle bytes on ring_out_data
+  // The ring is 10 registers from ring_in_* to ring_out_*, and a node that executes a frame sends its
+  // header with hop count 7 and the frame low until it answers. A register held in reset, or cleared
+  // since the previous edge, passes 0.
+  localparam int RING_DELAY = 10;
+  logic [7:0] ring_in_seen [16];
+  bit ring_held_seen [16];
+  bit ring_sync_first = 1'b0;
+  bit ring_sync_second = 1'b0;
+  bit ring_in_frame_seen = 1'b0;
+  int ring_hold_from = FOREVER;
+  logic [7:0] ring_hold_byte = 8'h00;
+  int ring_idle_checks = 0;
+  int ring_hold_checks = 0;
+  int ring_pass_checks = 0;
+  int ring_release_checks = 0;
+  int ring_frames_back = 0;
+
+  function automatic logic [7:0] ring_idle_expected(int now, output bit from_hold, output bit from_release);
+    from_hold = 1'b0;
+    from_release = 1'b0;
+    for (int back = 0; back <= RING_DELAY; back++)
+      if (ring_held_seen[(now - back) % 16]) begin
+        from_release = back == RING_DELAY;
+        return 8'h00;
+      end
+    if (now >= ring_hold_from) begin
+      from_hold = 1'b1;
+      return ring_hold_byte;
+    end
+    return ring_in_seen[(now - RING_DELAY) % 16];
+  endfunction
+
   always @(posedge ring_clk) begin
+    logic [7:0] idle_byte;
+    bit from_hold;
+    bit from_release;
+    bit held;
+    string source;
     ring_cycle = ring_cycle + 1;
+
+    // Follow the reset synchronizers and the bytes the top node takes
+    held = ring_rst_n !== 1'b1 || (scan_mode !== 1'b1 && !ring_sync_second);
+    if (ring_rst_n !== 1'b1) begin
+      ring_sync_first = 1'b0;
+      ring_sync_second = 1'b0;
+    end else begin
+      ring_sync_second = ring_sync_first;
+      ring_sync_first = 1'b1;
+    end
+    ring_in_seen[ring_cycle % 16] = ring_in_data;
+    ring_held_seen[ring_cycle % 16] = held;
+    if (held) begin
+      ring_hold_from = FOREVER;
+    end else if (ring_in_frame === 1'b1 && !ring_in_frame_seen) begin
+      ring_hold_from = ring_cycle + RING_DELAY;
+      ring_hold_byte = ring_in_data | 8'h07;
+    end
+    ring_in_frame_seen = ring_in_frame === 1'b1;
+    idle_byte = ring_idle_expected(ring_cycle, from_hold, from_release);
+
     if (!ring_rst_n) begin
-      if (ring_reset_edges == 0) tx_left = 0;
+      if (ring_reset_edges == 0 && !ring_keep_sending) tx_left = 0;
       ring_reset_edges++;
       if (ring_reset_edges >= 2) ring_judge = 1'b1;
       if (ring_judge && ring_reset_edges >= 2 && ring_out_frame !== 1'b0)
         fail($sformatf("ring_out_frame high during ring reset at %0t ns", $realtime));
       if (ring_judge && ring_reset_edges >= 2 && ring_out_data !== 8'h00)
         fail($sformatf("ring_out_data 0x%02h during ring reset at %0t ns", ring_out_data, $realtime));
-      ring_quiet = ring_judge;
       if (frame_open) frame_lost = 1'b1;
       rx_count = 0;
     end else begin
       ring_reset_edges = 0;
       if (ring_judge) begin
         if (ring_out_frame === 1'b1) begin
+          ring_hold_from = FOREVER;
           if (!frame_open || rx_done || frame_lost)
             fail($sformatf("frame byte 0x%02h on ring_out at %0t ns with no frame in flight", ring_out_data,
                            $realtime));
           rx_bytes[rx_count] = ring_out_data;
           rx_count++;
-          if (rx_count == 7) rx_done = 1'b1;
+          if (rx_count == 7) begin
+            rx_done = 1'b1;
+            ring_frames_back++;
+          end
         end else if (ring_out_frame !== 1'b0) begin
           fail($sformatf("ring_out_frame unknown at %0t ns", $realtime));
-        end else if (ring_quiet && ring_out_data !== 8'h00) begin
-          fail($sformatf("ring_out_data 0x%02h with ring_out_frame low at %0t ns, before any frame since the ring reset",
-                         ring_out_data, $realtime));
+        end else if (ring_out_data !== idle_byte) begin
+          if (from_hold) source = "the header held by the executing node";
+          else if (idle_byte == 8'h00) source = "a reset or an idle ring_in_data";
+          else source = "ring_in_data 10 cycles earlier";
+          fail($sformatf("ring_out_data 0x%02h with ring_out_frame low at %0t ns, expected 0x%02h from %s",
+                         ring_out_data, $realtime, idle_byte, source));
         end else if (rx_count > 0 && rx_count < 7) begin
           fail($sformatf("returned frame broken after %0d bytes at %0t ns", rx_count, $realtime));
+        end else begin
+          ring_idle_checks++;
+          if (from_hold) ring_hold_checks++;
+          else if (idle_byte != 8'h00) ring_pass_checks++;
+          if (from_release && ring_in_seen[(ring_cycle - RING_DELAY) % 16] != 8'h00) ring_release_checks++;
         end
       end
     end
-    // Judge idle data only from a ring reset to the next frame. After a frame the design leaves stale
-    // bytes on ring_out_data with the frame low.
+
+    // Send the next byte, or idle
     if (tx_left > 0) begin
-      ring_quiet = 1'b0;
       ring_in_frame <= 1'b1;
       ring_in_data <= tx_bytes[7 - tx_left];
       tx_left--;
@@ -1044,6 +1113,32 @@ module agc_top_tb;
     wait_ring(RING_RESET_CYCLES);
   endtask
 
+  // Assert a ring reset offset_ns after byte 'bytes' of a read goes out, and send the rest of the frame
+  // through the reset. The nodes drop the rest, so it passes with the frame low.
+  task automatic ring_reset_keep_sending(int node, int address, int bytes, real offset_ns);
+    int value;
+    bit error;
+    bit lost;
+    ring_keep_sending = 1'b1;
+    fork
+      ring_access(node, 1'b0, address, 'hA5C3E7F1, EXPECT_EITHER, value, error, lost);
+      begin
+        @(ring_done);
+        while (tx_left > 6 - bytes) @(ring_done);
+        #(offset_ns);
+        ring_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    if (!lost) fail($sformatf("frame to node %0d survived a ring reset after %0d sent bytes", node, bytes));
+    while (tx_left > 0) @(ring_done);
+    ring_keep_sending = 1'b0;
+
+    // Let the passed bytes reach ring_out_data before the next reset
+    wait_ring(RING_DELAY + 2);
+  endtask
+
   // Resets start high so that their synchronizers see a falling edge from the start state
   task automatic start_up();
     #(RESET_MIN_NS);
@@ -1065,6 +1160,9 @@ module agc_top_tb;
     wait_cycles(drain);
     for (int k = 0; k < NUM_CHAINS; k++)
       if (model.chains[k].busy_seen > 0) fail($sformatf("chain %0d queue reached the busy level", k));
+    phase($sformatf("ring_out_data judged in %0d idle ring cycles, %0d of them with a held header, %0d frames back",
+                    ring_idle_checks, ring_hold_checks, ring_frames_back));
+    if (ring_frames_back > 0 && ring_hold_checks == 0) fail("no held header judged on ring_out_data");
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1419,6 +1517,8 @@ module agc_top_tb;
     int trip;
     int first;
     int data_checks;
+    int pass_checks;
+    int release_checks;
     start_up();
     phase("resets: holds at the floor, analog latency 40, tones on every chain");
     set_chains(CHAIN_ATTACK_HOLD, 150);
@@ -1580,6 +1680,20 @@ module agc_top_tb;
     phase($sformatf("%0d ring resets judged on ring_out_frame high and %0d on a non-zero ring_out_data so far",
                     ring_frame_checks, ring_data_checks));
 
+    phase("ring resets early in a frame to chain 3 and to the top, with the rest of the frame still sent");
+    pass_checks = ring_pass_checks;
+    release_checks = ring_release_checks;
+    for (int n = 0; n < 16; n++)
+      ring_reset_keep_sending((n % 2 == 0) ? NUM_CHAINS : 0, (n % 2 == 0) ? CHAIN_ID : TOP_ID, n / 8,
+                              1.5 + 5.0 * real'((n / 2) % 8));
+    if (ring_pass_checks == pass_checks) fail("no byte of a cut frame was judged on ring_out_data");
+    if (ring_release_checks == release_checks)
+      fail("no ring reset ended with a non-zero byte on ring_in_data at the release edge of the nodes");
+    phase($sformatf("%0d idle bytes of cut frames judged, %0d releases with a non-zero ring_in_data",
+                    ring_pass_checks - pass_checks, ring_release_checks - release_checks));
+    reg_check(NUM_CHAINS, CHAIN_ID);
+    reg_check(0, TOP_ID);
+
     phase("sample reset swept in 2 ns steps across the access of a write to chain 0");
     set_all_signals(KIND_OFF, 0.0, 0);
     wait_cycles(20);
@@ -1726,6 +1840,8 @@ module agc_top_tb;
     int chain_unmapped [9];
     int top_read_only [6];
     int top_unmapped [7];
+    int peak_high;
+    int history_back [12] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 256, 170, 341};
     start_up();
 
     phase("finding 5: a read and a write to every node");
@@ -1845,6 +1961,40 @@ module agc_top_tb;
     end
     reg_check(0, TOP_LOG_PTR);
     reg_check(0, TOP_UPDATES);
+
+    // Read two or three entries ahead of the pointer, which it reaches while the frame is in flight.
+    // The ports do not show the cycle of the read, so take many reads to have a few meet the write of
+    // the same entry and return the forwarded word.
+    phase("history reads aimed at the write of the same entry, 16-sample windows");
+    for (int n = 0; n < 320; n++) begin
+      reg_check(1, CHAIN_HISTORY + (model.chains[0].hist_ptr + 2 + n % 2) % 512);
+      wait_cycles(random_range(1, 20));
+    end
+
+    phase("history entries of every chain at addresses spread over the nine address bits");
+    foreach (history_back[m])
+      for (int k = 0; k < NUM_CHAINS; k++) begin
+        int entry;
+        entry = (model.chains[k].hist_ptr + 511 - history_back[m]) % 512;
+        if (!model.chains[k].history_known[entry])
+          fail($sformatf("chain %0d history entry %0d not written since the reset", k, entry));
+        reg_check(k + 1, CHAIN_HISTORY + entry);
+      end
+
+    phase("PEAK of every chain under full-scale noise, with THR_HIGH at its top");
+    set_chains(CHAIN_THR_HIGH, 'hFFFF);
+    set_all_signals(KIND_NOISE, 36000.0, 0);
+    wait_cycles(100);
+    peak_high = 0;
+    for (int n = 0; n < 4 * NUM_CHAINS; n++) begin
+      reg_read(1 + n % NUM_CHAINS, CHAIN_PEAK, value);
+      if (value >= 'h8000) peak_high++;
+    end
+    if (peak_high == 0) fail("no PEAK read reached 0x8000 under full-scale noise");
+    phase($sformatf("%0d of %0d PEAK reads at 0x8000 or above", peak_high, 4 * NUM_CHAINS));
+    set_all_signals(KIND_NOISE, 8000.0, 0);
+    wait_cycles(100);
+    set_chains(CHAIN_THR_HIGH, 'h6000);
 
     phase("unmapped addresses next to live registers read 0 in traffic");
     for (int n = NUM_CHAINS; n < 8; n++) reg_expect(0, TOP_RSSI + n, 0);
