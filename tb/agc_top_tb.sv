@@ -1528,9 +1528,10 @@ module agc_top_tb;
     wait_comp_ready();
     wait_until(model.recovery_cycle + 255 + 300);
 
-    phase("finding 9: chain 0 at code 10 and chain 1 at code 3 before a sample reset");
+    phase("finding 9: chain 0 at code 10, chain 1 at code 3 and chain 2 at code 6 before a sample reset");
     step_chain_to(0, 10);
     step_chain_to(1, 3);
+    step_chain_to(2, 6);
     wait_cycles(random_range(0, 40));
     phase("sample reset alone in mid-traffic, minimum length, then an access at once");
     pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
@@ -1538,6 +1539,9 @@ module agc_top_tb;
     if (lost) fail("frame lost after a sample reset alone");
     phase($sformatf("access after the sample reset returned with error %0d", error));
     wait_recovery();
+
+    // Read chain 2 first, while the recovery code has not reached its multiplier
+    reg_check(3, CHAIN_STATUS);
     for (int k = 0; k < NUM_CHAINS; k++) reg_check(k + 1, CHAIN_STATUS);
     wait_cycles(300);
     for (int k = 0; k < NUM_CHAINS; k++) begin
