@@ -242,7 +242,7 @@ in the same cycles.
 Carrier loops
 -------------
 
-There are NUM_CARRIERS loops (4) in each chain. A report with ``rptN_carrier`` below NUM_CARRIERS and
+There are NUM_CARRIERS loops (2) in each chain. A report with ``rptN_carrier`` below NUM_CARRIERS and
 no hold running updates loop n = carrier:
 
 #. ``L = log2q(power)``: 0 for power 0, else {n[3:0], f[3:0]} in Q4.4, where n is the position of the

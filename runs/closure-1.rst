@@ -53,8 +53,22 @@ Top
     figures: ... setup_slack_ns=0.037273 hold_slack_ns=0.029907 ...
 
 Its verdict was SIGNOFF FAIL only on ``goals``, whose three bench figures come from the bench that
-the run left out. The function groups followed in a run of their own with the final bench
-(``signoff_function.txt``).
+the run left out. The function groups followed in a run of their own with the final bench at
+commit 7266e37 (``signoff_function.txt``). They passed, with mutants at 27 of 30 against a bar of
+85%, and its ``goals`` failed only on the die area, which that run did not measure:
+
+::
+
+    PASS  bench        15 of 15 items passed, 36 s
+    PASS  coverage     3 of 3 items passed, 38 s
+    PASS  gatesim      22 of 22 items passed, 124 s
+    PASS  mutants      2 of 2 items passed, 412 s
+    figures: bench_samples_per_cycle=1 bench_path_excess_cycles=6 bench_step_latency_cycles=8
+
+The survivors of the sign-off draw are survivor 0 (proven equivalent by
+``make check-mutant-equivalence``), survivor 18 (the history SRAM's write clock inverted) and
+survivor 29 (``u_chain3.u_ring_node.out_frame_q`` without reset). ``runs/mutants-1.rst`` gives the
+reasons and the probe draws of seeds 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +93,7 @@ the run left out. The function groups followed in a run of their own with the fi
      - +0.037 / +0.035 / +0.151 ns
    * - Mutants, all / control
      - 25 of 30 / 18 of 20
-     - see ``signoff_function.txt``
+     - 27 of 30 / 18 of 20
 
 Flat timing, the withdrawn-macro check, the outline check and the scan shift of the six partition
 chains and the three top chains passed (``flat_timing.txt``, ``own_checks.txt``). The full delay
@@ -113,6 +127,13 @@ Hand-off views
 The top's abstract has its signal pins on Metal2 and Metal3 and ``VDD`` and ``VSS`` on the TopMetal2
 straps. Its slow Liberty has 473 pins and 685 timing arcs. The top's GDS contains the partitions and
 the SRAMs. The SRAM GDS files carry a few empty kit cells, which the GDS check accepts.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ea70edf, with an empty HOME, passed 19 of 19 steps in
+12 minutes, with the delay sweep and ``test-views`` among them. The later commits change the bench
+by a step of chain 2 and one STATUS read, and documents, and CI was not run again on them.
 
 Not done
 --------

@@ -8,26 +8,19 @@ four chains, drives the RF transceiver's parallel gain port, accumulates RSSI an
 update. The partition `agc_chain` is hardened once and placed four times beside the top logic of
 `agc_top`, with 13 SRAM macros in all.
 
-![agc_chain after ECO](runs/chain-final-1/agc_chain_final.png)
+![agc_top floorplan](runs/closure-1/agc_top_floorplan.png)
 
-The picture shows the routed `agc_chain` (run chain-final-1): the two delay banks face each other
-across the channel at the east side, the history macro sits in the south-east corner, and the
-logic fills the west half.
-
-![agc_top](runs/top-final-2/agc_top_final.png)
-
-The top (run top-final-2) places the four partitions in a row with 38.40 um channels, the event
-log macro and the top logic in the west region, on a 5:1 die.
+The picture is the final `agc_top` (run closure-1, drawn by `scripts/floorplan_picture.py`): the
+die in grey, the four partitions in blue with 38.40 um channels between them, and the SRAMs in red,
+the event log in the west region and two delay banks and the history macro in each partition.
 
 **Status: `agc_chain` is signed off (SIGNOFF PASS, run chain-final-1). `agc_top` is not signed
-off:** its full `signoff run` (run top-final-2) ends in SIGNOFF OPEN, with 29 groups passed and
-mutants open on a pending row whose reason starts with "tool:". Its DRC runs the kit's main deck
-only, because the latch-up part of the extra rules did not finish within `signoff`'s 180 minutes
-(see the open items). Flat timing
-across both levels passes setup and hold at both corners and in both modes, and the stricter
-antenna deck finds nothing on the top's GDS. `make signoff` in a clean checkout (run
-signoff-all-1) rebuilt the 12 final results that `scripts/compare_builds.py` compares, netlists,
-DEF, GDS and views of both levels, alike apart from dates and the order of Liberty groups.
+off.** On its final database every check group of `signoff` passed in run closure-1, but in two
+runs with `--only` (the layout and timing groups, then the function groups with the new bench), so
+no single run has printed SIGNOFF PASS for it, and `make signoff` has not yet run from a clean
+checkout at this commit. `signoff/pending` is empty. The figures below come from run closure-1 unless a
+row names another run, and from run chain-final-1 for the partition, whose
+database the rebuilt flow reproduces exactly (run closure-1).
 
 ## RTL freeze
 
@@ -44,19 +37,20 @@ run top-final-2).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: +0.034 ns (signoff, on the partition views); flat +0.034 ns | chain-final-1, top-final-2 |
-| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff). `agc_top`: +0.030 ns fast, +0.151 ns slow (signoff); flat +0.035 ns fast, +0.151 ns slow | chain-final-1, top-final-2 |
-| Throughput | 1 sample per cycle per antenna | 1.0 (`bench_samples_per_cycle`) | bench `workload` |
-| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (`bench_path_excess_cycles` = 6) | bench `workload`, `tests/delay_sweep.sh` |
-| Step latency | at most 10 cycles | 8 cycles (`bench_step_latency_cycles`) | bench `workload` |
+| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: +0.037 ns (signoff, on the partition views); flat +0.037 ns | chain-final-1, closure-1 |
+| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff). `agc_top`: +0.030 ns fast (signoff); flat +0.035 ns fast, +0.151 ns slow | chain-final-1, closure-1 |
+| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, closure-1 |
+| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (961 delays) | `tests/delay_sweep.sh`, closure-1 |
+| Step latency | at most 10 cycles | 8 cycles (`FIGURE step_latency_cycles`) | bench `workload`, closure-1 |
 | Utilization | 52% per partition at RTL freeze | 51.98% from the synthesized netlist; 61.05% in the final partition with scan, repair, clock and hold cells | chain-final-1 |
-| Partition cells | 16,000 planned | 22,330 synthesized; 26,328 logic cells in the final partition | chain-final-1 |
-| Outline | 5:1, channels of at most 40 um | 6369.60 x 1273.86 um (8.11 mm2), channels 38.40 um, partition 1146.24 x 1183.14 um | top-final-1 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | `agc_chain` 27 and 20 (signoff); `agc_top` 25 of 30 (one of the five survivors is equivalent, see open items) and 18 of 20 | chain-final-1, top-final-2 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.14% VSS, 0.12% VDD; `agc_top`: 0.11% VDD, 0.10% VSS | chain-final-1, top-final-2 |
-| Power | reported | `agc_chain`: 32.8 mW; `agc_top` with its four partitions: 151.4 mW; both on the bench workload at the typical corner | chain-final-1, top-final-2 |
-| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final` |
-| Antennas, stricter deck | ratio 200 (up to 220 may stand, see below) | `agc_top`: 0 findings after the antenna ECO; 4 findings at 286 before it | top-final-2 |
+| Outline | 5:1, channels of at most 40 um; die area at most 8,114,000 um2 (top) and 1,356,200 um2 (partition) | 6369.60 x 1273.86 um (8,113,979 um2), channels 38.40 um, partition 1146.24 x 1183.14 um (1,356,162 um2) | closure-1 (`make check-outline`) |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 27 of 30 and 18 of 20 | chain-final-1, closure-1 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.14% VSS, 0.12% VDD; `agc_top`: 0.11% VDD, 0.10% VSS | chain-final-1, closure-1 |
+| Power | reported | `agc_chain`: 32.8 mW; `agc_top` with its four partitions: 151.4 mW; both on the bench workload at the typical corner | chain-final-1, closure-1 |
+| DRC, LVS | clean, no waiver | clean at both levels (the top with the kit's main deck, see the open items) | chain-final-1, closure-1 |
+| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, closure-1 |
+
+Runs closure-1 and chain-final-1 are described in `runs/`, with the tool's own lines.
 
 ## What is in here
 
@@ -66,10 +60,10 @@ run top-final-2).
 | `model/`, `tb/` | reference model and the self-checking top-level testbench (`tb/README.rst`) |
 | `tests/` | the full delay sweep, the project's own checks and their bad inputs (`tests/cases/`) |
 | `constraints/` | SDC by mode for both levels |
-| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks (floorplan, pins, macros, grid, scan) |
-| `scripts/` | macro set, withdrawn-macro check, floorplan check, CI |
+| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of each level, the ECO and extraction common to both (`flow/common/`), and the hand-off views (`flow/handoff/`) |
+| `scripts/` | macro set, the project's own checks, pictures, CI and the full sign-off run |
 | `signoff/`, `designs/` | sign-off configuration of each level; the `*.limits.toml` files are the specification's limits |
-| `doc/` | the plan (`specification.rst`), the interface (`interface.rst`), constraints and the design review |
+| `doc/` | the specification, the interface, the constraints, the design review and the integration notes for the chip team |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv`, which `signoff run --record` writes |
 
 ## Building and testing
@@ -77,9 +71,7 @@ run top-final-2).
 You need the tools installed on the build machine: Yosys with read_slang, Verilator 5, Icarus
 Verilog, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, the IHP SG13G2 kit
 (`$PDK_ROOT`), and the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from
-`signoff run` counts as signed off. One item stays open for a limit of the command itself, with a
-pending reason that starts with "tool:", and a check of the project's own stands in for it (the
-equivalent mutant in the open items).
+`signoff run` counts as signed off.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -87,8 +79,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the bench, coverage and mutants of both levels through `signoff run --only`, takes
 `agc_chain` through global placement and holds it to its floorplan and scan targets, synthesizes
-`agc_top`, runs `signoff run --early` on both levels, and shows the project's own checks failing
-on their bad inputs.
+`agc_top`, runs `signoff run --early` on both levels, runs the full delay sweep, and shows the
+project's own checks failing on their bad inputs.
 
 Other targets:
 
@@ -98,61 +90,62 @@ Other targets:
 | `make chain-place` | `agc_chain` through detailed placement |
 | `make top-synth` | `agc_top` synthesized with the partitions as hardened blocks |
 | `make chain-cts`, `chain-grt`, `chain-route`, `chain-final` | the partition's later stages |
-| `make chain-eco`, `make chain-views` | the partition's scripted ECO rounds on the routed database, and its hand-off views (LEF, Liberty per corner in a session of its own) from the ECO'd database |
-| `make top-floorplan` to `make top-final`, `make top-eco`, `make top-antenna` | the top's stages on the partition views, its ECO rounds, and the antenna ECO whose result is the top's final database |
-| `make chain-records`, `make top-records` | layout pictures and routing usage maps of the final databases |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the partition and the top, flat timing and the project's own checks with the stricter antenna deck (about three hours on 8 cores, run signoff-all-1; not for CI) |
-| `make compare-builds COMPARE_BUILD=DIR` | the final results of this `build/` against another build's |
+| `make chain-eco`, `make chain-views` | the partition's scripted ECO rounds on the routed database, and the views that the top reads (LEF, Liberty per corner in a session of its own) |
+| `make top-floorplan` to `make top-final`, `make top-eco` | the top's stages on the partition views and its ECO rounds, whose result is the top's final database |
+| `make chain-records`, `make top-records` | layout pictures, the floorplan picture and routing usage maps of the final databases |
+| `make views` | the hand-off views of both levels under `build/handoff/` (see the integration notes) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and the top, the hand-off views, flat timing, the delay sweep and the project's own checks (about three hours on 8 cores; not for CI). `make signoff RELEASE=1` applies the release bars |
 | `make flat-timing` | setup and hold across both levels from the netlists and per-corner SPEF that sign-off exports, with port-register skew and partition insertion delay |
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make check-withdrawn`, `make check-withdrawn-final` | the withdrawn-macro check on the synthesized and final views |
 | `make check-floorplan`, `make check-outline` | the partition's floorplan, utilization and scan chains, and the top's row, channels, outline and TopMetal2 grid |
-| `make check-antenna-strict` | the stricter copy of the kit's antenna deck on the GDS that the top's signoff run merged; fails over a ratio of 220 (about 25 minutes) |
-| `make check-mutant-equivalence` | the proof that the top's surviving limit-compare mutant is equivalent |
-| `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 30 s) |
+| `make check-mutant-equivalence` | the proof that the top's limit-compare mutant (bit 3 stuck at 1) is equivalent |
+| `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 40 s) |
 
 Each own check has a bad-input test (`make test-withdrawn`, `test-withdrawn-final`,
 `test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-merge-spef`,
-`test-antenna-strict`, `test-mutant-equivalence`, `test-compare-builds`, `test-check-outline`). All but
-`test-check-outline`, which needs the routed top, run in CI.
-
-The stricter antenna deck counts a diode at each metal only once that metal's level joins it,
-while the kit's deck, which `signoff` runs, counts a driver that only a higher metal joins. The
-copy is therefore stricter than the rule, and a ratio up to 220 against the limit of 200 may stand
-in it, the allowance that the sign-off command's notes give for this deck.
+`test-mutant-equivalence`, `test-views`, `test-check-outline`). All but `test-check-outline`,
+which needs the routed top, run in CI.
 
 `build/` is a link to a folder outside the checkout on the development machine and a plain folder
 elsewhere. Every result is rebuilt from committed files.
 
+## Release
+
+No release has been made. Release 1.0 waits for a commit at which `make signoff` from a clean
+checkout and `signoff run --release` give SIGNOFF PASS at both levels.
+
 ## Open items
 
-- Mutants at `agc_top` (pending row `agc_top:mutants:all`, reason starting "tool:"): `signoff`
-  reports 25 of 30 caught against a bar of 26. One survivor, bit 3 of the window power limit
-  compare in `agc_detector` stuck at 1, is equivalent, because setting bit 3 can't carry a value
-  across 0xFFFF, but `signoff` counts it as survived. `make check-mutant-equivalence` stands in and
-  proves the two compares equal for every input, which gives 25 of 29 (86%). The other four
-  survivors are an inverted write clock on the history SRAM (the write then lands half a cycle
-  early with the same address and data, so no read can tell), the ring-node frame register
-  without reset (its next-state logic clears it at the first ring clock edge in reset), and the
-  top ring node's data register without reset and a state arm never taken, which change only the
-  byte on the ring between frames, which the interface leaves undefined. This reasoning was not
-  checked by a proof.
+- `agc_top` is not signed off: no single `signoff run` has printed SIGNOFF PASS for it, and the
+  clean-checkout `make signoff` at this commit has not run (see the status above). It is the next
+  run, about three hours on 8 cores.
+- Mutant draws other than the sign-off draw, run as probes (`runs/mutants-1.rst`): with the final
+  bench, seed 2 caught 27 of 30 at `agc_top` and seed 3 caught 27 of 30 there. At `agc_chain`,
+  seed 2 caught 26 of 30 and seed 3 caught 23 of 30, under the 85% bar, both with the bench before
+  its last STATUS read and not repeated with the final bench. The record gives each survivor with
+  its reason. Several are registers without reset whose inputs are 0 in reset or parts of the
+  history forward path that no port shows; some were not analysed to the end, and no proof was
+  written for any of them.
+- At `agc_top`, survivor 18 (the history SRAM's write clock inverted) and survivor 29 (the ring
+  node's frame register in `u_chain3` without reset) of the sign-off draw remain, argued by
+  reasoning only; survivor 0 is proven equivalent by `make check-mutant-equivalence`. At
+  `agc_chain`, survivors 0, 9 and 26 remain (27 of 30, above the bar). See `runs/mutants-1.rst`.
 - The kit's extra DRC rules are left out at the top (`[decks] extra_rules = false` in
   `signoff/agc_top.toml`, as a release of over 10,000 cells does). With them, run top-final-2
   found no marker in five of the six extra parts, but the latch-up part (LU.c, LU.c1) had not
   finished when `signoff` stopped it after 180 minutes. The latch-up rules are therefore not
   checked at the top. The partition runs the extra rules and passes them.
 - Metal density is not checked at either level (`signoff` leaves it out unless `[decks] density`
-  is set, and neither level has metal fill).
-- The ECO counts a partition output with more than eight loads as a fanout miss although the
-  partition's Liberty sets no limit, so its rounds stop on "changed nothing". It is left as it
-  is, because changing `flow/common/eco.tcl` would rebuild the top's final database of run
-  top-final-2.
-- The top's ECO uses `flow/common/eco.tcl`; the partition still runs its own copy in
-  `flow/agc_chain/eco.tcl`, kept so that the signed-off partition is not rebuilt. Move the partition
-  to the common script at its next rebuild.
+  is set, and neither level has metal fill). The integration notes leave fill to the chip.
+- Antennas at the event-log SRAM's outputs. A stricter reading of the kit's antenna deck, with a
+  diode counted at each metal only once that metal joins it, found four gates there at a ratio up
+  to 286 against 200 in the top's GDS (run top-final-1). Neither `signoff`'s antenna check nor the
+  router's flags them, so the antenna ECO that repaired them in run top-final-2 is no longer part
+  of the flow, and the final database (the same as run top-final-1's) still has them.
+- Measured latencies: the threshold crossing to the gain port is checked against the model in
+  every cycle on every chain in both modes, but not printed as a figure chain by chain
+  (specification, "Measured latencies").
 - The partition is well above the planned 16,000 cells, mostly because the pending-step queue
   holds 40 entries instead of the planned 8. `NUM_CARRIERS` is therefore 2, the value of the
-  accepted range that comes nearest the plan.
-- The top region is 1.59 mm wide, not the planned 0.85 mm, because the partitions came out
-  narrower than estimated and the outline is 5:1.
+  accepted range that comes nearest the plan (specification, "Floorplan").
