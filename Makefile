@@ -456,3 +456,17 @@ test-withdrawn-final:
 	    grep -q "6_final.gds is missing" $(BUILD)/tests/withdrawn_final/check.log; then \
 	    echo "test-withdrawn-final: PASS, the check failed on both files as it should"; \
 	else echo "test-withdrawn-final: FAIL, the check failed for another reason"; exit 1; fi
+
+.PHONY: step-latency test-step-latency
+step-latency:
+	tests/step_latency.sh
+
+test-step-latency:
+	@echo "test-step-latency: a bench with a chain and mode left unmeasured must fail"
+	@mkdir -p $(BUILD)/tests/step_latency_bad
+	@if STEP_LATENCY_WORK=$(BUILD)/tests/step_latency_bad STEP_LATENCY_BENCH=tests/cases/step_latency_short_bench.sh tests/step_latency.sh \
+	    > $(BUILD)/tests/step_latency_bad/check.log 2>&1; then \
+	    echo "test-step-latency: FAIL, the check passed a short bench"; exit 1; \
+	elif ! grep -q "7 of 8 chain and mode figures measured" $(BUILD)/tests/step_latency_bad/check.log; then \
+	    echo "test-step-latency: FAIL, the check failed for another reason"; cat $(BUILD)/tests/step_latency_bad/check.log; exit 1; \
+	else echo "test-step-latency: PASS, the check failed as it should"; fi

@@ -297,15 +297,41 @@ with the sample that entered D + 6 cycles earlier, so the figure holds on each c
      - as the workload sets it
      - 8
      - bench ``+test=workload`` (``FIGURE step_latency_cycles 8``), closure-1
-   * - high crossing to ``rf_strobe``, chains 0 to 3 from west to east
-     - each
-     - independent (``+test=steps``) and linked (``+test=linked``)
-     - not printed
-     - compared with the model in every ``rf_strobe`` cycle, which passed
 
-The crossing latency of each chain in each mode is not printed as a figure of its own. The bench
-compares every ``rf_strobe`` cycle and ``rf_atten`` value with the reference model, and both runs
-pass, but no run records the latency chain by chain.
+The crossing latency of each chain in each mode was measured by ``tests/step_latency.sh`` (bench run
+``+test=step_latency +period_ns=8.68``, run release-1). With loud tones on every chain, holds of 150
+cycles and an analog latency of 40, it drives one size-1 crossing at a time on chains 0 to 3, twice
+in independent mode and twice with all four chains linked (``LINK_MASK`` = 0xF). The latency runs
+from the cycle in which the crossing sample is on ``dec_*`` to the cycle in which ``rf_strobe`` is
+high with the raised code for that chain in ``rf_atten``. A crossing served after the mode changed
+would count in neither mode; none was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (west to east)
+     - Independent (cycles)
+     - Linked (cycles)
+     - Run
+   * - ``u_chain0``
+     - 8, 8
+     - 8, 8
+     - ``+test=step_latency``, release-1
+   * - ``u_chain1``
+     - 8, 8
+     - 8, 8
+     - ``+test=step_latency``, release-1
+   * - ``u_chain2``
+     - 8, 8
+     - 8, 8
+     - ``+test=step_latency``, release-1
+   * - ``u_chain3``
+     - 8, 8
+     - 8, 8
+     - ``+test=step_latency``, release-1
+
+The script fails unless the bench passes and prints a figure for each chain in each mode; a bench
+that leaves one chain and mode unmeasured makes it fail (``make test-step-latency``).
 
 Floorplan
 ---------

@@ -83,6 +83,13 @@ echo "ci: full delay sweep"
 tests/delay_sweep.sh >"$log/delay_sweep.log" 2>&1
 result delay_sweep $?
 
+# Measure the crossing latency on every chain in both modes, and see the measurement fail on a short bench
+echo "ci: step latency by chain and mode"
+tests/step_latency.sh >"$log/step_latency.log" 2>&1
+result step_latency $?
+make --no-print-directory test-step-latency >"$log/test_step_latency.log" 2>&1
+result test_step_latency $?
+
 # Collect the function checks
 echo "ci: waiting for the function checks"
 wait $top_pid

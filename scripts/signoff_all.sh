@@ -61,6 +61,7 @@ step withdrawn make --no-print-directory check-withdrawn-final
 step floorplan make --no-print-directory check-floorplan CHECK_DB="$chain_final"
 step outline make --no-print-directory check-outline OUTLINE_DB="$top_final"
 step delay_sweep tests/delay_sweep.sh
+step step_latency tests/step_latency.sh
 
 if [ -n "$failed" ]; then
   echo "signoff_all: FAIL in$failed"

@@ -316,7 +316,12 @@ module agc_top_tb;
   int max_path_excess = 0;
   int max_step_latency = 0;
   attack_t open_attacks [$];
+  int open_modes [$];
   int served_attacks = 0;
+  // Crossing latency by chain and by the mode at the crossing, for the latency table
+  int chain_latency_min [NUM_CHAINS][2];
+  int chain_latency_max [NUM_CHAINS][2];
+  int chain_latency_count [NUM_CHAINS][2];
 
   // Delay changes
   int resolved_start = 0;
@@ -359,6 +364,7 @@ module agc_top_tb;
       release_cycle = cycle;
       quiet_until = cycle + 8;
       open_attacks.delete();
+      open_modes.delete();
     end
   endfunction
 
@@ -423,9 +429,22 @@ module agc_top_tb;
   function automatic void serve_attacks(int s, logic [15:0] atten);
     for (int n = open_attacks.size() - 1; n >= 0; n--)
       if (int'((atten >> (4 * open_attacks[n].chain)) & 4'hF) >= open_attacks[n].code) begin
-        if (s - open_attacks[n].cycle > max_step_latency) max_step_latency = s - open_attacks[n].cycle;
+        int k;
+        int m;
+        int latency;
+        k = open_attacks[n].chain;
+        m = open_modes[n];
+        latency = s - open_attacks[n].cycle;
+        if (latency > max_step_latency) max_step_latency = latency;
+        // A crossing served after the mode changed counts in neither mode
+        if (m == model.mode) begin
+          if (chain_latency_count[k][m] == 0 || latency < chain_latency_min[k][m]) chain_latency_min[k][m] = latency;
+          if (latency > chain_latency_max[k][m]) chain_latency_max[k][m] = latency;
+          chain_latency_count[k][m]++;
+        end
         served_attacks++;
         open_attacks.delete(n);
+        open_modes.delete(n);
       end
   endfunction
 
@@ -462,8 +481,11 @@ module agc_top_tb;
     attacks_before = model.attack_log.size();
     model.input_cycle(e, valid, i_word, q_word);
     for (int n = attacks_before; n < model.attack_log.size(); n++)
-      if (e >= measure_from && e < measure_to && model.codes[model.attack_log[n].chain] < model.attack_log[n].code)
+      if (e >= measure_from && e < measure_to
+          && model.codes[model.attack_log[n].chain] < model.attack_log[n].code) begin
         open_attacks.push_back(model.attack_log[n]);
+        open_modes.push_back(model.mode);
+      end
     for (int n = open_attacks.size() - 1; n >= 0; n--)
       if (e - open_attacks[n].cycle > 64)
         fail($sformatf("chain %0d: crossing in cycle %0d wanted code %0d, not on the gain port after 64 cycles (codes 0x%04h, wanted %0d %0d %0d %0d, mode %0d mask 0x%0h)",
@@ -2370,6 +2392,48 @@ module agc_top_tb;
     $display("FIGURE step_latency_cycles %0d", max_step_latency);
   endtask
 
+  // Crossing latency of each chain from west to east in both modes, one crossing at a time
+  task automatic test_step_latency();
+    string mode_name [2];
+    mode_name[0] = "independent";
+    mode_name[1] = "linked";
+    start_up();
+    phase("step latency: holds 150, analog latency 40, loud tones on every chain");
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 150);
+    set_latency(40);
+    set_all_signals(KIND_TONE, LOUD_TONE, 0);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+    measure_from = cycle;
+    measure_to = 32'h7FFF_FFFF;
+    for (int m = 0; m < 2; m++) begin
+      if (m == 1) begin
+        phase("step latency: all four chains linked");
+        reg_write(0, TOP_LINK_MASK, 'hF);
+        reg_write(0, TOP_MODE, 1);
+        wait_settled(2000);
+      end else begin
+        phase("step latency: independent mode");
+      end
+      for (int round = 0; round < 2; round++)
+        for (int k = 0; k < NUM_CHAINS; k++) begin
+          wait_attack_ready(k);
+          spike_size(k, cycle + 2, 1);
+          wait_cycles(16);
+          wait_settled(2000);
+        end
+    end
+    wait_cycles(100);
+    for (int m = 0; m < 2; m++)
+      for (int k = 0; k < NUM_CHAINS; k++) begin
+        if (chain_latency_count[k][m] == 0)
+          fail($sformatf("step latency: no crossing measured on chain %0d in %s mode", k, mode_name[m]));
+        $display("LATENCY chain %0d %s: %0d crossings, %0d to %0d cycles", k, mode_name[m],
+                 chain_latency_count[k][m], chain_latency_min[k][m], chain_latency_max[k][m]);
+      end
+  endtask
+
   // Random settings and traffic
   task automatic test_random();
     int latency;
@@ -2473,6 +2537,7 @@ module agc_top_tb;
   `AGC_RUN("power", test_power)
   `AGC_RUN("loops", test_loops)
   `AGC_RUN("workload", test_workload)
+  `AGC_RUN("step_latency", test_step_latency)
   `AGC_RUN("random", test_random)
   `AGC_RUN("limits", test_limits)
 

@@ -101,10 +101,11 @@ Other targets:
 | `make check-floorplan`, `make check-outline` | the partition's floorplan, utilization and scan chains, and the top's row, channels, outline and TopMetal2 grid |
 | `make check-mutant-equivalence` | the proof that the top's limit-compare mutant (bit 3 stuck at 1) is equivalent |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 40 s) |
+| `tests/step_latency.sh` | the crossing-to-gain-port latency of each chain in both modes (about 30 s) |
 
 Each own check has a bad-input test (`make test-withdrawn`, `test-withdrawn-final`,
 `test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-merge-spef`,
-`test-mutant-equivalence`, `test-views`, `test-check-outline`). All but `test-check-outline`,
+`test-mutant-equivalence`, `test-views`, `test-step-latency`, `test-check-outline`). All but `test-check-outline`,
 which needs the routed top, run in CI.
 
 `build/` is a link to a folder outside the checkout on the development machine and a plain folder
@@ -143,9 +144,6 @@ checkout and `signoff run --release` give SIGNOFF PASS at both levels.
   to 286 against 200 in the top's GDS (run top-final-1). Neither `signoff`'s antenna check nor the
   router's flags them, so the antenna ECO that repaired them in run top-final-2 is no longer part
   of the flow, and the final database (the same as run top-final-1's) still has them.
-- Measured latencies: the threshold crossing to the gain port is checked against the model in
-  every cycle on every chain in both modes, but not printed as a figure chain by chain
-  (specification, "Measured latencies").
 - The partition is well above the planned 16,000 cells, mostly because the pending-step queue
   holds 40 entries instead of the planned 8. `NUM_CARRIERS` is therefore 2, the value of the
   accepted range that comes nearest the plan (specification, "Floorplan").
