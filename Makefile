@@ -470,3 +470,14 @@ test-step-latency:
 	elif ! grep -q "7 of 8 chain and mode figures measured" $(BUILD)/tests/step_latency_bad/check.log; then \
 	    echo "test-step-latency: FAIL, the check failed for another reason"; cat $(BUILD)/tests/step_latency_bad/check.log; exit 1; \
 	else echo "test-step-latency: PASS, the check failed as it should"; fi
+
+.PHONY: test-delay-sweep
+test-delay-sweep:
+	@echo "test-delay-sweep: a bench that leaves one delay unchecked must fail"
+	@mkdir -p $(BUILD)/tests/delay_sweep_bad
+	@if DELAY_SWEEP_WORK=$(BUILD)/tests/delay_sweep_bad DELAY_SWEEP_BENCH=tests/cases/delay_sweep_short_bench.sh \
+	    tests/delay_sweep.sh > $(BUILD)/tests/delay_sweep_bad/check.log 2>&1; then \
+	    echo "test-delay-sweep: FAIL, the check passed a short sweep"; exit 1; \
+	elif ! grep -q "960 of 961 delays checked" $(BUILD)/tests/delay_sweep_bad/check.log; then \
+	    echo "test-delay-sweep: FAIL, the check failed for another reason"; cat $(BUILD)/tests/delay_sweep_bad/check.log; exit 1; \
+	else echo "test-delay-sweep: PASS, the check failed as it should"; fi

@@ -82,6 +82,8 @@ result test_reset_x $?
 echo "ci: full delay sweep"
 tests/delay_sweep.sh >"$log/delay_sweep.log" 2>&1
 result delay_sweep $?
+make --no-print-directory test-delay-sweep >"$log/test_delay_sweep.log" 2>&1
+result test_delay_sweep $?
 
 # Measure the crossing latency on every chain in both modes, and see the measurement fail on a short bench
 echo "ci: step latency by chain and mode"

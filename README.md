@@ -105,8 +105,8 @@ Other targets:
 
 Each own check has a bad-input test (`make test-withdrawn`, `test-withdrawn-final`,
 `test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-merge-spef`,
-`test-mutant-equivalence`, `test-views`, `test-step-latency`, `test-check-outline`). All but `test-check-outline`,
-which needs the routed top, run in CI.
+`test-mutant-equivalence`, `test-views`, `test-delay-sweep`, `test-step-latency`,
+`test-check-outline`). All but `test-check-outline`, which needs the routed top, run in CI.
 
 `build/` is a link to a folder outside the checkout on the development machine and a plain folder
 elsewhere. Every result is rebuilt from committed files.
