@@ -205,6 +205,9 @@ module agc_top_tb;
   rf_change_t rf_changes [$];
   int signal_kind [NUM_CHAINS];
   real signal_amp [NUM_CHAINS];
+  // Two (I, Q) words that KIND_PAIR sends in even and odd cycles
+  int pair_i [NUM_CHAINS][2];
+  int pair_q [NUM_CHAINS][2];
   real signal_step [NUM_CHAINS];
   real signal_phase [NUM_CHAINS];
   int gap_percent [NUM_CHAINS];
@@ -222,6 +225,7 @@ module agc_top_tb;
   localparam int KIND_NOISE = 1;
   localparam int KIND_TONE  = 2;
   localparam int KIND_DC    = 3;
+  localparam int KIND_PAIR  = 4;
 
   initial begin
     for (int c = 0; c < 16; c++) atten_scale[c] = 10.0 ** (-real'(c) / 20.0);
@@ -289,6 +293,10 @@ module agc_top_tb;
         KIND_DC: begin
           antenna_i = signal_amp[k];
           antenna_q = -0.5 * signal_amp[k];
+        end
+        KIND_PAIR: begin
+          antenna_i = real'(pair_i[k][e & 1]);
+          antenna_q = real'(pair_q[k][e & 1]);
         end
         default: return;
       endcase
@@ -1029,6 +1037,17 @@ module agc_top_tb;
     for (int k = 0; k < NUM_CHAINS; k++) set_signal(k, kind, amplitude, gaps);
   endtask
 
+  // Send (i0, q0) in even cycles and (i1, q1) in odd cycles on every chain, without gaps
+  task automatic set_all_pairs(int i0, int q0, int i1, int q1);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      pair_i[k][0] = i0;
+      pair_q[k][0] = q0;
+      pair_i[k][1] = i1;
+      pair_q[k][1] = q1;
+      set_signal(k, KIND_PAIR, 0.0, 0);
+    end
+  endtask
+
   function automatic void spike(int k, int at, int i, int q);
     spikes[k].push_back('{cycle: at, i: i, q: q});
   endfunction
@@ -1410,6 +1429,30 @@ module agc_top_tb;
     read_log_tail(4);
     reg_check(0, TOP_EVENT_LOG);
     reg_check(0, TOP_EVENT_LOG + 1);
+
+    // A magnitude of 0x4000 against THR_HIGH = 0x4008 is no crossing, but it is loud. Sent from
+    // two cycles before to eight cycles after a release of chain 0, it must leave the release alone.
+    phase("magnitude 8 below THR_HIGH around each release of chain 0");
+    reg_write(1, CHAIN_THR_HIGH, 'h4008);
+    for (int offset = -2; offset <= 8; offset++) begin
+      int release_at;
+      int code_before;
+      wait_attack_ready(0);
+      spike_size(0, cycle + 2, 1);
+      wait_cycles(16);
+      wait_settled(2000);
+      code_before = code_of(0);
+      release_at = model.chains[0].next_release(cycle);
+      wait_until(release_at - 4);
+      spike(0, release_at + offset, 'h4000, 0);
+      wait_until(release_at + 40);
+      wait_settled(3000);
+      if (offset > 0 && code_of(0) != code_before - 1)
+        fail($sformatf("chain 0 at code %0d after a release from %0d with a loud sample %0d cycles later",
+                       code_of(0), code_before, offset));
+    end
+    reg_write(1, CHAIN_THR_HIGH, 'h4000);
+    reg_check(1, CHAIN_STATUS);
   endtask
 
   // Linked mode
@@ -2265,6 +2308,27 @@ module agc_top_tb;
       reg_check(k + 1, CHAIN_PEAK);
       reg_check(k + 1, CHAIN_HISTORY + (model.chains[k].hist_ptr + 511) % 512);
       reg_check(0, TOP_RSSI + k);
+    end
+
+    // I^2 + Q^2 of (3007, 44) is 17 above a multiple of 2^15, and bit 7 of the larger value's low
+    // partial square is 1, so that bit decides the integer part of the window power.
+    phase("window power 17 above an integer step, constant (3007, 44) on every chain");
+    if (model.codes[0] + model.codes[1] + model.codes[2] + model.codes[3] != 0)
+      fail("the partial-square phases need every chain at code 0");
+    set_all_pairs(3007, 44, 3007, 44);
+    wait_cycles(200);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      reg_check(k + 1, CHAIN_POWER);
+      reg_check(k + 1, CHAIN_HISTORY + (model.chains[k].hist_ptr + 511) % 512);
+    end
+    // (3027, 39) and (3009, 26) in turn: eight pairs sum to 8 below a multiple of 2^19, and 26, the
+    // smaller value of one word, is even, so bit 0 of its low partial square decides the integer.
+    phase("window power 8 below an integer step, (3027, 39) and (3009, 26) in turn on every chain");
+    set_all_pairs(3027, 39, 3009, 26);
+    wait_cycles(200);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      reg_check(k + 1, CHAIN_POWER);
+      reg_check(k + 1, CHAIN_HISTORY + (model.chains[k].hist_ptr + 511) % 512);
     end
     set_chains(CHAIN_WINDOW_LOG2, 6);
     set_all_signals(KIND_TONE, QUIET_TONE, 0);
