@@ -1429,30 +1429,6 @@ module agc_top_tb;
     read_log_tail(4);
     reg_check(0, TOP_EVENT_LOG);
     reg_check(0, TOP_EVENT_LOG + 1);
-
-    // A magnitude of 0x4000 against THR_HIGH = 0x4008 is no crossing, but it is loud. Sent from
-    // two cycles before to eight cycles after a release of chain 0, it must leave the release alone.
-    phase("magnitude 8 below THR_HIGH around each release of chain 0");
-    reg_write(1, CHAIN_THR_HIGH, 'h4008);
-    for (int offset = -2; offset <= 8; offset++) begin
-      int release_at;
-      int code_before;
-      wait_attack_ready(0);
-      spike_size(0, cycle + 2, 1);
-      wait_cycles(16);
-      wait_settled(2000);
-      code_before = code_of(0);
-      release_at = model.chains[0].next_release(cycle);
-      wait_until(release_at - 4);
-      spike(0, release_at + offset, 'h4000, 0);
-      wait_until(release_at + 40);
-      wait_settled(3000);
-      if (offset > 0 && code_of(0) != code_before - 1)
-        fail($sformatf("chain 0 at code %0d after a release from %0d with a loud sample %0d cycles later",
-                       code_of(0), code_before, offset));
-    end
-    reg_write(1, CHAIN_THR_HIGH, 'h4000);
-    reg_check(1, CHAIN_STATUS);
   endtask
 
   // Linked mode
@@ -2239,6 +2215,7 @@ module agc_top_tb;
     int sizes [3];
     int holds [3];
     int lead;
+    int latency_saved;
     start_up();
     phase("limits: holds at the floor, analog latency 20, quiet tones");
     set_chains(CHAIN_ATTACK_HOLD, 150);
@@ -2332,6 +2309,71 @@ module agc_top_tb;
     end
     set_chains(CHAIN_WINDOW_LOG2, 6);
     set_all_signals(KIND_TONE, QUIET_TONE, 0);
+
+    // A magnitude of 0x4000 against THR_HIGH = 0x4008 is no crossing, but it is loud. Sent from
+    // two cycles before to eight cycles after a release, it must leave the release alone.
+    if (model.packed_codes(model.codes) != 0) fail("the release phases need every chain at code 0");
+    latency_saved = rf_latency;
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      int thr_saved;
+      thr_saved = model.chains[k].thr_high;
+      phase($sformatf("magnitude 8 below THR_HIGH around each release of chain %0d", k));
+      reg_write(k + 1, CHAIN_THR_HIGH, 'h4008);
+      for (int offset = -2; offset <= 8; offset++) begin
+        int release_at;
+        int code_before;
+        wait_attack_ready(k);
+        spike_size(k, cycle + 2, 1);
+        wait_cycles(16);
+        wait_settled(2000);
+        code_before = code_of(k);
+        release_at = model.chains[k].next_release(cycle);
+        wait_until(release_at - 4);
+        spike(k, release_at + offset, 'h4000, 0);
+        wait_until(release_at + 40);
+        wait_settled(3000);
+        if (offset > 0 && code_of(k) != code_before - 1)
+          fail($sformatf("chain %0d at code %0d after a release from %0d with a loud sample %0d cycles later",
+                         k, code_of(k), code_before, offset));
+      end
+      reg_write(k + 1, CHAIN_THR_HIGH, thr_saved);
+      reg_check(k + 1, CHAIN_STATUS);
+    end
+
+    // With analog latency 255, a release queues an entry that unblocks no attack, and a crossing
+    // 200 cycles later queues one that does. A crossing after the release's apply at the input and
+    // its attack hold, but before the attack's own apply, must stay blocked.
+    set_latency(255);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      int release_at;
+      int code_before;
+      int release_apply;
+      phase($sformatf("a crossing between a release's apply and a later attack's apply on chain %0d", k));
+      wait_attack_ready(k);
+      spike_size(k, cycle + 2, 1);
+      wait_cycles(300);
+      code_before = code_of(k);
+      release_at = model.chains[k].next_release(cycle);
+      if (code_before == 0 || release_at < cycle + 4)
+        fail($sformatf("chain %0d at code %0d with its release due in cycle %0d, in cycle %0d", k, code_before,
+                       release_at, cycle));
+      spike_size(k, release_at + 200, 1);
+      wait_until(release_at + 300);
+      release_apply = model.chains[k].last_apply;
+      if (release_apply <= release_at || code_of(k) != code_before)
+        fail($sformatf("chain %0d: release in cycle %0d applied in cycle %0d, code %0d (from %0d)", k, release_at,
+                       release_apply, code_of(k), code_before));
+      spike_size(k, release_apply + model.chains[k].attack_hold + 10, 1);
+      wait_until(release_apply + model.chains[k].attack_hold + 30);
+      if (model.chains[k].last_apply != release_apply)
+        fail($sformatf("chain %0d: the attack of cycle %0d applied before the blocked crossing", k,
+                       release_at + 200));
+      if (code_of(k) != code_before)
+        fail($sformatf("chain %0d at code %0d after a release and a crossing from code %0d", k, code_of(k),
+                       code_before));
+      wait_codes_zero(4000);
+    end
+    set_latency(latency_saved);
 
     phase("event log across the wrap at 512 updates");
     set_chains(CHAIN_THR_HIGH, 8192);

@@ -58,7 +58,7 @@ Runs closure-1 and chain-final-1 are described in `runs/`, with the tool's own l
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `agc_chain_pkg.sv` holds the sizes and slot formats |
 | `model/`, `tb/` | reference model and the self-checking top-level testbench (`tb/README.rst`) |
-| `tests/` | the full delay sweep, the project's own checks and their bad inputs (`tests/cases/`) |
+| `tests/` | the full delay sweep, the step-latency measurement, the project's own checks and their bad inputs (`tests/cases/`) |
 | `constraints/` | SDC by mode for both levels |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of each level, the ECO and extraction common to both (`flow/common/`), and the hand-off views (`flow/handoff/`) |
 | `scripts/` | macro set, the project's own checks, pictures, CI and the full sign-off run |
@@ -79,8 +79,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the bench, coverage and mutants of both levels through `signoff run --only`, takes
 `agc_chain` through global placement and holds it to its floorplan and scan targets, synthesizes
-`agc_top`, runs `signoff run --early` on both levels, runs the full delay sweep, and shows the
-project's own checks failing on their bad inputs.
+`agc_top`, runs `signoff run --early` on both levels, runs the full delay sweep and the step-latency
+measurement, and shows the project's own checks failing on their bad inputs.
 
 Other targets:
 
@@ -94,7 +94,7 @@ Other targets:
 | `make top-floorplan` to `make top-final`, `make top-eco` | the top's stages on the partition views and its ECO rounds, whose result is the top's final database |
 | `make chain-records`, `make top-records` | layout pictures, the floorplan picture and routing usage maps of the final databases |
 | `make views` | the hand-off views of both levels under `build/handoff/` (see the integration notes) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and the top, the hand-off views, flat timing, the delay sweep and the project's own checks (about three hours on 8 cores; not for CI). `make signoff RELEASE=1` applies the release bars |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and the top, the hand-off views, flat timing, the delay sweep, the step-latency measurement and the project's own checks (about three hours on 8 cores; not for CI). `make signoff RELEASE=1` applies the release bars |
 | `make flat-timing` | setup and hold across both levels from the netlists and per-corner SPEF that sign-off exports, with port-register skew and partition insertion delay |
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make check-withdrawn`, `make check-withdrawn-final` | the withdrawn-macro check on the synthesized and final views |
