@@ -71,7 +71,8 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=limits"
+      "+test=limits",
+      "+test=queue_slots"
     ]
   },
   "spec": "doc/interface.rst",

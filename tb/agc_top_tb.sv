@@ -2209,6 +2209,59 @@ module agc_top_tb;
     wait_settled(4000);
   endtask
 
+  // With analog latency 255, a release queues an entry that unblocks no attack, and a crossing
+  // 200 cycles later queues one that does. A crossing after the release's apply at the input and its
+  // attack hold, but before the attack's own apply, must stay blocked. The chain starts from a step
+  // of the given size, so a round from code 0 back to 0 pushes size + 3 queue entries.
+  task automatic release_then_blocked_crossing(int k, int size);
+    int release_at;
+    int code_before;
+    int release_apply;
+    wait_attack_ready(k);
+    spike_size(k, cycle + 2, size);
+    wait_cycles(300);
+    code_before = code_of(k);
+    release_at = model.chains[k].next_release(cycle);
+    if (code_before == 0 || release_at < cycle + 4)
+      fail($sformatf("chain %0d at code %0d with its release due in cycle %0d, in cycle %0d", k, code_before,
+                     release_at, cycle));
+    spike_size(k, release_at + 200, 1);
+    wait_until(release_at + 300);
+    release_apply = model.chains[k].last_apply;
+    if (release_apply <= release_at || code_of(k) != code_before)
+      fail($sformatf("chain %0d: release in cycle %0d applied in cycle %0d, code %0d (from %0d)", k, release_at,
+                     release_apply, code_of(k), code_before));
+    spike_size(k, release_apply + model.chains[k].attack_hold + 10, 1);
+    wait_until(release_apply + model.chains[k].attack_hold + 30);
+    if (model.chains[k].last_apply != release_apply)
+      fail($sformatf("chain %0d: the attack of cycle %0d applied before the blocked crossing", k, release_at + 200));
+    if (code_of(k) != code_before)
+      fail($sformatf("chain %0d at code %0d after a release and a crossing from code %0d", k, code_of(k),
+                     code_before));
+    wait_codes_zero(size * 600 + 2000);
+  endtask
+
+  // The release round above with the release's entry in every slot of each chain's 40-entry queue,
+  // if each code change queues one entry: ten rounds of 4 entries visit ten slots 4 apart, and a
+  // round of 9 entries between blocks moves the next block one slot on
+  task automatic test_queue_slots();
+    start_up();
+    phase("queue slots: holds at the floor, analog latency 255, quiet tones");
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 150);
+    set_latency(255);
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      phase($sformatf("a crossing between a release's apply and a later attack's apply, 43 rounds on chain %0d", k));
+      for (int block = 0; block < 4; block++) begin
+        if (block > 0) release_then_blocked_crossing(k, 6);
+        for (int round = 0; round < 10; round++) release_then_blocked_crossing(k, 1);
+      end
+    end
+  endtask
+
   task automatic test_limits();
     int first;
     int value;
@@ -2339,39 +2392,10 @@ module agc_top_tb;
       reg_write(k + 1, CHAIN_THR_HIGH, thr_saved);
       reg_check(k + 1, CHAIN_STATUS);
     end
-
-    // With analog latency 255, a release queues an entry that unblocks no attack, and a crossing
-    // 200 cycles later queues one that does. A crossing after the release's apply at the input and
-    // its attack hold, but before the attack's own apply, must stay blocked.
     set_latency(255);
     for (int k = 0; k < NUM_CHAINS; k++) begin
-      int release_at;
-      int code_before;
-      int release_apply;
       phase($sformatf("a crossing between a release's apply and a later attack's apply on chain %0d", k));
-      wait_attack_ready(k);
-      spike_size(k, cycle + 2, 1);
-      wait_cycles(300);
-      code_before = code_of(k);
-      release_at = model.chains[k].next_release(cycle);
-      if (code_before == 0 || release_at < cycle + 4)
-        fail($sformatf("chain %0d at code %0d with its release due in cycle %0d, in cycle %0d", k, code_before,
-                       release_at, cycle));
-      spike_size(k, release_at + 200, 1);
-      wait_until(release_at + 300);
-      release_apply = model.chains[k].last_apply;
-      if (release_apply <= release_at || code_of(k) != code_before)
-        fail($sformatf("chain %0d: release in cycle %0d applied in cycle %0d, code %0d (from %0d)", k, release_at,
-                       release_apply, code_of(k), code_before));
-      spike_size(k, release_apply + model.chains[k].attack_hold + 10, 1);
-      wait_until(release_apply + model.chains[k].attack_hold + 30);
-      if (model.chains[k].last_apply != release_apply)
-        fail($sformatf("chain %0d: the attack of cycle %0d applied before the blocked crossing", k,
-                       release_at + 200));
-      if (code_of(k) != code_before)
-        fail($sformatf("chain %0d at code %0d after a release and a crossing from code %0d", k, code_of(k),
-                       code_before));
-      wait_codes_zero(4000);
+      release_then_blocked_crossing(k, 1);
     end
     set_latency(latency_saved);
 
@@ -2646,6 +2670,7 @@ module agc_top_tb;
   `AGC_RUN("step_latency", test_step_latency)
   `AGC_RUN("random", test_random)
   `AGC_RUN("limits", test_limits)
+  `AGC_RUN("queue_slots", test_queue_slots)
 
   initial begin
     #0.002;
