@@ -2260,6 +2260,39 @@ module agc_top_tb;
         for (int round = 0; round < 10; round++) release_then_blocked_crossing(k, 1);
       end
     end
+    close_slots();
+  endtask
+
+  // Close queue entries in random slots: rounds of three linked chains hit 1 to 3 cycles apart, each
+  // starting after a random number of releases and a random wait, so that the close entries fall in
+  // random slots of each chain's queue and at apply times with random low bits
+  task automatic close_slots();
+    int sizes [3];
+    phase("close slots: holds at the floor, analog latency 20, delay 64, four chains linked");
+    set_latency(20);
+    set_chains(CHAIN_THR_HIGH, 8192);
+    reg_write(0, TOP_LINK_MASK, 'hF);
+    reg_write(0, TOP_MODE, 1);
+    wait_settled(2000);
+    sizes = '{1, 6, 12};
+    for (int round = 0; round < 120; round++) begin
+      int at;
+      int stop;
+      int lead;
+      stop = random_range(0, 3);
+      while (code_of(0) > stop) @(cycle_done);
+      for (int k = 0; k < NUM_CHAINS; k++) wait_attack_ready(k);
+      wait_cycles(random_range(0, 63));
+      lead = random_range(0, NUM_CHAINS - 1);
+      at = cycle + 2;
+      for (int n = 0; n < 3; n++) begin
+        spike_size((lead + n) % NUM_CHAINS, at, sizes[n]);
+        at += random_range(1, 3);
+      end
+      wait_cycles(model.delay + 100);
+    end
+    wait_codes_zero(12000);
+    reg_write(0, TOP_MODE, 0);
   endtask
 
   task automatic test_limits();
