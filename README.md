@@ -121,13 +121,13 @@ checkout and `signoff run --release` give SIGNOFF PASS at both levels.
 - `agc_top` is not signed off: no single `signoff run` has printed SIGNOFF PASS for it, and the
   clean-checkout `make signoff` at this commit has not run (see the status above). It is the next
   run, about three hours on 8 cores.
-- Mutant draws other than the sign-off draw, run as probes (`runs/mutants-1.rst`): with the final
-  bench, seed 2 caught 27 of 30 at `agc_top` and seed 3 caught 27 of 30 there. At `agc_chain`,
-  seed 2 caught 26 of 30 and seed 3 caught 23 of 30, under the 85% bar, both with the bench before
-  its last STATUS read and not repeated with the final bench. The record gives each survivor with
-  its reason. Several are registers without reset whose inputs are 0 in reset or parts of the
-  history forward path that no port shows; some were not analysed to the end, and no proof was
-  written for any of them.
+- Mutant draws other than the sign-off draw, run as probes (`runs/mutants-2.rst`): with the bench
+  of commit 3173490, seeds 2 and 3 catch 28 of 30 at `agc_top` and 28 and 26 of 30 at `agc_chain`,
+  all at or above the 85% bar. The survivors left are registers without reset whose inputs are 0
+  in reset, the history SRAM's inverted write clock and forward condition, the reset synchronizer's
+  scan bypass, the full-queue compare, and two at the top (a clock gate's scan enable, the
+  recovery clear of the linked-entry flag) that were not analysed to the end. No proof was written
+  for any of them.
 - At `agc_top`, survivor 18 (the history SRAM's write clock inverted) and survivor 29 (the ring
   node's frame register in `u_chain3` without reset) of the sign-off draw remain, argued by
   reasoning only; survivor 0 is proven equivalent by `make check-mutant-equivalence`. At
