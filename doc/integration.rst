@@ -79,11 +79,11 @@ The specification allows a static IR drop of 3% a rail, of which 2% belongs to a
    * - ``agc_top``
      - 0.110%
      - 0.098%
-     - closure-1
+     - closure-1, release-1
 
 The top's figures are measured with the supply fed at its own straps. The block draws
 151.4 mW on the bench workload at the typical corner, 131.2 mW of it in the partitions and the
-event-log SRAM (run closure-1).
+event-log SRAM (runs closure-1 and release-1).
 
 Clocks and port budgets
 -----------------------
@@ -104,9 +104,9 @@ Clocks and port budgets
      - 40 ns
      - 3.18 / 2.00 / 1.38 ns
 
-The insertion delays are the mean clock arrival at the registers behind the ports (run closure-1).
-The port budgets count from those registers, so you must balance the launch and capture clocks
-outside the block against them. The budgets are the delay outside the block, in ns of the period:
+The insertion delays are the mean clock arrival at the registers behind the ports (runs closure-1
+and release-1). The port budgets count from those registers, so you must balance the launch and
+capture clocks outside the block against them. The budgets are the delay outside the block, in ns of the period:
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ Three chains run through the top and the partitions. Shift them on ``sample_clk`
      - 445
 
 The lengths are those that ``make check-scan`` traced and shifted in run top-final-2 and again in
-run closure-1.
+runs closure-1 and release-1.
 
 Layout checks left to the chip
 ------------------------------

@@ -99,3 +99,14 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - signoff drc (main deck) and lvs pass
      - 8,113,979 die
      - ``closure-1.rst``
+   * - release-1
+     - both levels from a clean checkout of ef9af66 (release 1.0)
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at both levels with ``--release``, own checks pass,
+       12 views of each level
+     - +0.037 (signoff, top); +0.127 (partition); flat +0.037
+     - 0
+     - +0.030 (signoff, top, fast); +0.031 (partition); flat +0.035 fast, +0.151 slow
+     - 0
+     - signoff drc (top: main deck) and lvs pass at both levels
+     - 8,113,979 die
+     - ``release-1.rst``

@@ -8,19 +8,17 @@ four chains, drives the RF transceiver's parallel gain port, accumulates RSSI an
 update. The partition `agc_chain` is hardened once and placed four times beside the top logic of
 `agc_top`, with 13 SRAM macros in all.
 
-![agc_top floorplan](runs/closure-1/agc_top_floorplan.png)
+![agc_top floorplan](runs/release-1/agc_top_floorplan.png)
 
-The picture is the final `agc_top` (run closure-1, drawn by `scripts/floorplan_picture.py`): the
+The picture is the final `agc_top` (run release-1, drawn by `scripts/floorplan_picture.py`): the
 die in grey, the four partitions in blue with 38.40 um channels between them, and the SRAMs in red,
 the event log in the west region and two delay banks and the history macro in each partition.
 
-**Status: `agc_chain` is signed off (SIGNOFF PASS, run chain-final-1). `agc_top` is not signed
-off.** On its final database every check group of `signoff` passed in run closure-1, but in two
-runs with `--only` (the layout and timing groups, then the function groups with the new bench), so
-no single run has printed SIGNOFF PASS for it, and `make signoff` has not yet run from a clean
-checkout at this commit. `signoff/pending` is empty. The figures below come from run closure-1 unless a
-row names another run, and from run chain-final-1 for the partition, whose
-database the rebuilt flow reproduces exactly (run closure-1).
+**Status: both levels are signed off. `make signoff RELEASE=1` from a clean checkout of commit
+ef9af66 printed SIGNOFF PASS for `agc_chain` and for `agc_top`, each with `signoff run --release`,
+and every own check of the project passed (run release-1, release 1.0).** `signoff/pending` is
+empty. The figures below come from run release-1 unless a row names another run. The later commits
+add bench runs and records only (see "Release").
 
 ## RTL freeze
 
@@ -37,20 +35,21 @@ run top-final-2).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: +0.037 ns (signoff, on the partition views); flat +0.037 ns | chain-final-1, closure-1 |
-| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff). `agc_top`: +0.030 ns fast (signoff); flat +0.035 ns fast, +0.151 ns slow | chain-final-1, closure-1 |
-| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, closure-1 |
-| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (961 delays) | `tests/delay_sweep.sh`, closure-1 |
-| Step latency | at most 10 cycles | 8 cycles (`FIGURE step_latency_cycles`) | bench `workload`, closure-1 |
+| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: +0.037 ns (signoff, on the partition views); flat +0.037 ns | release-1 |
+| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff). `agc_top`: +0.030 ns fast (signoff); flat +0.035 ns fast, +0.151 ns slow | release-1 |
+| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, release-1 |
+| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (961 delays) | `tests/delay_sweep.sh`, release-1 |
+| Step latency | at most 10 cycles | 8 cycles (`FIGURE step_latency_cycles`); 8 cycles on each chain in both modes | bench `workload` and `tests/step_latency.sh`, release-1 |
 | Utilization | 52% per partition at RTL freeze | 51.98% from the synthesized netlist; 61.05% in the final partition with scan, repair, clock and hold cells | chain-final-1 |
-| Outline | 5:1, channels of at most 40 um; die area at most 8,114,000 um2 (top) and 1,356,200 um2 (partition) | 6369.60 x 1273.86 um (8,113,979 um2), channels 38.40 um, partition 1146.24 x 1183.14 um (1,356,162 um2) | closure-1 (`make check-outline`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 27 of 30 and 18 of 20 | chain-final-1, closure-1 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.14% VSS, 0.12% VDD; `agc_top`: 0.11% VDD, 0.10% VSS | chain-final-1, closure-1 |
-| Power | reported | `agc_chain`: 32.8 mW; `agc_top` with its four partitions: 151.4 mW; both on the bench workload at the typical corner | chain-final-1, closure-1 |
-| DRC, LVS | clean, no waiver | clean at both levels (the top with the kit's main deck, see the open items) | chain-final-1, closure-1 |
-| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, closure-1 |
+| Outline | 5:1, channels of at most 40 um; die area at most 8,114,000 um2 (top) and 1,356,200 um2 (partition) | 6369.60 x 1273.86 um (8,113,979 um2), channels 38.40 um, partition 1146.24 x 1183.14 um (1,356,162 um2) | release-1 (`make check-outline`) |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 26 of 30 and 18 of 20 with the bench of ef9af66, 27 of 30 with that of 3173490 | release-1, mutants-2 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.14% VSS, 0.12% VDD; `agc_top`: 0.11% VDD, 0.10% VSS | release-1 |
+| Power | reported | `agc_chain`: 32.8 mW; `agc_top` with its four partitions: 151.4 mW; both on the bench workload at the typical corner | release-1 |
+| DRC, LVS | clean, no waiver | clean at both levels (the top with the kit's main deck, see the open items) | release-1 |
+| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, release-1 |
 
-Runs closure-1 and chain-final-1 are described in `runs/`, with the tool's own lines.
+Runs release-1, mutants-2 and chain-final-1 are described in `runs/`, with the tool's own lines. Run
+release-1 rebuilt the databases of runs chain-final-1 and closure-1 exactly.
 
 ## What is in here
 
@@ -113,14 +112,28 @@ elsewhere. Every result is rebuilt from committed files.
 
 ## Release
 
-No release has been made. Release 1.0 waits for a commit at which `make signoff` from a clean
-checkout and `signoff run --release` give SIGNOFF PASS at both levels.
+**Release 1.0 is commit ef9af66.** At that commit `make signoff RELEASE=1` from a clean checkout
+(empty `build/`) printed SIGNOFF PASS for `agc_chain` and `agc_top`, each from `signoff run
+--release`, and every own check passed: flat timing, the four-state reset and scan shift
+simulations, the withdrawn-macro, floorplan and outline checks, the full delay sweep and the
+step-latency measurement (run release-1, `runs/release-1.rst`).
+
+It contains the frozen RTL (unchanged since commit 27590f0), the constraints of both modes, the
+flow of both levels with its ECO, the bench and reference model, and the documents under `doc/`.
+`make views` builds from it, under `build/handoff/`, twelve views of each level: GDS, the netlist
+with and without supply pins, the LEF abstract, Liberty and SPEF at the slow, typical and fast
+corners, and SDC for `func` and `shift` (the integration notes describe them). No view is
+committed.
+
+The commits after ef9af66 add bench phases (`test=queue_slots`), their probe records and the
+release record, and change nothing under `rtl/`, `constraints/` or `flow/`; CI passed on them
+(run release-1). The open items below still stand for release 1.0.
 
 ## Open items
 
-- `agc_top` is not signed off: no single `signoff run` has printed SIGNOFF PASS for it, and the
-  clean-checkout `make signoff` at this commit has not run (see the status above). It is the next
-  run, about three hours on 8 cores.
+- At `agc_top` the release run's sign-off draw catches 26 of 30 mutants, at its bar: survivor 22
+  (one slot of `u_chain3`'s head read address) survived the bench of ef9af66 and is caught by the
+  later `test=queue_slots` (runs release-1 and mutants-2).
 - Mutant draws other than the sign-off draw, run as probes (`runs/mutants-2.rst`): with the bench
   of commit 3173490, seeds 2 and 3 catch 28 of 30 at `agc_top` and 28 and 26 of 30 at `agc_chain`,
   all at or above the 85% bar. The survivors left are registers without reset whose inputs are 0
