@@ -33,20 +33,20 @@ run top-final-2).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run (commit) |
 | --- | --- | --- | --- |
-| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: +0.037 ns (signoff, on the partition views); flat +0.037 ns | release-1 |
-| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff). `agc_top`: +0.030 ns fast (signoff); flat +0.035 ns fast, +0.151 ns slow | release-1 |
-| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, release-1 |
-| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (961 delays) | `tests/delay_sweep.sh`, release-1 |
-| Step latency | at most 10 cycles | 8 cycles (`FIGURE step_latency_cycles`); 8 cycles on each chain in both modes | bench `workload` and `tests/step_latency.sh`, release-1 |
-| Utilization | 52% per partition at RTL freeze | 51.98% from the synthesized netlist; 61.05% in the final partition with scan, repair, clock and hold cells | chain-final-1 |
-| Outline | 5:1, channels of at most 40 um; die area at most 8,114,000 um2 (top) and 1,356,200 um2 (partition) | 6369.60 x 1273.86 um (8,113,979 um2), channels 38.40 um, partition 1146.24 x 1183.14 um (1,356,162 um2) | release-1 (`make check-outline`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 26 of 30 and 18 of 20 with the bench of ef9af66, 27 of 30 with that of 3173490 | release-1, mutants-2 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.14% VSS, 0.12% VDD; `agc_top`: 0.11% VDD, 0.10% VSS | release-1 |
-| Power | reported | `agc_chain`: 32.8 mW; `agc_top` with its four partitions: 151.4 mW; both on the bench workload at the typical corner | release-1 |
-| DRC, LVS | clean, no waiver | clean at both levels (the top with the kit's main deck, see the open items) | release-1 |
-| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, release-1 |
+| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: +0.037 ns (signoff, on the partition views); flat +0.037 ns | release-1 (ef9af66) |
+| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff). `agc_top`: +0.030 ns fast (signoff); flat +0.035 ns fast, +0.151 ns slow | release-1 (ef9af66) |
+| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, release-1 (ef9af66) |
+| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (961 delays) | `tests/delay_sweep.sh`, release-1 (ef9af66) |
+| Step latency | at most 10 cycles | 8 cycles (`FIGURE step_latency_cycles`); 8 cycles on each chain in both modes | bench `workload` and `tests/step_latency.sh`, release-1 (ef9af66) |
+| Utilization | 52% per partition at RTL freeze | 51.98% from the synthesized netlist; 61.05% in the final partition with scan, repair, clock and hold cells | chain-final-1 (RTL 27590f0), repeated in release-1 (ef9af66) |
+| Outline | 5:1, channels of at most 40 um; die area at most 8,114,000 um2 (top) and 1,356,200 um2 (partition) | 6369.60 x 1273.86 um (8,113,979 um2), channels 38.40 um, partition 1146.24 x 1183.14 um (1,356,162 um2) | release-1 (ef9af66, `make check-outline`) |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 26 of 30 and 18 of 20 with the bench of ef9af66, 27 of 30 with that of 3173490 | release-1 (ef9af66), mutants-2 (3173490) |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.14% VSS, 0.12% VDD; `agc_top`: 0.11% VDD, 0.10% VSS | release-1 (ef9af66) |
+| Power | reported | `agc_chain`: 32.8 mW; `agc_top` with its four partitions: 151.4 mW; both on the bench workload at the typical corner | release-1 (ef9af66) |
+| DRC, LVS | clean, no waiver | clean at both levels (the top with the kit's main deck, see the open items) | release-1 (ef9af66) |
+| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, release-1 (ef9af66) |
 
 Runs release-1, mutants-2 and chain-final-1 are described in `runs/`, with the tool's own lines. Run
 release-1 rebuilt the databases of runs chain-final-1 and closure-1 exactly.
@@ -112,7 +112,7 @@ elsewhere. Every result is rebuilt from committed files.
 
 ## Release
 
-**Release 1.0 is commit ef9af66.** At that commit `make signoff RELEASE=1` from a clean checkout
+**Release 1.0 is commit ef9af66 (tag `v1.0`).** At that commit `make signoff RELEASE=1` from a clean checkout
 (empty `build/`) printed SIGNOFF PASS for `agc_chain` and `agc_top`, each from `signoff run
 --release`, and every own check passed: flat timing, the four-state reset and scan shift
 simulations, the withdrawn-macro, floorplan and outline checks, the full delay sweep and the
