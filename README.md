@@ -112,9 +112,9 @@ elsewhere. Every result is rebuilt from committed files.
 
 ## Release
 
-**Release 1.0 is commit ef9af66 (tag `v1.0`).** At that commit `make signoff RELEASE=1` from a clean checkout
-(empty `build/`) printed SIGNOFF PASS for `agc_chain` and `agc_top`, each from `signoff run
---release`, and every own check passed: flat timing, the four-state reset and scan shift
+**Release 1.0 is commit ef9af66 (tag `v1.0`).** At that commit `make signoff RELEASE=1` from a
+clean checkout (empty `build/`) printed SIGNOFF PASS for `agc_chain` and `agc_top`, each from
+`signoff run --release`, and every own check passed: flat timing, the four-state reset and scan shift
 simulations, the withdrawn-macro, floorplan and outline checks, the full delay sweep and the
 step-latency measurement (run release-1, `runs/release-1.rst`).
 
