@@ -120,8 +120,9 @@ Commits after the release
 Commits 298cfb3 and 3173490 add bench phases (``test=queue_slots``) and change no file under
 ``rtl/``, ``constraints/`` or ``flow/``. With them, ``.ci/run`` in a fresh clone of commit 043fdaf
 with an empty HOME passed 22 of 22 steps in 9 min 6 s, including the bench, coverage and mutants of
-both levels with ``signoff run --only``. The full ``make signoff`` was not repeated at those
-commits.
+both levels with ``signoff run --only``. After this record was first committed, ``.ci/run`` in a
+fresh clone of commit 42c080d passed 22 of 22 steps in 7 min 26 s. The full ``make signoff`` was not
+repeated at those commits.
 
 Not done
 --------
