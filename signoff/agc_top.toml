@@ -1,6 +1,13 @@
 include = "signoff/agc_top.limits.toml"
 design = "designs/agc_top.json"
 
+# Compact outline of release 1.1
+# Shorter, wider partitions leave the top region no wider than the event log
+# needs. The specification's outline limit above still applies.
+[[goal]]
+figure = "die_area_um2"
+max = 7100000
+
 [files]
 synth = "build/agc_top/results/ihp-sg13g2/agc_top/base/1_2_yosys.v"
 odb = "build/agc_top/results/ihp-sg13g2/agc_top/eco/6_final.odb"

@@ -24,7 +24,7 @@ include $(CHAIN_FLOW)/synth.mk
 # The core is sized in size_core.tcl from the synthesized netlist. The pins
 # are placed by pins.tcl in place of a pad footprint, so the pad views stay out.
 export PRE_FLOORPLAN_TCL = $(CHAIN_FLOW)/size_core.tcl
-export CORE_HEIGHT = 1160.46
+export CORE_HEIGHT = 1084.86
 export TARGET_UTILIZATION = 52
 export FOOTPRINT_TCL = $(CHAIN_FLOW)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0

@@ -21,9 +21,10 @@ foreach inst [$block getInsts] {
 # rounded up to the site grid (0.48 x 3.78 um).
 set target [expr {$::env(TARGET_UTILIZATION) / 100.0}]
 set height $::env(CORE_HEIGHT)
-# The margins sit on the site grid, since the rows snap to it.
-set margin_x 10.08
-set margin_y 11.34
+# The margins sit on the site grid, since the rows snap to it. They hold no
+# ring, only the pin access, so two rows and sixteen sites are enough.
+set margin_x 7.68
+set margin_y 7.56
 set core_area [expr {($cell_area + $macro_area) / $target}]
 set width [expr {ceil($core_area / $height / 0.48) * 0.48}]
 set height [expr {ceil($height / 3.78) * 3.78}]

@@ -33,8 +33,8 @@ for {set index 0} {$index < 4} {incr index} {
 set top_region_right [expr {[lindex $chain_x 0] - $halo}]
 
 # Put the event log in the north-west corner with its pins facing south
-set log_x [expr {ceil(($core_left + $log_margin) / $site_width) * $site_width}]
-set log_y [expr {floor(($core_top - $log_margin - $log_height) / $row_height) * $row_height}]
+set log_x [expr {ceil(($core_left + $log_west_margin) / $site_width) * $site_width}]
+set log_y [expr {floor(($core_top - $log_north_margin - $log_height) / $row_height) * $row_height}]
 
 # Pin position of a master's terminal inside an instance at x, y in R0
 proc terminal_centre {master terminal x y} {

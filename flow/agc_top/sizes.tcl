@@ -17,4 +17,9 @@ set north_band [expr {6 * $row_height}]
 set channel 38.40
 set east_strip 38.40
 set halo 4.80
-set log_margin 20.0
+
+# Keep the event log near the west edge
+# The west pins all lie below it, and the room east of it carries u_chain0's
+# west links, which turn south round it.
+set log_west_margin 4.80
+set log_north_margin 20.0

@@ -287,12 +287,30 @@ while {!$patched} {
     }
     # Mend what repair_design leaves, which estimates wires rather than read them
     # A driver over its capacitance limit gets the next size, and an input
-    # over its slew limit a buffer right ahead of it.
+    # over its slew limit a buffer right ahead of it. An SRAM output can't be
+    # resized, so it gets a buffer at its pin that drives the whole net.
     set pins [electrical_pins $views/electrical.txt]
+    set count 0
     foreach name [dict get $pins capacitance] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {[upsize $inst]} {
             puts "eco.tcl: round $round, [$inst getName] now [[$inst getMaster] getName] for the load on $name"
+        } elseif {[[$inst getMaster] isBlock] && [get_property $pin direction] eq "output"} {
+            set net [get_nets -of_objects $pin]
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            set db_net [sta::sta_to_db_net $net]
+            if {[$db_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$db_net getWire]
+            }
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                -buffer_name eco_macro_buffer_${round}_$count -net_name eco_macro_net_${round}_$count
+            puts "eco.tcl: round $round, $name drives [llength $loads] loads through eco_macro_buffer_${round}_$count"
+            incr count
         }
     }
     set count 0
