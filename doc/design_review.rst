@@ -116,7 +116,10 @@ First round
      - Tie and hold cells took a 70 um delay-line channel to 66% density.
      - moderate
      - A 100 um channel holding only the write, capture and select registers and the tie-offs.
-     - channel density and congestion at the first placement (``runs/``)
+       Since release 1.1 a hard keep-out over its middle eleven rows keeps other logic out.
+     - channel density and congestion at the first placement (``runs/``); in the shorter partition
+       of release 1.1 the channel reached 44% with ring-node cells and detoured nets until the
+       keep-out, then held 1,084 cells, 649 of the delay line (runs outline-1 and outline-2)
    * - 16
      - The history read across 1 mm into a register mux failed by about 0.6 ns at the slow corner.
      - moderate
@@ -192,3 +195,31 @@ Found in verification
        first hold on (RTL 27590f0).
      - ``resets`` (sample resets in traffic with reports running)
 
+
+Release 1.0 layout
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - L1
+     - The top's worst setup path (``u_regs.linked_mode`` to ``u_coordinator.rf_strobe``) had
+       +0.037 ns and its fast hold +0.030 ns.
+     - moderate
+     - In the 867 um top region of release 1.1 the ``linked_mode`` net shrank from 1,027 to 311 um
+       and the top's worst setup slack is +0.475 ns. Fast hold stays near the ECO's margin
+       (+0.024 ns).
+     - runs outline-2 and release-2
+   * - L2
+     - The top had 1,618 antenna cells, about 8% of its cells, against 121 in a partition.
+     - minor
+     - 1,526 of them are the diodes that ``antennas.tcl`` places at every partition edge, because
+       the partition's abstract has no antenna figures; release 1.1 has 1,587. Listed as an open
+       item in the README.
+     - run outline-2 (``scripts/outline_figures.py``)

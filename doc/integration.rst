@@ -1,7 +1,7 @@
 Didcot-AGC integration notes
 ============================
 
-``agc_top`` is a hardened block of 6369.60 x 1273.86 um on IHP SG13G2. It contains four placements
+``agc_top`` is a hardened block of 5934.72 x 1186.92 um on IHP SG13G2. It contains four placements
 of the partition ``agc_chain`` in a row from west to east, the event-log SRAM and the top logic in
 the west region, and runs at 115.2 MHz on ``sample_clk`` and 25 MHz on ``ring_clk``. You place it
 as one macro. These notes give what you need for that, with the figures of the runs named beside
@@ -48,8 +48,11 @@ one than the nominal rules.
 Outline and pins
 ----------------
 
-The die is 6369.60 x 1273.86 um (die_area_um2 8,113,979, within the RTL freeze goal of
-8,114,000). The partitions are 1146.24 x 1183.14 um with 38.40 um channels. The sample and report
+The die is 5934.72 x 1186.92 um (die_area_um2 7,044,038, within the release 1.1 goal of 7,100,000
+and the RTL freeze limit of 8,114,000). Release 1.0 was 6369.60 x 1273.86 um, so a floorplan made for
+release 1.0 must be redone. The partitions are 1219.68 x 1099.98 um with 38.40 um channels, starting
+887.04 um from the die's west edge and 49.14 um from its south edge. The event log takes the
+north-west corner of the top region, from x 20.58 to 805.06 um. The sample and report
 pins of each chain sit straight below (``decN_*``) or above (``chzN_*``, ``rptN_*``) its partition,
 on Metal2. The clocks, resets, test controls, scan ports, the ring and the gain port are on the west
 edge, on Metal3. ``sample_clk`` and ``ring_clk`` enter near the south end of the west edge, level
@@ -73,17 +76,17 @@ The specification allows a static IR drop of 3% a rail, of which 2% belongs to a
      - VSS
      - Run
    * - ``agc_chain``
-     - 0.118%
-     - 0.142%
-     - chain-final-1
+     - 0.134%
+     - 0.119%
+     - outline-2, release-2
    * - ``agc_top``
-     - 0.110%
-     - 0.098%
-     - closure-1, release-1
+     - 0.143%
+     - 0.159%
+     - outline-2, release-2
 
-The top's figures are measured with the supply fed at its own straps. The block draws
-151.4 mW on the bench workload at the typical corner, 131.2 mW of it in the partitions and the
-event-log SRAM (runs closure-1 and release-1).
+The top's figures are measured with the supply fed at its own straps. The worst drop of the top
+lies just east of the event log. The block draws 155.1 mW on the bench workload at the typical
+corner, 135.2 mW of it in the partitions and the event-log SRAM (runs outline-2 and release-2).
 
 Clocks and port budgets
 -----------------------
@@ -98,14 +101,14 @@ Clocks and port budgets
    * - ``sample_clk``
      - 8.68 ns
      - 40 ns
-     - 4.13 / 2.59 / 1.77 ns
+     - 3.69 / 2.32 / 1.58 ns
    * - ``ring_clk``
      - 40 ns
      - 40 ns
-     - 3.18 / 2.00 / 1.38 ns
+     - 2.73 / 1.71 / 1.17 ns
 
-The insertion delays are the mean clock arrival at the registers behind the ports (runs closure-1
-and release-1). The port budgets count from those registers, so you must balance the launch and
+The insertion delays are the mean clock arrival at the registers behind the ports (runs outline-2
+and release-2). The port budgets count from those registers, so you must balance the launch and
 capture clocks outside the block against them. The budgets are the delay outside the block, in ns of the period:
 
 .. list-table::
@@ -186,7 +189,8 @@ Layout checks left to the chip
 * Antenna ratios on nets that cross a partition edge or leave an SRAM. Sign-off checks the top's
   nets with the kit's deck and finds none, but reads no antenna figures in the partition's
   abstract. A stricter reading of the kit's antenna deck found gates at the event-log SRAM's outputs
-  up to a ratio of 286 (run top-final-1). They are not repaired in the final database.
+  up to a ratio of 286 in the release 1.0 layout (run top-final-1). That reading was not repeated
+  on the release 1.1 layout, and no repair for it is in the flow.
 
 Open items
 ----------

@@ -341,53 +341,111 @@ the west it holds the top region and then ``u_chain0`` to ``u_chain3`` in a row,
 plain channels of at most 40 um between them. The west edge carries the gain port, the ring, the
 clocks and scan.
 
-A partition holds 389,780 um2 of macros (two delay banks and the history macro). The trial plan of
+A partition holds 389,782 um2 of macros (two delay banks and the history macro). The trial plan of
 about 17,300 placed cells gave a partition of about 1.28 x 1.16 mm. What was built is larger in cells
 and was sized from the netlist at RTL freeze, with ``NUM_CARRIERS`` at 2 and the 40-entry pending-step
 queue. The top carries the RSSI multipliers of all four chains besides the coordinator and event log.
+
+Outline
+~~~~~~~
+
+At RTL freeze the partition has 289,486 um2 of synthesized standard cells, so at 52% its core area
+is A = 679,268 / 0.52 = 1,306,285 um2. ``size_core.tcl`` takes the core height h from
+``CORE_HEIGHT`` and makes the width A / h, both rounded up to the site grid (0.48 x 3.78 um). The
+die margins of 7.68 um (east and west) and 7.56 um (north and south) hold only pin access, because
+the partition has no ring. The partition is therefore (A / h + 15.36) x (h + 15.12) um.
+
+The top stacks, from the south, a 15.12 um die margin with the supply ring, a band of nine rows
+(34.02 um) for both clock trunks and the decimator port buffers, the partition row, a band of six
+rows (22.68 um) for the channelizer and report port buffers, and the north margin. The die height is
+then H = h + 102.06 um and the die width 5H. Four partitions, three 38.40 um channels, a 38.40 um
+strip east of ``u_chain3`` for its tie-offs and antenna cells, the 15.36 um side margins and a
+4.80 um halo leave a top region of about
+
+    W = 5h + 259.7 - 5,225,140 / h  um
+
+at the west end. The region must hold the event log, 784.48 um wide in R0, 4.80 um from the core's
+west edge, and a channel's width east of it, because the west links of ``u_chain0`` turn south
+round the event log. That is 827.68 um, and ``size_die.tcl`` stops when the region is narrower. The
+smallest h on the row grid that meets it is 1081.08 um (a region of 830.9 um). The built value is
+one row more, 1084.86 um, which gives the links 77 um east of the event log instead of 41 um for
+44,582 um2 more die.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Partition (chain-final-1)
-     - Top (top-final-1)
-   * - cells at synthesis
-     - 22,330 (695,998 um2 with macros)
-     - 16,714 (370,121 um2)
-   * - standard cells in the final database, without fill, decap, tap and antenna cells
-     - 26,632 (26,328 logic, 304 hold and delay)
-     - 19,457
-   * - antenna cells in the final database
-     - 121
-     - 1,618
-   * - macros
-     - 3
-     - 4 partitions and the event log
-   * - outline
-     - 1146.24 x 1183.14 um
-     - die 6369.60 x 1273.86 um, channels 38.40 um
+     - Release 1.0
+     - Release 1.1
+   * - partition core (h)
+     - 1126.08 x 1160.46 um
+     - 1204.32 x 1084.86 um
+   * - partition
+     - 1146.24 x 1183.14 um (1,356,162 um2)
+     - 1219.68 x 1099.98 um (1,341,623 um2)
+   * - die
+     - 6369.60 x 1273.86 um (8,113,979 um2)
+     - 5934.72 x 1186.92 um (7,044,038 um2)
+   * - top region
+     - 1,595.52 um
+     - 866.88 um
    * - die-area goal
-     - at most 1,356,200 um2
-     - at most 8,114,000 um2
+     - 8,114,000 um2 (partition 1,356,200)
+     - 7,100,000 um2, and the same limits
 
-The final counts are instance counts of the eco databases read in OpenROAD. The partition outline is
-1,356,162 um2 and the die 8,113,979 um2, both inside their goals.
+Release 1.0 used margins of 10.08 and 11.34 um, and its die height had one row more than the sum
+of its parts, because a sum already on the row grid was rounded up. ``size_die.tcl`` now rounds
+with a small tolerance.
+
+Partition
+~~~~~~~~~
 
 Inside a partition the two delay banks sit at the east side, facing each other across a logic
 channel of about 100 um: the lower bank mirrored (MX) with its pins on top, the upper one in R0 with
 its pins below. The channel holds only the write, capture and bank-select registers and the macro
-tie-offs. The multiplier sits at the channel's west mouth. The history macro sits in the south-east
-corner, mirrored so that its pins face north. The detector and the input registers take the
-south-west, the controller and ring node the west, and the carrier loops and output registers the
-north. The east and west link pins are in the northern band, where no macro blocks Metal1 to Metal4,
-at the same height on both edges, so that a link between neighbours is a straight hop across the
-channel.
+tie-offs, in five rows along each bank's pin edge. The eleven rows between them are a hard placement
+blockage, because logic placed there reaches the north band only round the upper bank's west end.
+The multiplier sits at the channel's west mouth. The history macro sits in the south-east corner,
+mirrored so that its pins face north. The detector and the input registers take the south-west,
+the controller and ring node the west, and the carrier loops and output registers the north. The
+east and west link pins are in the northern band, where no macro blocks Metal1 to Metal4, at the
+same height on both edges, so that a link between neighbours is a straight hop across the channel.
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1, with Metal5
 straps over every macro's Metal4 supply pins. The top routes to TopMetal1 and uses TopMetal2 for
 power. The static IR-drop budget of 3% per rail is split into 2% inside a partition and 1% at the
 top, because the drops of the two levels add.
+
+Built sizes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition (outline-2)
+     - Top (outline-2)
+   * - cells at synthesis
+     - 22,330 (695,998 um2 with macros)
+     - 16,714 (370,121 um2)
+   * - standard cells in the final database, without fill, decap, tap and antenna cells
+     - 26,687 (26,366 logic, 321 hold and delay)
+     - 19,367
+   * - antenna cells in the final database
+     - 190
+     - 1,587
+   * - macros
+     - 3
+     - 4 partitions and the event log
+   * - outline
+     - 1219.68 x 1099.98 um (1,341,624 um2)
+     - die 5934.72 x 1186.92 um (7,044,038 um2), channels 38.40 um
+   * - top region
+     - none
+     - 866.88 um wide, 33.9% placement density beside the event log
+
+The final counts are instance counts of the eco databases read in OpenROAD. Run release-2 rebuilt
+the same databases from a clean checkout.
 
 Port budgets
 ------------

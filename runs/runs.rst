@@ -110,3 +110,34 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - signoff drc (top: main deck) and lvs pass at both levels
      - 8,113,979 die
      - ``release-1.rst``
+   * - outline-1
+     - ``agc_chain`` at the release 1.1 shape (1219.68 x 1099.98 um)
+     - global route (tries 1 to 4 overflowed), then try 5 to the ECO and records
+     - -0.107 (records, try 5)
+     - 0
+     - +0.136 (slow, records, try 5)
+     - 19, 88, 2, 4, then 0
+     - 0 router markers (try 5)
+     - 1,341,624 die
+     - ``outline-1.rst``
+   * - outline-2
+     - both levels at the release 1.1 outline, keep-out in the delay-bank channel
+     - GDS and ECO at both levels; top ``signoff`` passed every group but ``levels``
+     - +0.029 (partition), +0.475 (top, signoff); flat +0.029
+     - 0
+     - +0.036 (partition, fast), +0.024 (top, fast); flat +0.034 fast, +0.070 slow
+     - 0
+     - signoff drc (top: main deck) and lvs pass at both levels
+     - 7,044,038 die
+     - ``outline-2.rst``
+   * - release-2
+     - both levels from a clean checkout (release 1.1, commit 7ab398d)
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at both levels with ``--release``, die-area goal of
+       7,100,000 um2 met, own checks pass, 12 views of each level
+     - +0.475 (signoff, top); +0.029 (partition); flat +0.029
+     - 0
+     - +0.024 (signoff, top, fast); +0.036 (partition); flat +0.034 fast, +0.070 slow
+     - 0
+     - signoff drc (top: main deck) and lvs pass at both levels
+     - 7,044,038 die
+     - ``release-2.rst``

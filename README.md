@@ -8,48 +8,51 @@ four chains, drives the RF transceiver's parallel gain port, accumulates RSSI an
 update. The partition `agc_chain` is hardened once and placed four times beside the top logic of
 `agc_top`, with 13 SRAM macros in all.
 
-![agc_top floorplan](runs/release-1/agc_top_floorplan.png)
+![agc_top floorplan](runs/release-2/agc_top_floorplan.png)
 
-The picture is the final `agc_top` (run release-1, drawn by `scripts/floorplan_picture.py`): the
-die in grey, the four partitions in blue with 38.40 um channels between them, and the SRAMs in red,
-the event log in the west region and two delay banks and the history macro in each partition.
+The picture is the final `agc_top` of release 1.1 (run release-2, drawn by
+`scripts/floorplan_picture.py`): the die in grey, the four partitions in blue with 38.40 um channels
+between them, and the SRAMs in red, the event log in the west region and two delay banks and the
+history macro in each partition.
 
-**Status: both levels are signed off. `make signoff RELEASE=1` from a clean checkout of commit
-ef9af66 printed SIGNOFF PASS for `agc_chain` and for `agc_top`, each with `signoff run --release`,
-and every own check of the project passed (run release-1, release 1.0).** `signoff/pending` is
-empty. The figures below come from run release-1 unless a row names another run. The later commits
-add bench runs and records only (see "Release").
+**Status: release 1.1 is signed off at both levels. `make signoff RELEASE=1` from a clean checkout
+printed SIGNOFF PASS for `agc_chain` and for `agc_top`, each with `signoff run --release`, the die
+area is 7,044,038 um2 against the release's goal of 7,100,000, and every own check of the project
+passed (run release-2).** `signoff/pending` is empty. The figures below come from run release-2
+unless a row names another run.
 
 ## RTL freeze
 
 The RTL is frozen at commit 27590f0. Every later commit changes flows, constraints, the bench or
-documents, and no file under `rtl/` has changed since. At freeze `size_core.tcl` sized the
-partition core to 1126.08 x 1160.46 um, so that the synthesized standard cells (289,486 um2) and
-the three SRAMs (389,782 um2) fill 52% of it. With its ring and pin margins the partition is
-1146.24 x 1183.14 um, and the top outline that follows is 6369.60 x 1273.86 um, a
-die_area_um2 of 8,113,979 (8.11 mm2), with channels of 38.40 um (runs chain-final-1 and
-top-final-1, measured by `make check-floorplan` and `make check-outline`; the outline is unchanged in
-run top-final-2).
+documents, and no file under `rtl/` has changed since. The testbench in `tb/` is a locked copy. At
+freeze `size_core.tcl` sized the partition core so that the synthesized standard cells
+(289,486 um2) and the three SRAMs (389,782 um2) fill 52% of it. Release 1.0 used a core of
+1126.08 x 1160.46 um, a partition of 1146.24 x 1183.14 um and a die of 6369.60 x 1273.86 um
+(8,113,979 um2). Release 1.1 sizes the same core area at a height of 1084.86 um, so the core is
+1204.32 x 1084.86 um, the partition 1219.68 x 1099.98 um (1,341,624 um2) and the die 5934.72 x
+1186.92 um (7,044,038 um2), with channels of 38.40 um (run release-2, `make check-floorplan` and
+`make check-outline`). The specification ("Floorplan") derives both.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 | --- | --- | --- | --- |
-| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.127 ns setup over both modes and corners (signoff). `agc_top`: +0.037 ns (signoff, on the partition views); flat +0.037 ns | release-1 (ef9af66) |
-| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.031 ns (signoff). `agc_top`: +0.030 ns fast (signoff); flat +0.035 ns fast, +0.151 ns slow | release-1 (ef9af66) |
-| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, release-1 (ef9af66) |
-| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (961 delays) | `tests/delay_sweep.sh`, release-1 (ef9af66) |
-| Step latency | at most 10 cycles | 8 cycles (`FIGURE step_latency_cycles`); 8 cycles on each chain in both modes | bench `workload` and `tests/step_latency.sh`, release-1 (ef9af66) |
-| Utilization | 52% per partition at RTL freeze | 51.98% from the synthesized netlist; 61.05% in the final partition with scan, repair, clock and hold cells | chain-final-1 (RTL 27590f0), repeated in release-1 (ef9af66) |
-| Outline | 5:1, channels of at most 40 um; die area at most 8,114,000 um2 (top) and 1,356,200 um2 (partition) | 6369.60 x 1273.86 um (8,113,979 um2), channels 38.40 um, partition 1146.24 x 1183.14 um (1,356,162 um2) | release-1 (ef9af66, `make check-outline`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 26 of 30 and 18 of 20 with the bench of ef9af66, 27 of 30 with that of 3173490 | release-1 (ef9af66), mutants-2 (3173490) |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.14% VSS, 0.12% VDD; `agc_top`: 0.11% VDD, 0.10% VSS | release-1 (ef9af66) |
-| Power | reported | `agc_chain`: 32.8 mW; `agc_top` with its four partitions: 151.4 mW; both on the bench workload at the typical corner | release-1 (ef9af66) |
-| DRC, LVS | clean, no waiver | clean at both levels (the top with the kit's main deck, see the open items) | release-1 (ef9af66) |
-| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, release-1 (ef9af66) |
+| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.029 ns setup over both modes and corners (signoff). `agc_top`: +0.475 ns (signoff, on the partition views); flat +0.029 ns | release-2 (7ab398d) |
+| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.036 ns (signoff). `agc_top`: +0.024 ns fast (signoff); flat +0.034 ns fast, +0.070 ns slow | release-2 (7ab398d) |
+| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, release-2 (7ab398d) |
+| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (961 delays) | `tests/delay_sweep.sh`, release-2 (7ab398d) |
+| Step latency | at most 10 cycles | 8 cycles (`FIGURE step_latency_cycles`); 8 cycles on each chain in both modes | bench `workload` and `tests/step_latency.sh`, release-2 (7ab398d) |
+| Utilization | 52% per partition at RTL freeze | 51.99% from the synthesized netlist; 61.24% in the final partition with scan, repair, clock and hold cells | release-2 (7ab398d, `make check-floorplan`) |
+| Outline | 5:1, channels of at most 40 um; die area at most 8,114,000 um2 (top) and 1,356,200 um2 (partition); release 1.1 goal: top at most 7,100,000 um2 | 5934.72 x 1186.92 um (7,044,038 um2), channels 38.40 um, partition 1219.68 x 1099.98 um (1,341,624 um2) | release-2 (7ab398d, `make check-outline`) |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 27 of 30 and 18 of 20 | release-2 (7ab398d) |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.13% VDD, 0.12% VSS; `agc_top`: 0.14% VDD, 0.16% VSS | release-2 (7ab398d) |
+| Power | reported | `agc_chain`: 33.8 mW; `agc_top` with its four partitions: 155.1 mW; both on the bench workload at the typical corner | release-2 (7ab398d) |
+| DRC, LVS | clean, no waiver | clean at both levels (the top with the kit's main deck, see the open items) | release-2 (7ab398d) |
+| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, release-2 (7ab398d) |
 
-Runs release-1, mutants-2 and chain-final-1 are described in `runs/`, with the tool's own lines. Run
-release-1 rebuilt the databases of runs chain-final-1 and closure-1 exactly.
+Runs release-2, outline-1 and outline-2 are described in `runs/`, with the tool's own lines; run
+outline-2 compares release 1.1 with release 1.0 figure by figure. Run release-2 rebuilt the
+databases of run outline-2 exactly.
 
 ## What is in here
 
@@ -93,7 +96,7 @@ Other targets:
 | `make top-floorplan` to `make top-final`, `make top-eco` | the top's stages on the partition views and its ECO rounds, whose result is the top's final database |
 | `make chain-records`, `make top-records` | layout pictures, the floorplan picture and routing usage maps of the final databases |
 | `make views` | the hand-off views of both levels under `build/handoff/` (see the integration notes) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and the top, the hand-off views, flat timing, the delay sweep, the step-latency measurement and the project's own checks (about three hours on 8 cores; not for CI). `make signoff RELEASE=1` applies the release bars |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and the top, the hand-off views, flat timing, the delay sweep, the step-latency measurement and the project's own checks (about two hours on 8 cores; not for CI). `make signoff RELEASE=1` applies the release bars |
 | `make flat-timing` | setup and hold across both levels from the netlists and per-corner SPEF that sign-off exports, with port-register skew and partition insertion delay |
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make check-withdrawn`, `make check-withdrawn-final` | the withdrawn-macro check on the synthesized and final views |
@@ -101,6 +104,7 @@ Other targets:
 | `make check-mutant-equivalence` | the proof that the top's limit-compare mutant (bit 3 stuck at 1) is equivalent |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 40 s) |
 | `tests/step_latency.sh` | the crossing-to-gain-port latency of each chain in both modes (about 30 s) |
+| `openroad -python -exit scripts/outline_figures.py CHAIN.odb TOP.odb` | outline, top-region width and density, wirelength, antenna cells and their nets of two final databases (fails when the second is not a top with four partitions and the event log) |
 
 Each own check has a bad-input test (`make test-withdrawn`, `test-withdrawn-final`,
 `test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-merge-spef`,
@@ -112,39 +116,45 @@ elsewhere. Every result is rebuilt from committed files.
 
 ## Release
 
-**Release 1.0 is commit ef9af66 (tag `v1.0`).** At that commit `make signoff RELEASE=1` from a
-clean checkout (empty `build/`) printed SIGNOFF PASS for `agc_chain` and `agc_top`, each from
-`signoff run --release`, and every own check passed: flat timing, the four-state reset and scan shift
-simulations, the withdrawn-macro, floorplan and outline checks, the full delay sweep and the
-step-latency measurement (run release-1, `runs/release-1.rst`).
+**Release 1.1 is commit 7ab398d (tag `v1.1`).** It keeps the RTL, the constraints, the bench and
+every target of release 1.0 and changes the floorplan: shorter, wider partitions with a keep-out in
+the middle of the delay-bank channel, a top region no wider than the event log needs, and an ECO step
+that buffers an SRAM output over its capacitance limit. The die shrank from 8,113,979 to
+7,044,038 um2 (13%), and the top's worst setup slack rose from +0.037 to +0.475 ns (runs outline-1,
+outline-2 and release-2). `make signoff RELEASE=1` from a clean checkout gave SIGNOFF PASS for both
+levels with `signoff run --release`, and every own check passed (run release-2,
+`runs/release-2.rst`). The clean checkout started at commit 2b23bb3 and was fast-forwarded to
+ea0a5fa and 7ab398d, which record the new figures in `runs/signoff.csv`, before each level's
+`signoff` run. `make views` builds from it, under `build/handoff/`, twelve views of each
+level: GDS, the netlist with and without supply pins, the LEF abstract, Liberty and SPEF at the
+slow, typical and fast corners, and SDC for `func` and `shift` (the integration notes describe
+them). No view is committed.
 
-It contains the frozen RTL (unchanged since commit 27590f0), the constraints of both modes, the
-flow of both levels with its ECO, the bench and reference model, and the documents under `doc/`.
-`make views` builds from it, under `build/handoff/`, twelve views of each level: GDS, the netlist
-with and without supply pins, the LEF abstract, Liberty and SPEF at the slow, typical and fast
-corners, and SDC for `func` and `shift` (the integration notes describe them). No view is
-committed.
-
-The commits after ef9af66 add bench phases (`test=queue_slots`), their probe records and the
-release record, and change nothing under `rtl/`, `constraints/` or `flow/`; CI passed on them
-(run release-1). The open items below still stand for release 1.0.
+**Release 1.0 is commit ef9af66 (tag `v1.0`),** with a die of 6369.60 x 1273.86 um (run
+release-1, `runs/release-1.rst`). To rebuild it, clone that commit beside the locked limits, link
+`build/` to an empty folder and run `make signoff RELEASE=1 NUM_CORES=8` (about two hours on 8
+cores). The bench in `tb/` was locked later, at the bench of commit 3173490, so `signoff lock`
+fails on `tb/` at ef9af66 (seen in a clone of that commit). Copy the locked bench into the clone
+first to sign the 1.0 layout off against it. Release 1.0's open items are those of its README.
 
 ## Open items
 
-- At `agc_top` the release run's sign-off draw catches 26 of 30 mutants, at its bar: survivor 22
-  (one slot of `u_chain3`'s head read address) survived the bench of ef9af66 and is caught by the
-  later `test=queue_slots` (runs release-1 and mutants-2).
-- Mutant draws other than the sign-off draw, run as probes (`runs/mutants-2.rst`): with the bench
-  of commit 3173490, seeds 2 and 3 catch 28 of 30 at `agc_top` and 28 and 26 of 30 at `agc_chain`,
-  all at or above the 85% bar. The survivors left are registers without reset whose inputs are 0
-  in reset, the history SRAM's inverted write clock and forward condition, the reset synchronizer's
-  scan bypass, the full-queue compare, and two at the top (a clock gate's scan enable, the
-  recovery clear of the linked-entry flag) that were not analysed to the end. No proof was written
-  for any of them.
-- At `agc_top`, survivor 18 (the history SRAM's write clock inverted) and survivor 29 (the ring
-  node's frame register in `u_chain3` without reset) of the sign-off draw remain, argued by
-  reasoning only; survivor 0 is proven equivalent by `make check-mutant-equivalence`. At
-  `agc_chain`, survivors 0, 9 and 26 remain (27 of 30, above the bar). See `runs/mutants-1.rst`.
+- The partition's setup margin fell from +0.127 ns in release 1.0 to +0.029 ns in release 1.1, on
+  the gain multiplier's product-to-output path inside the partition, and the top's fast hold
+  stands at +0.024 ns on a partition-to-top path (run release-2). Both pass, but with little room
+  for a later ECO (run outline-2).
+- At `agc_top` the sign-off draw of run release-2 catches 27 of 30 mutants and 18 of 20 in control.
+  Survivor 0 is proven equivalent by `make check-mutant-equivalence`. Survivors 18 (the history
+  SRAM's write clock inverted) and 29 (the ring node's frame register in `u_chain3` without reset)
+  and control survivor 95 (the ring node's stale flag) are argued by reasoning only or not
+  analysed. At `agc_chain`, survivors 0, 9 and 26 remain (27 of 30). See `runs/mutants-1.rst`.
+- Mutant draws other than the sign-off draw, run as probes on release 1.0 with the bench of commit
+  3173490 (`runs/mutants-2.rst`): seeds 2 and 3 catch 28 of 30 at `agc_top` and 28 and 26 of 30 at
+  `agc_chain`, all at or above the 85% bar. The survivors left are registers without reset whose
+  inputs are 0 in reset, the history SRAM's inverted write clock and forward condition, the reset
+  synchronizer's scan bypass, the full-queue compare, and two at the top (a clock gate's scan
+  enable, the recovery clear of the linked-entry flag) that were not analysed to the end. No proof
+  was written for any of them, and the probes were not repeated on release 1.1.
 - The kit's extra DRC rules are left out at the top (`[decks] extra_rules = false` in
   `signoff/agc_top.toml`, as a release of over 10,000 cells does). With them, run top-final-2
   found no marker in five of the six extra parts, but the latch-up part (LU.c, LU.c1) had not
@@ -152,11 +162,16 @@ release record, and change nothing under `rtl/`, `constraints/` or `flow/`; CI p
   checked at the top. The partition runs the extra rules and passes them.
 - Metal density is not checked at either level (`signoff` leaves it out unless `[decks] density`
   is set, and neither level has metal fill). The integration notes leave fill to the chip.
-- Antennas at the event-log SRAM's outputs. A stricter reading of the kit's antenna deck, with a
-  diode counted at each metal only once that metal joins it, found four gates there at a ratio up
-  to 286 against 200 in the top's GDS (run top-final-1). Neither `signoff`'s antenna check nor the
-  router's flags them, so the antenna ECO that repaired them in run top-final-2 is no longer part
-  of the flow, and the final database (the same as run top-final-1's) still has them.
+- Antennas at the event-log SRAM's outputs. On the release 1.0 layout a stricter reading of the
+  kit's antenna deck, with a diode counted at each metal only once that metal joins it, found four
+  gates there at a ratio up to 286 against 200 (run top-final-1). Neither `signoff`'s antenna check
+  nor the router's flags them. The reading was not repeated on the release 1.1 layout, and the flow
+  has no repair for it.
+- The top carries 1,587 antenna cells (7.6% of its cells), 1,526 of them placed by
+  `flow/agc_top/antennas.tcl` beside every partition input and every top gate that a partition
+  output drives, because the partition's abstract carries no antenna figures (run outline-2). Antenna
+  figures in the partition's LEF would let the router judge those nets and place fewer; this was not
+  done.
 - The partition is well above the planned 16,000 cells, mostly because the pending-step queue
   holds 40 entries instead of the planned 8. `NUM_CARRIERS` is therefore 2, the value of the
   accepted range that comes nearest the plan (specification, "Floorplan").
