@@ -1,5 +1,5 @@
 outline-1: a shorter, wider partition
-====================================
+=====================================
 
 Release 1.0 (run release-1) left the top region 1,595.52 um wide for 286,760 um2 of top cells and
 the event log, a placement density of 15.7%, because the 5:1 die followed the nearly square

@@ -1,5 +1,5 @@
 release-2: make signoff for release 1.1 from a clean checkout
-============================================================
+=============================================================
 
 ``make signoff RELEASE=1 NUM_CORES=8`` ran in a fresh clone beside the locked limits, with
 ``build/`` a link to an empty folder, from 01:35 to 03:15 (1 h 40 min) on the development machine,
