@@ -121,4 +121,5 @@ Not done
 * The kit's latch-up rules at the top, and metal density at both levels, as listed in the README.
 * The stricter antenna reading of the event-log SRAM's outputs (run top-final-1) was not repeated
   on the release 1.1 layout.
-* CI was run on the release commit separately (README, "Release").
+* CI is not part of ``make signoff``. ``.ci/run`` in a fresh clone of commit 7ab398d with an empty
+  HOME passed 22 of 22 steps in 8 min 1 s.

@@ -125,7 +125,8 @@ outline-2 and release-2). `make signoff RELEASE=1` from a clean checkout gave SI
 levels with `signoff run --release`, and every own check passed (run release-2,
 `runs/release-2.rst`). The clean checkout started at commit 2b23bb3 and was fast-forwarded to
 ea0a5fa and 7ab398d, which record the new figures in `runs/signoff.csv`, before each level's
-`signoff` run. `make views` builds from it, under `build/handoff/`, twelve views of each
+`signoff` run. `.ci/run` in a fresh clone of 7ab398d with an empty HOME passed 22 of 22 steps
+in 8 minutes. `make views` builds from it, under `build/handoff/`, twelve views of each
 level: GDS, the netlist with and without supply pins, the LEF abstract, Liberty and SPEF at the
 slow, typical and fast corners, and SDC for `func` and `shift` (the integration notes describe
 them). No view is committed.
