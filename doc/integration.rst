@@ -188,9 +188,9 @@ Layout checks left to the chip
   the extra rules out, as a release of over 10,000 cells does. The partition passes them.
 * Antenna ratios on nets that cross a partition edge or leave an SRAM. Sign-off checks the top's
   nets with the kit's deck and finds none, but reads no antenna figures in the partition's
-  abstract. A stricter reading of the kit's antenna deck found gates at the event-log SRAM's outputs
-  up to a ratio of 286 in the release 1.0 layout (run top-final-1). That reading was not repeated
-  on the release 1.1 layout, and no repair for it is in the flow.
+  abstract. A stricter reading of the kit's antenna deck, which counts a diode only once a metal
+  joins it, finds 11 gates in the release 1.1 layout at ratios from 200.2 to 202.4 against 200
+  (run release-2). They are not repaired.
 
 Open items
 ----------

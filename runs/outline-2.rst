@@ -132,6 +132,6 @@ Not done
 
 * The top's full signoff in this run used the partition's report of the same session, which had
   failed ``record``; the verdict of both levels together is that of run release-2.
-* The stricter antenna reading of the event-log SRAM's outputs (run top-final-1) was not repeated
-  on this layout.
+* The stricter antenna reading was run on the release-2 GDS, which is the same layout (see run
+  release-2).
 * Run times are wall-clock times with other runs on the machine and are given as a rough guide.

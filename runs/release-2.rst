@@ -115,11 +115,23 @@ top-records`` in the run.
 
 .. image:: release-2/agc_top_final.png
 
+Stricter antenna reading
+------------------------
+
+After the run, the kit's antenna deck was run by hand on the release GDS
+(``agc_top/results/ihp-sg13g2/agc_top/eco/6_final.gds``) in a copy that counts a diode at a metal
+only once that metal joins it, the reading of run top-final-1 (``klayout -b -r strict.drc -rd
+input=... -rd topcell=agc_top``, 15 minutes). It marked 11 gates at five places, with cumulative ratios from 200.2 to
+202.4 against 200: three pairs in the top logic, one pair under the event log's outline and three
+gates inside ``u_chain0``.
+The release 1.0 finding, four gates at the event log's outputs up to a ratio of 286, is gone in
+this layout. The kit's deck as installed, which ``signoff`` runs, passes all of them. No repair was
+made.
+
 Not done
 --------
 
 * The kit's latch-up rules at the top, and metal density at both levels, as listed in the README.
-* The stricter antenna reading of the event-log SRAM's outputs (run top-final-1) was not repeated
-  on the release 1.1 layout.
+* The 11 gates of the stricter antenna reading are not repaired.
 * CI is not part of ``make signoff``. ``.ci/run`` in a fresh clone of commit 7ab398d with an empty
   HOME passed 22 of 22 steps in 8 min 1 s.

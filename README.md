@@ -163,11 +163,11 @@ first to sign the 1.0 layout off against it. Release 1.0's open items are those 
   checked at the top. The partition runs the extra rules and passes them.
 - Metal density is not checked at either level (`signoff` leaves it out unless `[decks] density`
   is set, and neither level has metal fill). The integration notes leave fill to the chip.
-- Antennas at the event-log SRAM's outputs. On the release 1.0 layout a stricter reading of the
-  kit's antenna deck, with a diode counted at each metal only once that metal joins it, found four
-  gates there at a ratio up to 286 against 200 (run top-final-1). Neither `signoff`'s antenna check
-  nor the router's flags them. The reading was not repeated on the release 1.1 layout, and the flow
-  has no repair for it.
+- Antennas under a stricter reading. A copy of the kit's antenna deck that counts a diode at a
+  metal only once that metal joins it found, on the release 1.0 layout, four gates at the
+  event-log SRAM's outputs up to a ratio of 286 against 200 (run top-final-1). On the release 1.1
+  GDS it finds none there, and 11 gates at five other places from 200.2 to 202.4 (run release-2).
+  Neither `signoff`'s antenna check nor the router's flags them, and they are not repaired.
 - The top carries 1,587 antenna cells (7.6% of its cells), 1,526 of them placed by
   `flow/agc_top/antennas.tcl` beside every partition input and every top gate that a partition
   output drives, because the partition's abstract carries no antenna figures (run outline-2). Antenna
