@@ -377,12 +377,12 @@ one row more, 1084.86 um, which gives the links 77 um east of the event log inst
    * - Item
      - Release 1.0
      - Release 1.1
-   * - partition core (h)
+   * - partition core
      - 1126.08 x 1160.46 um
      - 1204.32 x 1084.86 um
    * - partition
      - 1146.24 x 1183.14 um (1,356,162 um2)
-     - 1219.68 x 1099.98 um (1,341,623 um2)
+     - 1219.68 x 1099.98 um (1,341,624 um2)
    * - die
      - 6369.60 x 1273.86 um (8,113,979 um2)
      - 5934.72 x 1186.92 um (7,044,038 um2)
