@@ -13,7 +13,7 @@ Partition shape
 ``CORE_HEIGHT`` went from 1160.46 to 1084.86 um, so ``size_core.tcl`` made the core
 1204.32 x 1084.86 um from the same 679,268 um2 of cells and macros. The die margins, which hold
 only pin access, went from 10.08 / 11.34 um to 7.68 / 7.56 um. The partition is 1219.68 x
-1099.98 um (1,341,623 um2, goal 1,356,200). The macro stack is unchanged, so the north band above
+1099.98 um (1,341,624 um2, goal 1,356,200). The macro stack is unchanged, so the north band above
 the upper bank lost 80 um (from 348 to 265 um) and the west region gained 76 um of width (from 450
 to 526 um). The link pins now reach down to y 825.30, 6 um above the band's floor, at the same
 three-track pitch.
