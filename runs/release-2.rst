@@ -134,4 +134,5 @@ Not done
 * The kit's latch-up rules at the top, and metal density at both levels, as listed in the README.
 * The 11 gates of the stricter antenna reading are not repaired.
 * CI is not part of ``make signoff``. ``.ci/run`` in a fresh clone of commit 7ab398d with an empty
-  HOME passed 22 of 22 steps in 8 min 1 s.
+  HOME passed 22 of 22 steps in 8 min 1 s, and at commit 471402d, which adds records and documents
+  only, in 6 min 49 s.
