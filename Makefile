@@ -378,6 +378,9 @@ test-check-floorplan:
 # Hand-off views
 include flow/handoff/views.mk
 
+# Release 1.2: gain-port ECO on the routed top
+include eco/eco1.mk
+
 # Full build and sign-off of both levels
 # Rebuilds each level to GDS, runs signoff on the partition and the top, and
 # then the project's own checks. Not for CI, which stays within 20 minutes.

@@ -66,7 +66,8 @@ from a register.
      - out
      - 1
      - sample
-     - High for one cycle when ``rf_atten`` takes a new value
+     - High for one cycle when ``rf_atten`` takes a new value; never high in two consecutive
+       cycles (from release 1.2, see "Step coordinator")
    * - ``rf_atten``
      - out
      - 16
@@ -211,7 +212,8 @@ Step coordinator
 ----------------
 
 The top reads every chain's status slot, aligned so that a high crossing at the input of any chain in
-cycle t gives ``rf_strobe`` in cycle t + 8. In each cycle it forms a target code for each chain:
+cycle t gives ``rf_strobe`` in cycle t + 8, or in cycle t + 9 when cycle t + 7 is blocked (see below).
+In each cycle it forms a target code for each chain:
 
 * Independent mode (MODE.linked = 0): the chain's wanted code.
 * Linked mode: the largest wanted code among the chains in LINK_MASK, for every chain in the mask.
@@ -220,10 +222,21 @@ cycle t gives ``rf_strobe`` in cycle t + 8. In each cycle it forms a target code
   chains, so entering linked mode only raises codes.
 * A busy chain keeps its code. In linked mode, a busy linked chain holds every linked chain.
 
-If any target differs from the code in force, that cycle is an update: ``rf_atten`` takes the targets
-and ``rf_strobe`` is high for one cycle, one event-log entry is written, and every chain whose code
-changed gets a step notice. Requests are levels, so no request is ever delayed or dropped, and
-updates can come in consecutive cycles.
+If any target differs from the code in force and ``rf_strobe`` is low in that cycle, the cycle is an
+update: ``rf_atten`` takes the targets and ``rf_strobe`` is high for one cycle, one event-log entry is
+written, and every chain whose code changed gets a step notice.
+
+From release 1.2, a cycle in which ``rf_strobe`` is high is blocked: it makes no update, whatever the
+targets. No code changes, no event-log entry is written and no step notice is sent. The RF
+transceiver's gain port needs one cycle with ``rf_strobe`` low before it takes the next word, so
+``rf_strobe`` is never high in two consecutive cycles. Requests are levels, so the targets are formed
+again in the next cycle, which is never blocked: no request is dropped, and a request is delayed by
+at most one cycle. Updates are therefore at least two cycles apart, and a crossing that would have
+given ``rf_strobe`` in the cycle right after another update gives it one cycle later (9 cycles after
+the crossing, against 8). The recovery update is never blocked, since
+``rf_strobe`` is low throughout a reset. Delay notices are never blocked. A MODE or LINK_MASK write arms the
+linked-entry rule until the next update that is made, so a blocked cycle leaves it armed. Release 1.1
+and earlier can make updates in consecutive cycles.
 
 When ``sample_rst_n`` ends, the first update is a recovery update: ``rf_atten`` = 0 with
 ``rf_strobe`` high, a log entry with the recovery bit, and a notice with code 0 to every chain,
@@ -503,7 +516,8 @@ Event-log entry (64 bits): [63:32] update time in ``sample_clk`` cycles, counted
 ``rf_strobe`` of the recovery update,
 [21] recovery update, [20] linked mode, [19:16] LINK_MASK, [15:0] the new ``rf_atten``; other bits 0.
 Entries are written in order from entry 0 and wrap at 512. The recovery update is an update, so
-after a reset UPDATES and LOG_PTR read 1 and entry 0 holds the recovery entry. Entries not yet
+after a reset UPDATES and LOG_PTR read 1 and entry 0 holds the recovery entry. Since updates are at
+least two cycles apart (release 1.2), a ring read of the log waits at most one cycle. Entries not yet
 written read whatever the SRAM holds. Any write to MODE or LINK_MASK, even of the same value, arms
 the linked-entry rule for the next update.
 
@@ -532,6 +546,9 @@ Requests that meet
    * - Coordinator
      - Requests of several chains in one cycle
      - All are served in one update
+   * - Coordinator
+     - A request in the cycle after an update (release 1.2)
+     - The cycle is blocked; the request is served in the next cycle
 
 Resets
 ------

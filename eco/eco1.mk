@@ -1,0 +1,61 @@
+# Release 1.2 gain-port ECO
+# The frozen design (release 1.1) stays as it is. The patch goes to a copy
+# under build/eco1/src, which is synthesized through the frozen top script
+# for the equivalence check, and the ECO itself is a script on release 1.1's
+# final top database that writes the flow variant eco1.
+
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_SYNTH_WORK := $(ECO1)/synth
+ECO1_SYNTH := $(ECO1_SYNTH_WORK)/results/ihp-sg13g2/agc_top/base
+ECO1_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/agc_top/eco1
+ECO1_STAMPS := $(ECO1)/stamps
+ECO1_RTL = $(ECO1_SRC)/rtl/agc_chain_pkg.sv \
+    $(filter-out %/agc_chain_pkg.sv,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))
+
+.PHONY: eco1-src eco1-synth eco1 eco1-records
+
+# Apply the patch to a copy
+eco1-src:
+	@eco/make_copy.sh $(ECO1_SRC)
+
+# Synthesize the patched RTL with the frozen top settings
+eco1-synth: eco1-src macros
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/agc_top/config.mk \
+	    WORK_HOME=$(ECO1_SYNTH_WORK) NUM_CORES=$(NUM_CORES) STAMP_DIR=$(ECO1_STAMPS)/synth \
+	    TOP_RTL="$(ECO1_RTL)" $(ECO1_SYNTH)/1_2_yosys.v
+	@grep -E "Chip area|cells$$" $(ECO1_SYNTH_WORK)/reports/ihp-sg13g2/agc_top/base/synth_stat.txt | tail -3
+
+# Gate the registers on release 1.1's final database
+ECO1_STAGE := flow/agc_top/gain_port_eco.tcl $(TOP_FLOW)/eco_design.tcl
+$(ECO1_STAMPS)/eco.sha: FORCE
+	@scripts/update_stamp.sh $@ $(ECO1_STAGE)
+
+eco1: $(ECO1_RESULTS)/6_final.odb
+
+$(ECO1_RESULTS)/6_final.odb: $(TOP_ECO)/6_final.odb $(ECO1_STAMPS)/eco.sha
+	rm -rf $(ECO1_RESULTS)
+	mkdir -p $(ECO1_RESULTS)
+	ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_START_DB=$(TOP_ECO)/6_final.odb ECO_RESULTS=$(ECO1_RESULTS) \
+	    $(OPENROAD) -log $(ECO1)/gain_port_eco.log flow/agc_top/gain_port_eco.tcl
+	cp $(TOP_ECO)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	$(ORFS_TOP_LAYOUT) FLOW_VARIANT=eco1 do-6_report do-gds
+	@grep -h "^gain_port_eco" $(ECO1)/gain_port_eco.log
+
+# Coordinator test on the patched copy
+# A busy linked chain can't be reached at the top's ports, so this test drives
+# the coordinator's status slots directly. The release 1.1 coordinator strobes
+# in consecutive cycles and must fail it.
+.PHONY: check-coordinator test-coordinator
+check-coordinator: eco1-src
+	cd $(ECO1_SRC) && sh tests/coordinator/run.sh
+
+test-coordinator: eco1-src
+	@echo "test-coordinator: the release 1.1 coordinator must fail"
+	@mkdir -p $(BUILD)/tests/coordinator_1_1
+	@if cd $(ECO1_SRC) && COORDINATOR_RTL=$(ROOT)/rtl COORDINATOR_WORK=$(BUILD)/tests/coordinator_1_1 \
+	    sh tests/coordinator/run.sh > $(BUILD)/tests/coordinator_1_1/check.log 2>&1; then \
+	    echo "test-coordinator: FAIL, the release 1.1 coordinator passed"; exit 1; \
+	elif ! grep -q "^coordinator: FAIL.*rf_strobe high in consecutive cycles" $(BUILD)/tests/coordinator_1_1/check.log; then \
+	    echo "test-coordinator: FAIL, the test failed for another reason"; tail -5 $(BUILD)/tests/coordinator_1_1/check.log; exit 1; \
+	else echo "test-coordinator: PASS, the release 1.1 coordinator fails"; fi
