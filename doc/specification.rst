@@ -480,3 +480,80 @@ Port budgets
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay of the tree is
 not charged to them.
+
+Release 1.2 gain-port ECO
+-------------------------
+
+Release 1.2 blocks every cycle in which ``rf_strobe`` is high (see the interface's "Step
+coordinator"). The change is made on release 1.1's routed top, so the partition, the clock tree,
+the scan chains and every placed cell stay where they are. The gated registers and their next state
+are listed below, where D1 is the next state of release 1.1 and ``strobe`` is the output of the
+``rf_strobe`` register. The block comes right below each register's reset and ahead of the
+recovery branch, in the RTL patch and in the netlist alike, so that the equivalence check proves
+the same function in every register state, reachable or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2 next state
+     - Gate at the D pin
+   * - ``rf_strobe``
+     - D1 and not ``strobe``
+     - ``sg13g2_nor2b_1``
+   * - ``rf_atten[15:0]`` (synchronous reset)
+     - Q when ``strobe`` and ``rst_n``, else D1
+     - ``sg13g2_mux2_1`` each
+   * - notice ``code_valid``, four chains
+     - D1 and not ``strobe``
+     - ``sg13g2_nor2b_1`` each
+   * - linked entry ``entry_q``
+     - D1 or (``strobe`` and (``entry_q`` or ``link_written``))
+     - ``sg13g2_nor2b_1`` and ``sg13g2_or2_1``
+
+``rf_atten`` resets synchronously, so its hold select includes ``rst_n`` and the reset wins over
+the hold. The entry gate takes the complement of ``entry_q or link_written`` from the NOR gate that
+synthesis already formed for the linked entry.
+
+The select reaches 22 gate inputs, and the kit's fanout limit is 8. A ``sg13g2_buf_2`` beside the
+``rf_strobe`` register takes the strobe, so the register's Q net gains a single load and the net of
+the ``rf_strobe`` port buffer is unchanged. The buffer drives eight loads: the strobe gate, the four
+notice gates, the entry gate and two hold selects (``sg13g2_and2_1`` with ``rst_n``), each of which
+drives eight ``rf_atten`` multiplexers. ``rst_n`` comes from the coordinator's own reset net, which
+has five loads. In release 1.1 the Q net of ``rf_atten[5]`` already has eight loads (the next scan
+cell, the port buffer, an event-log field and five gates), so a ``sg13g2_buf_1`` takes over its scan
+data load and feeds the multiplexer's hold input.
+
+The ECO plan figures follow from the netlist change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Derivation
+   * - cells added
+     - 27
+     - 23 gates at the D pins (1 + 16 + 4 + 2), the strobe buffer, two hold selects and the
+       buffer of ``rf_atten[5]``
+   * - nets rerouted
+     - 68
+     - 27 new nets (22 gated D nets, the strobe buffer's output, two select nets, the entry gate's
+       inner net and the ``rf_atten[5]`` buffer's output) and 41 existing nets whose pins change
+       (22 old D nets that now end at a gate, 16 ``rf_atten`` Q nets, the ``rf_strobe`` Q net, the
+       reset net and the linked-entry complement)
+   * - cells moved
+     - 0
+     - new cells go into free sites, and fillers give way
+   * - die area
+     - 7,044,038 um2
+     - unchanged, against the release 1.1 goal of 7,100,000 um2
+
+Every other net keeps its wires. The new cells go into the nearest sites that no cell takes and no
+other net's wire crosses on Metal1, Via1 or Metal2, so that the router can reach the new pins
+without moving a neighbour.
+
+Each D path gains one gate. The top's worst setup path in release 1.1 ends at ``rf_strobe``
+(+0.475 ns at the slow corner, from ``rf_atten[2]``), and a ``sg13g2_nor2b_1`` adds about 0.1 to
+0.2 ns to it. The ``rf_atten`` D paths gain a multiplexer. The new paths from the ``rf_strobe``
+register through the select to the ``rf_atten`` D pins pass three gates in a cycle.

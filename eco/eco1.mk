@@ -59,3 +59,23 @@ test-coordinator: eco1-src
 	elif ! grep -q "^coordinator: FAIL.*rf_strobe high in consecutive cycles" $(BUILD)/tests/coordinator_1_1/check.log; then \
 	    echo "test-coordinator: FAIL, the test failed for another reason"; tail -5 $(BUILD)/tests/coordinator_1_1/check.log; exit 1; \
 	else echo "test-coordinator: PASS, the release 1.1 coordinator fails"; fi
+
+# Measurements on the patched copy
+.PHONY: eco1-delay-sweep eco1-step-latency eco1-views eco1-flat-timing
+eco1-delay-sweep: eco1-src
+	cd $(ECO1_SRC) && sh tests/delay_sweep.sh
+
+eco1-step-latency: eco1-src
+	cd $(ECO1_SRC) && sh tests/step_latency.sh
+
+# Hand-off views of release 1.2
+# The top's views come from the ECO database, the partition's are release 1.1's.
+eco1-views: eco1
+	$(MAKE) --no-print-directory views TOP_ECO=$(ECO1_RESULTS) HANDOFF=$(BUILD)/handoff_1.2 \
+	    HANDOFF_WORK=$(BUILD)/handoff_1.2_work
+
+# Flat timing of the ECO top with the partition
+eco1-flat-timing:
+	mkdir -p $(ECO1)
+	FLAT_TOP_DIR=$(BUILD)/signoff/agc_top_eco1 FLAT_OUT=$(ECO1)/flat_timing \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(ECO1)/flat_timing.log

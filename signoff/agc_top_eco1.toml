@@ -15,11 +15,11 @@ reason = "functional ECO of release 1.2 on the routed release 1.1 top; only the 
 # ECO plan figures, derived in the specification's "Release 1.2 gain-port ECO"
 [[goal]]
 figure = "cells_added"
-max = 26
+max = 27
 
 [[goal]]
 figure = "nets_rerouted"
-max = 67
+max = 68
 
 [[goal]]
 figure = "cells_moved"

@@ -139,41 +139,13 @@ proc net_box {net} {
     return $box
 }
 
-# Copy a net's wire into special wires and detach the wire
-proc hold_net {net} {
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lassign [$shape getViaXY] x y
-                odb::dbSBox_create $swire $via $x $y NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-            }
-        }
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    return [list $net $wire $swire]
-}
-
 # Make room and start the incremental route
 remove_fillers
 source $platform/setRC.tcl
 global_route -start_incremental
 set added {}
 set touched [dict create]
+set cut [dict create]
 
 # Add a cell beside a location
 proc add_cell {master name x y} {
@@ -198,6 +170,7 @@ proc gate_d {register gate gate_pin} {
     set iterm [$register findITerm D]
     $iterm disconnect
     dict set ::touched [$old getName] $old
+    dict set ::cut [$old getName] $old
     connect $gate $gate_pin $old
     set new [odb::dbNet_create $::block "[$gate getName]_d"]
     connect $gate [gate_output $gate] $new
@@ -291,6 +264,7 @@ foreach group {0 1} {
             set scan_pin [lindex $scan_pins 0]
             $scan_pin disconnect
             $scan_pin connect $buffered
+            dict set cut [$q_net getName] $q_net
             connect $gate A1 $buffered
             puts "gain_port_eco.tcl: [$q_net getName] has 8 loads, its scan data load and the hold input of bit $bit take eco1_atten_buffer_$bit"
         }
@@ -432,53 +406,33 @@ foreach inst $added {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Reroute the touched nets
-dict for {name net} $touched {
+# Take up the wires of the nets that lost a pin
+# A net that only gains a load keeps its wire, and the router adds the branch.
+dict for {name net} $cut {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "gain_port_eco.tcl: [llength $added] cells added, [dict size $touched] nets to route"
+puts "gain_port_eco.tcl: [llength $added] cells added, [dict size $touched] nets to route,\
+    [dict size $cut] of the existing ones from scratch"
 global_route -end_incremental
 global_connect
 
-# Hold the wires of every other net near the change
-# The detailed router otherwise rips up and re-emits neighbours, clock trunks
-# among them. A held net becomes special for the route, with its shapes as
-# special wires, and gets its own wire back afterwards unchanged.
-set margin [expr {20 * $dbu}]
-set windows {}
-dict for {name net} $touched {
-    set box [net_box $net]
-    if {[llength $box]} {
-        lassign $box x0 y0 x1 y1
-        lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-    }
-}
-set held_nets [dict create]
+# Keep a copy of every other net's wire
+# The detailed router starts again from the guides of every net and can
+# re-emit a neighbour, clock trunks among them, with a small change. Each
+# such net gets its own wire back after the route.
+set copies [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
         continue
     }
-    set box [net_box $net]
-    if {![llength $box]} {
-        continue
-    }
-    lassign $box x0 y0 x1 y1
-    set x0 [expr {$x0 - $margin}]
-    set y0 [expr {$y0 - $margin}]
-    set x1 [expr {$x1 + $margin}]
-    set y1 [expr {$y1 + $margin}]
-    foreach window $windows {
-        lassign $window wx0 wy0 wx1 wy1
-        if {$x0 <= $wx1 && $wx0 <= $x1 && $y0 <= $wy1 && $wy0 <= $y1} {
-            dict set held_nets [$net getName] [hold_net $net]
-            break
-        }
-    }
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set copies [$net getName] [list $net $copy]
 }
-puts "gain_port_eco.tcl: [dict size $held_nets] nets held for the route"
+puts "gain_port_eco.tcl: wires of [dict size $copies] other nets kept"
 
 # Route the touched nets and mend their antennas
 file mkdir $eco_results
@@ -490,13 +444,33 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 }
 puts "gain_port_eco.tcl: [check_antennas] antenna violations after routing"
 
-# Give the held nets their wires back
-dict for {name held} $held_nets {
-    lassign $held net wire swire
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
+# Give the other nets their own wires back
+proc same_wire {first second} {
+    if {[$first count] != [$second count]} {
+        return 0
+    }
+    for {set index 0} {$index < [$first count]} {incr index} {
+        if {[$first getOpcode $index] != [$second getOpcode $index] || [$first getData $index] != [$second getData $index]} {
+            return 0
+        }
+    }
+    return 1
 }
+set restored {}
+dict for {name kept} $copies {
+    lassign $kept net copy
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![same_wire $wire $copy]} {
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set wire [odb::dbWire_create $net]
+        $wire append $copy
+        lappend restored $name
+    }
+    odb::dbWire_destroy $copy
+}
+puts "gain_port_eco.tcl: [llength $restored] other nets given their own wires back: [lsort $restored]"
 
 # Fill and write the variant's database
 filler_placement $fill_cells
