@@ -223,3 +223,56 @@ Release 1.0 layout
        the partition's abstract has no antenna figures; release 1.1 has 1,587. Listed as an open
        item in the README.
      - run outline-2 (``scripts/outline_figures.py``)
+
+
+Release 1.2 gain-port ECO
+-------------------------
+
+The ECO that keeps ``rf_strobe`` low for a cycle after each update was reviewed on its plan before
+it was made. The review found that a request blocked in cycle c is served in c + 1 (9 cycles from a
+crossing to the gain port, against the bound of 10), that a ring read of the event log waits at
+most one cycle, and that the worst setup path stays positive. Its four findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With ``rf_strobe`` = 1 and ``recovery_q`` = 1, which cannot be reached after a reset, an RTL
+       that puts recovery ahead of the block strobes and clears ``rf_atten``, while gates at the D
+       pins hold them. The equivalence check proves next-state functions in every register state,
+       so it would fail.
+     - serious
+     - One next-state rule for the RTL patch and the ECO netlist, with the block right below the
+       reset and ahead of recovery (specification, "Release 1.2 gain-port ECO"). A blocked cycle
+       right after the recovery update cannot be reached at the ports, since a crossing reaches the
+       coordinator seven cycles after it enters, so the recovery order rests on the proof.
+     - ``signoff run --only equiv`` on the first ECO database (6 of 6 items), and equiv in every
+       full sign-off of ``agc_top_eco1`` (run eco-1)
+   * - E2
+     - An ``except`` on fillers in ``[frozen]`` matches no change, because the placement item
+       ignores physical cells, and an exception that matches nothing fails.
+     - moderate
+     - ``[frozen]`` keeps placement with no exception. Fillers give way to the new cells.
+     - frozen check of ``agc_top_eco1``, 0 cells moved (run eco-1)
+   * - E3
+     - A blocked cycle right after the recovery update, and a busy chain, cannot be reached at the
+       block's ports. The hold floors allow at most 29 pending entries against the busy level of 32.
+     - moderate
+     - The busy cases go to a coordinator test that drives the status slots directly. The recovery
+       case rests on the equivalence proof (E1).
+     - ``make check-coordinator`` (five cases, 6,190 cycles) and ``make test-coordinator``, which
+       fails the release 1.1 coordinator
+   * - E4
+     - The select reaches 22 gate inputs against the kit's fanout limit of 8, and the ``rf_*``
+       output budget rides on the ``rf_strobe`` register's net.
+     - moderate
+     - A buffer beside the ``rf_strobe`` register drives eight loads, two hold selects drive the
+       ``rf_atten`` multiplexers, and the port buffer's net is unchanged. ``rf_atten[5]``, whose Q
+       net already had eight loads, hands its scan data load and the hold input to a buffer.
+     - signoff's electrical, slack and sdc items on the ECO database (run eco-1)

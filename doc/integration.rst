@@ -7,6 +7,23 @@ the west region, and runs at 115.2 MHz on ``sample_clk`` and 25 MHz on ``ring_cl
 as one macro. These notes give what you need for that, with the figures of the runs named beside
 them (records in ``runs/``).
 
+Release 1.2 at the gain port
+----------------------------
+
+Release 1.2 changes one behaviour of ``agc_top`` and nothing of its outline, pins, clocks, supplies
+or partitions. ``rf_strobe`` is never high in two consecutive ``sample_clk`` cycles, so the RF
+transceiver's gain port always sees at least one cycle with the strobe low before the next word on
+``rf_atten``. A cycle that would have strobed right after another update is held over to the next
+cycle, so a crossing at a chain's input now reaches the gain port after 8 cycles, or 9 when it meets
+such a cycle, against the bound of 10. ``rf_atten`` holds between strobes as before. The event log
+takes at most one entry every other cycle, and the registers, ports and the ring frame are
+unchanged. The interface ("Step coordinator") gives the rule.
+
+The change was made as an ECO on release 1.1's routed top (specification, "Release 1.2 gain-port
+ECO"), so the release 1.1 LEF, pin positions and partition views stay valid. ``make eco1-views``
+writes the release 1.2 views of the top from the ECO database into ``build/handoff_1.2/``, and the
+partition's views there are those of release 1.1.
+
 Views
 -----
 
@@ -184,8 +201,12 @@ Layout checks left to the chip
 
 * Metal fill and density. The block has no metal fill, so density is not checked at either level.
   Fill the block's area with the chip.
-* The kit's latch-up rules (LU.c, LU.c1). The top's sign-off runs the kit's main DRC deck and leaves
-  the extra rules out, as a release of over 10,000 cells does. The partition passes them.
+* The kit's extra DRC rules, the latch-up rules (LU.c, LU.c1) among them. The release runs
+  (release-1, release-2) left them out at both levels, as ``signoff run --release`` does above
+  10,000 cells, and ``signoff/agc_top.toml`` leaves them out at the top in every run. The partition
+  ran them and passed in development runs chain-final-1 and outline-2, the latter on the release 1.1
+  layout (862 rules against the release's 590). At the top they ran in development run top-final-2,
+  where the latch-up part had not finished after 180 minutes.
 * Antenna ratios on nets that cross a partition edge or leave an SRAM. Sign-off checks the top's
   nets with the kit's deck and finds none, but reads no antenna figures in the partition's
   abstract. A stricter reading of the kit's antenna deck, which counts a diode only once a metal

@@ -31,3 +31,19 @@ agc_top,setup_slack_ns,0.475419
 agc_top,synth_cells,16709
 agc_top,timed_endpoints,13174
 agc_top,wire_length_um,1.18398e+06
+agc_top_eco1,bench_path_excess_cycles,6
+agc_top_eco1,bench_samples_per_cycle,1
+agc_top_eco1,bench_step_latency_cycles,8
+agc_top_eco1,cell_area_um2,303429
+agc_top_eco1,core_area_um2,6.82904e+06
+agc_top_eco1,die_area_um2,7.04404e+06
+agc_top_eco1,excepted_endpoints,5108
+agc_top_eco1,exceptions,13
+agc_top_eco1,hold_slack_ns,0.023487
+agc_top_eco1,max_delays_ns,8
+agc_top_eco1,period_ns,8.68
+agc_top_eco1,power_mw,155.094
+agc_top_eco1,setup_slack_ns,0.362389
+agc_top_eco1,synth_cells,16830
+agc_top_eco1,timed_endpoints,13174
+agc_top_eco1,wire_length_um,1.18607e+06

@@ -444,7 +444,9 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 }
 puts "gain_port_eco.tcl: [check_antennas] antenna violations after routing"
 
-# Give the other nets their own wires back
+# Give the other nets their own wires back where no new wire is near
+# A neighbour that the router moved to make room for a new wire keeps its new
+# route, since its old one would cross the new wire.
 proc same_wire {first second} {
     if {[$first count] != [$second count]} {
         return 0
@@ -456,21 +458,77 @@ proc same_wire {first second} {
     }
     return 1
 }
+
+proc wire_boxes {wire clearance} {
+    set boxes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [[$shape getVia] getTechVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                lappend boxes [list $layer [expr {[$shape xMin] - $clearance}] [expr {[$shape yMin] - $clearance}] \
+                    [expr {[$shape xMax] + $clearance}] [expr {[$shape yMax] + $clearance}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+set new_boxes {}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        lappend new_boxes {*}[wire_boxes [$net getWire] [expr {$dbu / 2}]]
+    }
+}
 set restored {}
+set moved {}
 dict for {name kept} $copies {
     lassign $kept net copy
     set wire [$net getWire]
-    if {$wire eq "NULL" || ![same_wire $wire $copy]} {
+    if {$wire ne "NULL" && [same_wire $wire $copy]} {
+        odb::dbWire_destroy $copy
+        continue
+    }
+    set clear 1
+    foreach box [wire_boxes $copy 0] {
+        lassign $box layer x0 y0 x1 y1
+        foreach new $new_boxes {
+            lassign $new new_layer nx0 ny0 nx1 ny1
+            if {$layer eq $new_layer && $x0 < $nx1 && $nx0 < $x1 && $y0 < $ny1 && $ny0 < $y1} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} {
+            break
+        }
+    }
+    if {$clear} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
         set wire [odb::dbWire_create $net]
         $wire append $copy
         lappend restored $name
+    } else {
+        lappend moved $name
     }
     odb::dbWire_destroy $copy
 }
 puts "gain_port_eco.tcl: [llength $restored] other nets given their own wires back: [lsort $restored]"
+puts "gain_port_eco.tcl: [llength $moved] other nets keep the route that makes room for a new wire: [lsort $moved]"
 
 # Fill and write the variant's database
 filler_placement $fill_cells
