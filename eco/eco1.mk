@@ -79,3 +79,18 @@ eco1-flat-timing:
 	mkdir -p $(ECO1)
 	FLAT_TOP_DIR=$(BUILD)/signoff/agc_top_eco1 FLAT_OUT=$(ECO1)/flat_timing \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(ECO1)/flat_timing.log
+
+# Picture of the added cells and the gain-port paths of release 1.1 and 1.2
+# The paths come from the signoff runs' exported netlists and parasitics, so
+# both levels' signoff runs go first.
+ECO1_RECORDS := $(ECO1)/records
+eco1-records: eco1
+	mkdir -p $(ECO1_RECORDS)
+	python3 scripts/eco_picture.py $(ECO1_RESULTS)/6_final.def $(ECO1_RECORDS)/agc_top_eco1_cells.png eco1_ \
+	    $(TOP_LEFS)
+	python3 scripts/layout_picture.py $(ECO1_RESULTS)/6_final.def $(ECO1_RECORDS)/agc_top_eco1_final.png $(TOP_LEFS)
+	for run in agc_top agc_top_eco1; do \
+	    for corner in slow fast; do \
+	        PATHS_DIR=$(BUILD)/signoff/$$run PATHS_CORNER=$$corner $(OPENROAD) scripts/gain_port_paths.tcl || exit 1; \
+	    done; \
+	done 2>&1 | grep "^gain_port_paths" | tee $(ECO1_RECORDS)/gain_port_paths.txt
