@@ -141,3 +141,14 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - signoff drc (top: main deck) and lvs pass at both levels
      - 7,044,038 die
      - ``release-2.rst``
+   * - eco-1
+     - ``agc_top`` release 1.2: gain-port ECO on release 1.1's final top (five route tries)
+     - ECO variant ``eco1`` to GDS; ``signoff`` of ``agc_top_eco1``: 29 groups pass, goal
+       ``nets_rerouted`` 79 against 68 (pending), ``levels`` on a stale partition report
+     - +0.362 (signoff, top); flat +0.029
+     - 0
+     - +0.023 (signoff, top, fast); flat +0.034 fast, +0.070 slow
+     - 0
+     - signoff drc (main deck) and lvs pass, 0 router markers
+     - 7,044,038 die, 27 cells added
+     - ``eco-1.rst``

@@ -15,11 +15,15 @@ The picture is the final `agc_top` of release 1.1 (run release-2, drawn by
 between them, and the SRAMs in red, the event log in the west region and two delay banks and the
 history macro in each partition.
 
-**Status: release 1.1 is signed off at both levels. `make signoff RELEASE=1` from a clean checkout
-printed SIGNOFF PASS for `agc_chain` and for `agc_top`, each with `signoff run --release`, the die
-area is 7,044,038 um2 against the release's goal of 7,100,000, and every own check of the project
-passed (run release-2).** `signoff/pending` is empty. The figures below come from run release-2
-unless a row names another run.
+**Status: release 1.2 is in progress.** Release 1.2 keeps `rf_strobe` low for at least one cycle
+between gain-port words, as a functional ECO on release 1.1's routed top (see "Release 1.2" below).
+Its sign-off configuration `signoff/agc_top_eco1.toml` is not signed off: the ECO plan's goal of
+68 rerouted nets reads 79 (run eco-1), and that row stands in `signoff/pending`. Every other group of
+it passed in run eco-1. **Release 1.1 is signed off at both levels.** `make signoff RELEASE=1` from a
+clean checkout printed SIGNOFF PASS for `agc_chain` and for `agc_top`, each with `signoff run
+--release`, the die area is 7,044,038 um2 against the release's goal of 7,100,000, and every own
+check of the project passed (run release-2). The figures below come from run release-2 unless a
+row names another run.
 
 ## RTL freeze
 
@@ -54,11 +58,46 @@ Runs release-2, outline-1 and outline-2 are described in `runs/`, with the tool'
 outline-2 compares release 1.1 with release 1.0 figure by figure. Run release-2 rebuilt the
 databases of run outline-2 exactly.
 
+## Release 1.2: one idle cycle between gain-port strobes
+
+The RF transceiver's gain port needs one cycle with `rf_strobe` low before it takes the next word.
+From release 1.2 a cycle in which `rf_strobe` is high makes no update, and the request is served in
+the next cycle, so a crossing reaches the gain port after 8 cycles, or 9 when it meets such a
+cycle. The interface ("Step coordinator") gives the rule and the integration notes say what
+changed at the gain port.
+
+The frozen design stays as it is: `rtl/`, `model/`, `tb/` (the locked bench), the flow scripts and
+`signoff/agc_chain.toml` and `signoff/agc_top.toml` still build and sign off release 1.1. The
+change is one patch, `eco/gain_port_gap.patch` (RTL, model, bench, bench guide and the coordinator
+test), which `make eco1-src` applies to a copy under `build/eco1/src`. The RTL patch gates the D
+inputs of `rf_strobe`, `rf_atten`, the four notice `code_valid` bits and the linked-entry register
+with one next-state rule, block below reset and ahead of recovery, and adds no register. The
+layout change is `flow/agc_top/gain_port_eco.tcl` (`make eco1`), a script on release 1.1's final
+top database that finds the registers by query, adds 27 cells in free sites beside them, moves
+none, and reroutes the touched nets. It writes the flow variant `eco1`, which the flow reports,
+extracts and streams as it does the frozen top. The specification ("Release 1.2 gain-port ECO")
+derives the plan's figures.
+
+| Target | Specification | Measured | Run (commit) |
+| --- | --- | --- | --- |
+| Gain port | `rf_strobe` never high in two consecutive cycles | bench assertion in every run; coordinator test (5 cases, 6,190 cycles) | eco-1 (43b7d43) |
+| Step latency | at most 10 cycles | 8 cycles in the workload, 9 at worst (`FIGURE step_latency_cycles`, gain-port cases); 8 to 9 on every chain in both modes | eco-1, `make eco1-step-latency` |
+| Sample path | at most D + 10 cycles | D + 6 at all 961 delays | `make eco1-delay-sweep` |
+| Equivalence | final netlist against the resynthesized patched RTL | 6 of 6 items | eco-1 |
+| Sample clock, hold | as release 1.1 | setup +0.362 ns (`rf_atten[2]` to `rf_strobe`, was +0.475), hold +0.023 ns fast; flat +0.029 ns setup, +0.034 ns fast hold | eco-1 |
+| `rf_*` port budget | output 4.7 ns | +1.206 ns setup slow, +0.336 ns hold fast | eco-1 (`scripts/gain_port_paths.tcl`) |
+| ECO plan | cells added at most 27, nets rerouted at most 68, cells moved 0, die at most 7,100,000 um2 | 27, **79**, 0, 7,044,038 um2 | eco-1 |
+| Mutants | 85% of 30, 70% of 20 in control, on the patched RTL | bars met; survivors are listed in the open items | eco-1 |
+| DRC, LVS, IR drop, power | as release 1.1 | clean, clean, 0.14% VDD and 0.16% VSS, 155.1 mW | eco-1 |
+
+The run record is `runs/eco-1.rst`, with the zoomed picture of the added cells.
+
 ## What is in here
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `agc_chain_pkg.sv` holds the sizes and slot formats |
+| `eco/` | the release 1.2 patch, the script that applies it to a copy, and the ECO's make targets |
 | `model/`, `tb/` | reference model and the self-checking top-level testbench (`tb/README.rst`) |
 | `tests/` | the full delay sweep, the step-latency measurement, the project's own checks and their bad inputs (`tests/cases/`) |
 | `constraints/` | SDC by mode for both levels |
@@ -79,7 +118,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench, coverage and mutants of both levels through `signoff run --only`, takes
+It runs the bench, coverage and mutants of both levels and of the release 1.2 configuration
+through `signoff run --only`, takes
 `agc_chain` through global placement and holds it to its floorplan and scan targets, synthesizes
 `agc_top`, runs `signoff run --early` on both levels, runs the full delay sweep and the step-latency
 measurement, and shows the project's own checks failing on their bad inputs.
@@ -96,11 +136,14 @@ Other targets:
 | `make top-floorplan` to `make top-final`, `make top-eco` | the top's stages on the partition views and its ECO rounds, whose result is the top's final database |
 | `make chain-records`, `make top-records` | layout pictures, the floorplan picture and routing usage maps of the final databases |
 | `make views` | the hand-off views of both levels under `build/handoff/` (see the integration notes) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and the top, the hand-off views, flat timing, the delay sweep, the step-latency measurement and the project's own checks (about two hours on 8 cores; not for CI). `make signoff RELEASE=1` applies the release bars |
+| `make signoff` | every level of release 1.1 from a clean checkout to GDS, the release 1.2 ECO, `signoff run` on the partition (beside the top's build), on the top and on `agc_top_eco1`, the release 1.2 hand-off views, and the project's own checks on both tops (flat timing, reset, scan, withdrawn macro, outline, delay sweep, step latency, coordinator test); about three hours on 8 cores, not for CI. `make signoff RELEASE=1` applies the release bars |
 | `make flat-timing` | setup and hold across both levels from the netlists and per-corner SPEF that sign-off exports, with port-register skew and partition insertion delay |
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make check-withdrawn`, `make check-withdrawn-final` | the withdrawn-macro check on the synthesized and final views |
 | `make check-floorplan`, `make check-outline` | the partition's floorplan, utilization and scan chains, and the top's row, channels, outline and TopMetal2 grid |
+| `make eco1-src`, `make eco1-synth` | the patched copy of release 1.2 under `build/eco1/src`, and its synthesis through the frozen top script (`files.synth` of `agc_top_eco1`) |
+| `make eco1`, `make eco1-views`, `make eco1-records` | the gain-port ECO on release 1.1's final top, the release 1.2 hand-off views under `build/handoff_1.2/`, and the ECO's picture and gain-port path figures |
+| `make check-coordinator`, `make eco1-delay-sweep`, `make eco1-step-latency`, `make eco1-flat-timing` | the coordinator test, the delay sweep, the step-latency measurement and flat timing of release 1.2 |
 | `make check-mutant-equivalence` | the proof that the top's limit-compare mutant (bit 3 stuck at 1) is equivalent |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 40 s) |
 | `tests/step_latency.sh` | the crossing-to-gain-port latency of each chain in both modes (about 30 s) |
@@ -109,7 +152,9 @@ Other targets:
 Each own check has a bad-input test (`make test-withdrawn`, `test-withdrawn-final`,
 `test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-merge-spef`,
 `test-mutant-equivalence`, `test-views`, `test-delay-sweep`, `test-step-latency`,
-`test-check-outline`). All but `test-check-outline`, which needs the routed top, run in CI.
+`test-coordinator`, `test-check-outline`). All but `test-check-outline`, which needs the routed
+top, run in CI. CI also runs the function checks of `agc_top_eco1` and the coordinator test, delay
+sweep and step latency on the patched copy.
 
 `build/` is a link to a folder outside the checkout on the development machine and a plain folder
 elsewhere. Every result is rebuilt from committed files.
@@ -140,6 +185,27 @@ first to sign the 1.0 layout off against it. Release 1.0's open items are those 
 
 ## Open items
 
+- Release 1.2 is not signed off. The ECO plan's goal of at most 68 rerouted nets reads 79 in run
+  eco-1 and stands in `signoff/pending`. The 27 new nets and 41 nets whose pins changed make the
+  plan's 68. The detailed router starts again from the guides of every net, and 9 neighbours keep
+  the route that it gave them to make room for new wires, because their old wires would cross the
+  new ones (tried, three shorts). Two clock nets whose wire data equal release 1.1's are exported
+  with a pin via moved by 0.42 um at one sink each, for a cause not found. Holding every other net
+  as special wires during the route did not give a database. `runs/eco-1.rst` has the five tries.
+- The random run of the bench fails with seeds 3, 10 and 11, which are not in the run list, at a
+  delay change: for example "chain 1 changed delay from cycle 21015 (drop 21020), chain 0 from
+  21015 (drop 21021)". Release 1.1's RTL with the locked bench fails the same three seeds the same
+  way, and so does release 1.2. Whether the chains or the bench's inference of the change cycle are
+  at fault was not analysed. The interface requires all chains to drop and regain valid in the same
+  cycles.
+- At `agc_top_eco1` the sign-off draw on the patched RTL catches 28 of 30 mutants and 19 of 20 in
+  control (run eco-1). The patched bench kills three that survived the first draw (the history
+  SRAM's inverted write clock, the queue's head read and the ring node's stale flag). Survivor 0 is
+  equivalent (`make check-mutant-equivalence`). Survivors 29 (the ring node's frame register in
+  `u_chain3` without reset) and 109 (`gain_load_q` in `u_chain0` without reset) differ only under
+  stimulus that the interface does not allow, which was shown in scratch runs (a 10 ns ring reset
+  in scan mode, and a clock stopped through a reset in scan mode). No proof was written for them.
+
 - The partition's setup margin fell from +0.127 ns in release 1.0 to +0.029 ns in release 1.1, on
   the gain multiplier's product-to-output path inside the partition, and the top's fast hold
   stands at +0.024 ns on a partition-to-top path (run release-2). Both pass, but with little room
@@ -156,11 +222,15 @@ first to sign the 1.0 layout off against it. Release 1.0's open items are those 
   synchronizer's scan bypass, the full-queue compare, and two at the top (a clock gate's scan
   enable, the recovery clear of the linked-entry flag) that were not analysed to the end. No proof
   was written for any of them, and the probes were not repeated on release 1.1.
-- The kit's extra DRC rules are left out at the top (`[decks] extra_rules = false` in
-  `signoff/agc_top.toml`, as a release of over 10,000 cells does). With them, run top-final-2
-  found no marker in five of the six extra parts, but the latch-up part (LU.c, LU.c1) had not
-  finished when `signoff` stopped it after 180 minutes. The latch-up rules are therefore not
-  checked at the top. The partition runs the extra rules and passes them.
+- The kit's extra DRC rules did not run in any release run. `signoff run --release` leaves them
+  out above 10,000 cells, so runs release-1 and release-2 ran the main deck alone at both levels
+  (590 rules), and `signoff/agc_top.toml` and `signoff/agc_top_eco1.toml` leave them out at the top
+  in every run. The partition ran them and passed in development runs chain-final-1 and outline-2
+  (862 rules, the latter on the release 1.1 layout). At the top they ran in development run
+  top-final-2, which found no marker in five of the six extra parts, while the latch-up part (LU.c,
+  LU.c1) had not finished when `signoff` stopped it after 180 minutes. The latch-up rules are
+  therefore not checked at the top. Earlier versions of this README and of the integration notes
+  said that the partition passes them without naming the run.
 - Metal density is not checked at either level (`signoff` leaves it out unless `[decks] density`
   is set, and neither level has metal fill). The integration notes leave fill to the chip.
 - Antennas under a stricter reading. A copy of the kit's antenna deck that counts a diode at a
