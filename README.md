@@ -195,9 +195,13 @@ first to sign the 1.0 layout off against it. Release 1.0's open items are those 
 - The random run of the bench fails with seeds 3, 10 and 11, which are not in the run list, at a
   delay change: for example "chain 1 changed delay from cycle 21015 (drop 21020), chain 0 from
   21015 (drop 21021)". Release 1.1's RTL with the locked bench fails the same three seeds the same
-  way, and so does release 1.2. Whether the chains or the bench's inference of the change cycle are
-  at fault was not analysed. The interface requires all chains to drop and regain valid in the same
-  cycles.
+  way, and so does release 1.2. A trace of the three seeds showed the design right and the bench
+  wrong: all four chains load the new delay in the same cycle and drop and regain
+  `chzN_valid` in the same cycles. The run's phase that should give every chain the same input
+  gaps leaves earlier blockers running, and a chain with a blocker gets no gaps, so the chain
+  models, which date the drop from the chain's own input gaps, find different drop cycles. With the
+  blockers cleared before that phase, seeds 1, 2, 3, 10 and 11 passed in a scratch copy. The bench
+  was not changed, and seeds 1 and 2 may pass only because no gap fell on their drop cycles.
 - At `agc_top_eco1` the sign-off draw on the patched RTL catches 28 of 30 mutants and 19 of 20 in
   control (run eco-1). The patched bench kills three that survived the first draw (the history
   SRAM's inverted write clock, the queue's head read and the ring node's stale flag). Survivor 0 is
