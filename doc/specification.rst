@@ -549,9 +549,12 @@ The ECO plan figures follow from the netlist change.
      - 7,044,038 um2
      - unchanged, against the release 1.1 goal of 7,100,000 um2
 
-Every other net keeps its wires. The new cells go into the nearest sites that no cell takes and no
-other net's wire crosses on Metal1, Via1 or Metal2, so that the router can reach the new pins
-without moving a neighbour.
+The plan keeps the wires of every other net. The new cells go into the nearest sites that no cell
+takes and no other net's wire crosses on Metal1, Via1 or Metal2, so that the router can reach the
+new pins without moving a neighbour. The detailed router still starts again from the guides of every
+net, so the script keeps a copy of every other net's wire and gives a re-emitted neighbour its own
+wire back unless a new wire comes within 0.5 um of it. Run eco-1 found 9 neighbours moved to make
+room and 2 clock nets exported with a moved pin via, 79 nets against the plan's 68.
 
 Each D path gains one gate. The top's worst setup path in release 1.1 ends at ``rf_strobe``
 (+0.475 ns at the slow corner, from ``rf_atten[2]``), and a ``sg13g2_nor2b_1`` adds about 0.1 to

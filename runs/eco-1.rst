@@ -66,7 +66,20 @@ database equals release 1.1's, opcode for opcode, and their pins' preferred acce
 same, yet the exported DEF draws the pin via of one sink each 0.42 um away. The cause was not found.
 The goal stands in ``signoff/pending``.
 
-The route, in four tries
+First database
+--------------
+
+The first ECO database (commit 76cf47e, try 1 below) went through ``signoff run --only equiv`` and
+``--only timing`` before anything else. Equivalence with the resynthesized patched RTL passed, 6 of
+6 items in 11 s, so the one next-state rule holds in the netlist. Timing passed slack (setup +0.408
+ns, hold +0.023 ns), clocks, sdc and exceptions, and failed electrical on one pin::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst u_coordinator.rf_atten[5]$_SDFF_PP0_/Q 9 (at most 8)
+
+The Q net of ``rf_atten[5]`` already had eight loads in release 1.1, so the script now moves its
+scan data load and the new hold input behind a buffer when a Q net is at the limit.
+
+The route, in five tries
 ------------------------
 
 The router starts again from the guides of every net and re-emits some nets that the change does
