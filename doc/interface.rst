@@ -233,10 +233,10 @@ transceiver's gain port needs one cycle with ``rf_strobe`` low before it takes t
 again in the next cycle, which is never blocked: no request is dropped, and a request is delayed by
 at most one cycle. Updates are therefore at least two cycles apart, and a crossing that would have
 given ``rf_strobe`` in the cycle right after another update gives it one cycle later (9 cycles after
-the crossing, against 8). The recovery update is never blocked, since
-``rf_strobe`` is low throughout a reset. Delay notices are never blocked. A MODE or LINK_MASK write arms the
-linked-entry rule until the next update that is made, so a blocked cycle leaves it armed. Release 1.1
-and earlier can make updates in consecutive cycles.
+the crossing, against 8). The recovery update is never blocked, since ``rf_strobe`` is low
+throughout a reset. Delay notices are never blocked. A MODE or LINK_MASK write arms the linked-entry
+rule until the next update that is made, so a blocked cycle leaves it armed. Release 1.1 and earlier
+can make updates in consecutive cycles.
 
 When ``sample_rst_n`` ends, the first update is a recovery update: ``rf_atten`` = 0 with
 ``rf_strobe`` high, a log entry with the recovery bit, and a notice with code 0 to every chain,
