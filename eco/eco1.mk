@@ -27,7 +27,11 @@ eco1-synth: eco1-src macros
 	@grep -E "Chip area|cells$$" $(ECO1_SYNTH_WORK)/reports/ihp-sg13g2/agc_top/base/synth_stat.txt | tail -3
 
 # Gate the registers on release 1.1's final database
-ECO1_STAGE := flow/agc_top/gain_port_eco.tcl $(TOP_FLOW)/eco_design.tcl
+# gain_port_eco.tcl adds and places the cells, gain_port_route.tcl routes the
+# touched nets in a session of its own with every other net held, and
+# gain_port_splice.tcl joins their wires to the placed database.
+ECO1_STAGE := flow/agc_top/gain_port_eco.tcl flow/agc_top/gain_port_route.tcl flow/agc_top/gain_port_splice.tcl \
+    $(COMMON_FLOW)/fastroute.tcl $(TOP_FLOW)/eco_design.tcl
 $(ECO1_STAMPS)/eco.sha: FORCE
 	@scripts/update_stamp.sh $@ $(ECO1_STAGE)
 
@@ -38,9 +42,13 @@ $(ECO1_RESULTS)/6_final.odb: $(TOP_ECO)/6_final.odb $(ECO1_STAMPS)/eco.sha
 	mkdir -p $(ECO1_RESULTS)
 	ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_START_DB=$(TOP_ECO)/6_final.odb ECO_RESULTS=$(ECO1_RESULTS) \
 	    $(OPENROAD) -log $(ECO1)/gain_port_eco.log flow/agc_top/gain_port_eco.tcl
+	ECO_RESULTS=$(ECO1_RESULTS) ECO_LEFS="$(TOP_LEFS)" FASTROUTE_TCL=$(COMMON_FLOW)/fastroute.tcl \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    $(OPENROAD) -log $(ECO1)/gain_port_route.log flow/agc_top/gain_port_route.tcl
+	ECO_RESULTS=$(ECO1_RESULTS) $(OPENROAD) -log $(ECO1)/gain_port_splice.log flow/agc_top/gain_port_splice.tcl
 	cp $(TOP_ECO)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(ORFS_TOP_LAYOUT) FLOW_VARIANT=eco1 do-6_report do-gds
-	@grep -h "^gain_port_eco" $(ECO1)/gain_port_eco.log
+	@grep -h "^gain_port_" $(ECO1)/gain_port_eco.log $(ECO1)/gain_port_route.log $(ECO1)/gain_port_splice.log
 
 # Coordinator test on the patched copy
 # A busy linked chain can't be reached at the top's ports, so this test drives
