@@ -27,11 +27,7 @@ eco1-synth: eco1-src macros
 	@grep -E "Chip area|cells$$" $(ECO1_SYNTH_WORK)/reports/ihp-sg13g2/agc_top/base/synth_stat.txt | tail -3
 
 # Gate the registers on release 1.1's final database
-# gain_port_eco.tcl adds and places the cells, gain_port_route.tcl routes the
-# touched nets in a session of its own with every other net held, and
-# gain_port_splice.tcl joins their wires to the placed database.
-ECO1_STAGE := flow/agc_top/gain_port_eco.tcl flow/agc_top/gain_port_route.tcl flow/agc_top/gain_port_splice.tcl \
-    $(COMMON_FLOW)/fastroute.tcl $(TOP_FLOW)/eco_design.tcl
+ECO1_STAGE := flow/agc_top/gain_port_eco.tcl $(TOP_FLOW)/eco_design.tcl
 $(ECO1_STAMPS)/eco.sha: FORCE
 	@scripts/update_stamp.sh $@ $(ECO1_STAGE)
 
@@ -42,13 +38,9 @@ $(ECO1_RESULTS)/6_final.odb: $(TOP_ECO)/6_final.odb $(ECO1_STAMPS)/eco.sha
 	mkdir -p $(ECO1_RESULTS)
 	ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_START_DB=$(TOP_ECO)/6_final.odb ECO_RESULTS=$(ECO1_RESULTS) \
 	    $(OPENROAD) -log $(ECO1)/gain_port_eco.log flow/agc_top/gain_port_eco.tcl
-	ECO_RESULTS=$(ECO1_RESULTS) ECO_LEFS="$(TOP_LEFS)" FASTROUTE_TCL=$(COMMON_FLOW)/fastroute.tcl \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	    $(OPENROAD) -log $(ECO1)/gain_port_route.log flow/agc_top/gain_port_route.tcl
-	ECO_RESULTS=$(ECO1_RESULTS) $(OPENROAD) -log $(ECO1)/gain_port_splice.log flow/agc_top/gain_port_splice.tcl
 	cp $(TOP_ECO)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(ORFS_TOP_LAYOUT) FLOW_VARIANT=eco1 do-6_report do-gds
-	@grep -h "^gain_port_" $(ECO1)/gain_port_eco.log $(ECO1)/gain_port_route.log $(ECO1)/gain_port_splice.log
+	@grep -h "^gain_port_eco" $(ECO1)/gain_port_eco.log
 
 # Coordinator test on the patched copy
 # A busy linked chain can't be reached at the top's ports, so this test drives
@@ -102,3 +94,24 @@ eco1-records: eco1
 	        PATHS_DIR=$(BUILD)/signoff/$$run PATHS_CORNER=$$corner $(OPENROAD) scripts/gain_port_paths.tcl || exit 1; \
 	    done; \
 	done 2>&1 | grep "^gain_port_paths" | tee $(ECO1_RECORDS)/gain_port_paths.txt
+
+# Held route of the touched nets (a try, not the release flow)
+# The placed ECO database goes out as DEF, every other net is held as special
+# wires, and only the touched nets are routed. On release 1.1's top the router
+# left 8 Metal2 spacing markers, so gain_port_route.tcl stops there; with none
+# left, gain_port_splice.tcl would join the wires to the placed database.
+ECO1_HELD := $(ECO1)/held_route
+.PHONY: eco1-held-route
+eco1-held-route: $(TOP_ECO)/6_final.odb
+	rm -rf $(ECO1_HELD)
+	mkdir -p $(ECO1_HELD)
+	ECO_HELD_ROUTE=1 ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_START_DB=$(TOP_ECO)/6_final.odb ECO_RESULTS=$(ECO1_HELD) \
+	    $(OPENROAD) -log $(ECO1_HELD)/gain_port_eco.log flow/agc_top/gain_port_eco.tcl
+	ECO_RESULTS=$(ECO1_HELD) ECO_LEFS="$(TOP_LEFS)" FASTROUTE_TCL=$(COMMON_FLOW)/fastroute.tcl \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    $(OPENROAD) -log $(ECO1_HELD)/gain_port_route.log flow/agc_top/gain_port_route.tcl; status=$$?; \
+	if grep -q "bbox" $(ECO1_HELD)/eco1_route_drc.rpt 2>/dev/null; then \
+	    ECO_MARKERS=$(ECO1_HELD)/eco1_route_drc.rpt python3 scripts/eco_picture.py $(ECO1_HELD)/eco1_placed.def \
+	        $(ECO1_HELD)/held_route_markers.png eco1_ $(TOP_LEFS); \
+	fi; exit $$status
+	ECO_RESULTS=$(ECO1_HELD) $(OPENROAD) -log $(ECO1_HELD)/gain_port_splice.log flow/agc_top/gain_port_splice.tcl

@@ -152,3 +152,15 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - signoff drc (main deck) and lvs pass, 0 router markers
      - 7,044,038 die, 27 cells added
      - ``eco-1.rst``
+   * - eco-2
+     - ``agc_top`` release 1.2: the ECO's touched nets routed in a session of their own with every
+       other net held (``make eco1-held-route``)
+     - 8 Metal2 spacing markers left after 45 router iterations, the same at 4 and 8 threads; no
+       database, so no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 8 router markers
+     - 
+     - ``eco-2.rst``

@@ -1,4 +1,4 @@
-"""Zoomed layout picture of the cells that an ECO added."""
+"""Zoomed layout picture of the cells that an ECO added, and of the router's markers if asked."""
 
 import os
 import re
@@ -58,6 +58,25 @@ def main():
         box = db.Box(int(x * units), int(y * units), int(x * units) + width, int(y * units) + height)
         top.shapes(marks).insert(box)
         window += box
+
+    # Mark the router's markers, when a report is given
+    # ECO_MARKERS names a detailed router report. Each marker is drawn 4 um
+    # wide, so that it shows at the picture's scale.
+    marker_file = os.environ.get("ECO_MARKERS")
+    if marker_file:
+        with open(marker_file) as handle:
+            boxes = re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", handle.read())
+        if not boxes:
+            sys.exit(f"eco_picture: FAIL, no marker in {marker_file}")
+        markers = layout.layer(db.LayerInfo("MARKER"))
+        half = int(2.0 / layout.dbu)
+        for x0, y0, x1, y1 in boxes:
+            centre_x = int((float(x0) + float(x1)) / 2 / layout.dbu)
+            centre_y = int((float(y0) + float(y1)) / 2 / layout.dbu)
+            box = db.Box(centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+            top.shapes(markers).insert(box)
+            window += box
+        print(f"eco_picture: {len(boxes)} markers from {marker_file}")
     margin = int(10.0 / layout.dbu)
     window = window.enlarged(margin, margin)
 
@@ -70,7 +89,7 @@ def main():
     index = view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    colours = {"OUTLINE": 0x808080, "ADDED": 0xe00000}
+    colours = {"OUTLINE": 0x808080, "ADDED": 0xe00000, "MARKER": 0x0000e0}
     for layer_index in layout.layer_indexes():
         info = layout.get_info(layer_index)
         name = info.name or str(info)
@@ -82,8 +101,8 @@ def main():
         node.source_cellview = index
         node.frame_color = colours[key]
         node.fill_color = colours[key]
-        node.dither_pattern = 0 if key == "ADDED" else 1
-        node.width = 2 if key == "ADDED" else 0
+        node.dither_pattern = 0 if key in ("ADDED", "MARKER") else 1
+        node.width = 2 if key in ("ADDED", "MARKER") else 0
         view.insert_layer(view.end_layers(), node)
     view.zoom_box(db.DBox(window.left * layout.dbu, window.bottom * layout.dbu,
                           window.right * layout.dbu, window.top * layout.dbu))

@@ -139,8 +139,10 @@ proc net_box {net} {
     return $box
 }
 
-# Make room for the new cells
+# Make room and start the incremental route
 remove_fillers
+source $platform/setRC.tcl
+global_route -start_incremental
 set added {}
 set touched [dict create]
 set cut [dict create]
@@ -405,7 +407,7 @@ foreach inst $added {
 }
 
 # Take up the wires of the nets that lost a pin
-# The other touched nets keep theirs until the route gives them new ones.
+# A net that only gains a load keeps its wire, and the router adds the branch.
 dict for {name net} $cut {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -415,17 +417,140 @@ dict for {name net} $cut {
 puts "gain_port_eco.tcl: [llength $added] cells added, [dict size $touched] nets to route,\
     [dict size $cut] of the existing ones from scratch"
 
-# Fill and write the placed database
-# gain_port_route.tcl routes the touched nets in a session of its own, with
-# every other net held, and gain_port_splice.tcl joins the new wires to this
-# database.
+# Write the placed database for the held route, when asked
+# make eco1-held-route routes the touched nets in a session of their own with
+# every other net held (gain_port_route.tcl), a try that the release flow does
+# not use (see the specification, "Release 1.2 gain-port ECO").
+if {[info exists ::env(ECO_HELD_ROUTE)]} {
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    file mkdir $eco_results
+    write_db $eco_results/eco1_placed.odb
+    write_def $eco_results/eco1_placed.def
+    set channel [open $eco_results/eco1_touched.txt w]
+    puts $channel [lsort [dict keys $touched]]
+    close $channel
+    puts "gain_port_eco.tcl: wrote $eco_results/eco1_placed.odb and the list of [dict size $touched] touched nets"
+    exit
+}
+global_route -end_incremental
+global_connect
+
+# Keep a copy of every other net's wire
+# The detailed router starts again from the guides of every net and can
+# re-emit a neighbour, clock trunks among them, with a small change. Each
+# such net gets its own wire back after the route.
+set copies [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set copies [$net getName] [list $net $copy]
+}
+puts "gain_port_eco.tcl: wires of [dict size $copies] other nets kept"
+
+# Route the touched nets and mend their antennas
+file mkdir $eco_results
+set route_args [list -output_drc $eco_results/route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+puts "gain_port_eco.tcl: [check_antennas] antenna violations after routing"
+
+# Give the other nets their own wires back where no new wire is near
+# A neighbour that the router moved to make room for a new wire keeps its new
+# route, since its old one would cross the new wire.
+proc same_wire {first second} {
+    if {[$first count] != [$second count]} {
+        return 0
+    }
+    for {set index 0} {$index < [$first count]} {incr index} {
+        if {[$first getOpcode $index] != [$second getOpcode $index] || [$first getData $index] != [$second getData $index]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc wire_boxes {wire clearance} {
+    set boxes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [[$shape getVia] getTechVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                lappend boxes [list $layer [expr {[$shape xMin] - $clearance}] [expr {[$shape yMin] - $clearance}] \
+                    [expr {[$shape xMax] + $clearance}] [expr {[$shape yMax] + $clearance}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+set new_boxes {}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        lappend new_boxes {*}[wire_boxes [$net getWire] [expr {$dbu / 2}]]
+    }
+}
+set restored {}
+set moved {}
+dict for {name kept} $copies {
+    lassign $kept net copy
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [same_wire $wire $copy]} {
+        odb::dbWire_destroy $copy
+        continue
+    }
+    set clear 1
+    foreach box [wire_boxes $copy 0] {
+        lassign $box layer x0 y0 x1 y1
+        foreach new $new_boxes {
+            lassign $new new_layer nx0 ny0 nx1 ny1
+            if {$layer eq $new_layer && $x0 < $nx1 && $nx0 < $x1 && $y0 < $ny1 && $ny0 < $y1} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} {
+            break
+        }
+    }
+    if {$clear} {
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set wire [odb::dbWire_create $net]
+        $wire append $copy
+        lappend restored $name
+    } else {
+        lappend moved $name
+    }
+    odb::dbWire_destroy $copy
+}
+puts "gain_port_eco.tcl: [llength $restored] other nets given their own wires back: [lsort $restored]"
+puts "gain_port_eco.tcl: [llength $moved] other nets keep the route that makes room for a new wire: [lsort $moved]"
+
+# Fill and write the variant's database
 filler_placement $fill_cells
 global_connect
 check_placement
-file mkdir $eco_results
-write_db $eco_results/eco1_placed.odb
-write_def $eco_results/eco1_placed.def
-set channel [open $eco_results/eco1_touched.txt w]
-puts $channel [lsort [dict keys $touched]]
-close $channel
-puts "gain_port_eco.tcl: wrote $eco_results/eco1_placed.odb and the list of [dict size $touched] touched nets"
+write_db $eco_results/6_1_fill.odb
+puts "gain_port_eco.tcl: wrote $eco_results/6_1_fill.odb"
