@@ -164,3 +164,15 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - 8 router markers
      - 
      - ``eco-2.rst``
+   * - release-3
+     - three configurations from a clean checkout (release 1.2 candidate, commit eae3eb7)
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at ``agc_chain`` and ``agc_top``, SIGNOFF FAIL at
+       ``agc_top_eco1`` on the goal ``nets_rerouted`` alone (79 against 68, pending); own checks
+       pass on both tops, 12 views of each level of release 1.2
+     - +0.362 (signoff, ECO top), +0.475 (top), +0.029 (partition); flat +0.029
+     - 0
+     - +0.023 (signoff, ECO top, fast), +0.024 (top); flat +0.034 fast, +0.070 slow
+     - 0
+     - signoff drc (main deck) and lvs pass at all three
+     - 7,044,038 die, 27 cells added
+     - ``release-3.rst``

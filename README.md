@@ -15,15 +15,19 @@ The picture is the final `agc_top` of release 1.1 (run release-2, drawn by
 between them, and the SRAMs in red, the event log in the west region and two delay banks and the
 history macro in each partition.
 
-**Status: release 1.2 is in progress.** Release 1.2 keeps `rf_strobe` low for at least one cycle
-between gain-port words, as a functional ECO on release 1.1's routed top (see "Release 1.2" below).
-Its sign-off configuration `signoff/agc_top_eco1.toml` is not signed off: the ECO plan's goal of
-68 rerouted nets reads 79 (run eco-1), and that row stands in `signoff/pending`. Every other group of
-it passed in run eco-1. **Release 1.1 is signed off at both levels.** `make signoff RELEASE=1` from a
-clean checkout printed SIGNOFF PASS for `agc_chain` and for `agc_top`, each with `signoff run
---release`, the die area is 7,044,038 um2 against the release's goal of 7,100,000, and every own
-check of the project passed (run release-2). The figures below come from run release-2 unless a
-row names another run.
+**Status: release 1.2 is not signed off.** Release 1.2 keeps `rf_strobe` low for at least one
+cycle between gain-port words, as a functional ECO on release 1.1's routed top (see "Release 1.2"
+below). `make signoff RELEASE=1` from a clean checkout of commit eae3eb7 (run release-3) printed
+SIGNOFF PASS for `agc_chain` and for `agc_top` with `signoff run --release`, and SIGNOFF FAIL for
+`agc_top_eco1`: 31 groups passed and only the goal `nets_rerouted` failed, 79 against the ECO
+plan's 68, which stands in `signoff/pending` and which `--release` does not accept. Every own
+check passed on both tops, and the hand-off views of release 1.2 were built (`runs/release-3.rst`).
+Three route methods were tried for that goal (runs eco-1 and eco-2); none met it.
+**Release 1.1 is signed off at both levels** (run release-2, commit 7ab398d): SIGNOFF PASS for
+`agc_chain` and `agc_top` with `signoff run --release`, a die of 7,044,038 um2 against the
+release's goal of 7,100,000, and every own check passed. Run release-3 rebuilt release 1.1's
+databases with the same sign-off figures. The figures below come from run release-2 unless a row names
+another run.
 
 ## RTL freeze
 
@@ -80,17 +84,18 @@ derives the plan's figures.
 
 | Target | Specification | Measured | Run (commit) |
 | --- | --- | --- | --- |
-| Gain port | `rf_strobe` never high in two consecutive cycles | bench assertion in every run; coordinator test (5 cases, 6,190 cycles) | eco-1 (43b7d43) |
-| Step latency | at most 10 cycles | 8 cycles in the workload, 9 at worst (`FIGURE step_latency_cycles`, gain-port cases); 8 to 9 on every chain in both modes | eco-1, `make eco1-step-latency` |
-| Sample path | at most D + 10 cycles | D + 6 at all 961 delays | `make eco1-delay-sweep` |
-| Equivalence | final netlist against the resynthesized patched RTL | 6 of 6 items | eco-1 |
-| Sample clock, hold | as release 1.1 | setup +0.362 ns (`rf_atten[2]` to `rf_strobe`, was +0.475), hold +0.023 ns fast; flat +0.029 ns setup, +0.034 ns fast hold | eco-1 |
-| `rf_*` port budget | output 4.7 ns | +1.206 ns setup slow, +0.336 ns hold fast | eco-1 (`scripts/gain_port_paths.tcl`) |
-| ECO plan | cells added at most 27, nets rerouted at most 68, cells moved 0, die at most 7,100,000 um2 | 27, **79**, 0, 7,044,038 um2 | eco-1 |
-| Mutants | 85% of 30, 70% of 20 in control, on the patched RTL | bars met; survivors are listed in the open items | eco-1 |
-| DRC, LVS, IR drop, power | as release 1.1 | clean, clean, 0.14% VDD and 0.16% VSS, 155.1 mW | eco-1 |
+| Gain port | `rf_strobe` never high in two consecutive cycles | bench assertion in every run; coordinator test (5 cases, 6,190 cycles) | release-3 (eae3eb7) |
+| Step latency | at most 10 cycles | 8 cycles in the workload, 9 at worst (`FIGURE step_latency_cycles`, gain-port cases); 8 to 9 on every chain in both modes | release-3 (eae3eb7), `make eco1-step-latency` |
+| Sample path | at most D + 10 cycles | D + 6 at all 961 delays | release-3 (eae3eb7), `make eco1-delay-sweep` |
+| Equivalence | final netlist against the resynthesized patched RTL | 6 of 6 items | release-3 (eae3eb7) |
+| Sample clock, hold | as release 1.1 | setup +0.362 ns (`rf_atten[2]` to `rf_strobe`, was +0.475), hold +0.023 ns fast; flat +0.029 ns setup, +0.034 ns fast hold, +0.070 ns slow hold | release-3 (eae3eb7) |
+| `rf_*` port budget | output 4.7 ns | +1.206 ns setup slow, +0.336 ns hold fast | release-3 (eae3eb7, `make eco1-records`) |
+| ECO plan | cells added at most 27, nets rerouted at most 68, cells moved 0, die at most 7,100,000 um2 | 27, **79**, 0, 7,044,038 um2 | release-3 (eae3eb7) |
+| Mutants | 85% of 30, 70% of 20 in control, on the patched RTL | 28 of 30, 19 of 20; survivors are listed in the open items | release-3 (eae3eb7) |
+| DRC, LVS, IR drop, power | as release 1.1 | clean (main deck), clean, 0.14% VDD and 0.16% VSS, 155.1 mW | release-3 (eae3eb7) |
 
-The run record is `runs/eco-1.rst`, with the zoomed picture of the added cells.
+The run records are `runs/eco-1.rst` (the ECO, its picture and the route tries), `runs/eco-2.rst`
+(the held route) and `runs/release-3.rst` (the release run).
 
 ## What is in here
 
@@ -144,6 +149,7 @@ Other targets:
 | `make eco1-src`, `make eco1-synth` | the patched copy of release 1.2 under `build/eco1/src`, and its synthesis through the frozen top script (`files.synth` of `agc_top_eco1`) |
 | `make eco1`, `make eco1-views`, `make eco1-records` | the gain-port ECO on release 1.1's final top, the release 1.2 hand-off views under `build/handoff_1.2/`, and the ECO's picture and gain-port path figures |
 | `make check-coordinator`, `make eco1-delay-sweep`, `make eco1-step-latency`, `make eco1-flat-timing` | the coordinator test, the delay sweep, the step-latency measurement and flat timing of release 1.2 |
+| `make eco1-held-route` | the held-route try of run eco-2: the ECO's touched nets routed alone with every other net held; it stops on the router's markers (not part of the release flow) |
 | `make check-mutant-equivalence` | the proof that the top's limit-compare mutant (bit 3 stuck at 1) is equivalent |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 40 s) |
 | `tests/step_latency.sh` | the crossing-to-gain-port latency of each chain in both modes (about 30 s) |
@@ -160,6 +166,13 @@ sweep and step latency on the patched copy.
 elsewhere. Every result is rebuilt from committed files.
 
 ## Release
+
+**Release 1.2 is not released.** Its candidate is commit eae3eb7: run release-3, `make signoff
+RELEASE=1` from a clean checkout of it, signed off `agc_chain` and `agc_top` (release 1.1) and
+failed `agc_top_eco1` on the goal `nets_rerouted` alone (79 against the plan's 68), with every own
+check passing and 12 views of each level built under `build/handoff_1.2/` (`runs/release-3.rst`).
+A later commit builds the same release 1.2 databases: the release flow of `make signoff` is
+unchanged since eae3eb7, apart from the held-route switch that it does not set. No tag was made.
 
 **Release 1.1 is commit 7ab398d (tag `v1.1`).** It keeps the RTL, the constraints, the bench and
 every target of release 1.0 and changes the floorplan: shorter, wider partitions with a keep-out in
@@ -183,15 +196,25 @@ cores). The bench in `tb/` was locked later, at the bench of commit 3173490, so 
 fails on `tb/` at ef9af66 (seen in a clone of that commit). Copy the locked bench into the clone
 first to sign the 1.0 layout off against it. Release 1.0's open items are those of its README.
 
+To rebuild release 1.1 at a later commit, run `make signoff RELEASE=1` there: it builds both
+levels of release 1.1 from the frozen RTL, flows and configurations before it makes the ECO, and
+`signoff/agc_chain.toml` and `signoff/agc_top.toml` sign them off (run release-3 did so at eae3eb7
+with the figures of run release-2). `make top-eco top-records` alone builds release 1.1's final top.
+Or clone commit 7ab398d beside the locked limits and run the same command there (run release-2).
+
 ## Open items
 
-- Release 1.2 is not signed off. The ECO plan's goal of at most 68 rerouted nets reads 79 in run
-  eco-1 and stands in `signoff/pending`. The 27 new nets and 41 nets whose pins changed make the
-  plan's 68. The detailed router starts again from the guides of every net, and 9 neighbours keep
-  the route that it gave them to make room for new wires, because their old wires would cross the
-  new ones (tried, three shorts). Two clock nets whose wire data equal release 1.1's are exported
-  with a pin via moved by 0.42 um at one sink each, for a cause not found. Holding every other net
-  as special wires during the route did not give a database. `runs/eco-1.rst` has the five tries.
+- Release 1.2 is not signed off. The ECO plan's goal of at most 68 rerouted nets reads 79 in runs
+  eco-1 and release-3 and stands in `signoff/pending`. The 27 new nets and 41 nets whose pins
+  changed make the plan's 68. In the ECO's own session the detailed router starts again from the
+  guides of every net, and 9 neighbours keep the route that it gave them to make room for new
+  wires, because their old wires would cross the new ones (tried, three shorts). Two clock nets
+  whose wire data equal release 1.1's are exported with a pin via moved by 0.42 um at one sink
+  each, for a cause not found. Holding every other net as special wires in the ECO's session gave
+  no database (run eco-1), and in a session of its own from DEF it left 8 Metal2 spacing markers
+  (run eco-2, `make eco1-held-route`): the nets that only gain a load are routed again from fresh
+  guides and meet the held neighbours at their old pins. A next try would give those nets their old
+  wires or guides in the held route.
 - The random run of the bench fails with seeds 3, 10 and 11, which are not in the run list, at a
   delay change: for example "chain 1 changed delay from cycle 21015 (drop 21020), chain 0 from
   21015 (drop 21021)". Release 1.1's RTL with the locked bench fails the same three seeds the same
@@ -203,8 +226,8 @@ first to sign the 1.0 layout off against it. Release 1.0's open items are those 
   blockers cleared before that phase, seeds 1, 2, 3, 10 and 11 passed in a scratch copy. The bench
   was not changed, and seeds 1 and 2 may pass only because no gap fell on their drop cycles.
 - At `agc_top_eco1` the sign-off draw on the patched RTL catches 28 of 30 mutants and 19 of 20 in
-  control (run eco-1). The patched bench kills three that survived the first draw (the history
-  SRAM's inverted write clock, the queue's head read and the ring node's stale flag). Survivor 0 is
+  control (runs eco-1 and release-3). The patched bench kills three that survived the first draw
+  (the history SRAM's inverted write clock, the queue's head read and the ring node's stale flag). Survivor 0 is
   equivalent (`make check-mutant-equivalence`). Survivors 29 (the ring node's frame register in
   `u_chain3` without reset) and 109 (`gain_load_q` in `u_chain0` without reset) differ only under
   stimulus that the interface does not allow, which was shown in scratch runs (a 10 ns ring reset
@@ -240,7 +263,8 @@ first to sign the 1.0 layout off against it. Release 1.0's open items are those 
 - Antennas under a stricter reading. A copy of the kit's antenna deck that counts a diode at a
   metal only once that metal joins it found, on the release 1.0 layout, four gates at the
   event-log SRAM's outputs up to a ratio of 286 against 200 (run top-final-1). On the release 1.1
-  GDS it finds none there, and 11 gates at five other places from 200.2 to 202.4 (run release-2).
+  GDS it finds none there, and 11 gates at five other places from 200.2 to 202.4 (run release-2),
+  and the same 11 gates on the release 1.2 GDS, none near the ECO's cells (run release-3).
   Neither `signoff`'s antenna check nor the router's flags them, and they are not repaired.
 - The top carries 1,587 antenna cells (7.6% of its cells), 1,526 of them placed by
   `flow/agc_top/antennas.tcl` beside every partition input and every top gate that a partition
