@@ -557,8 +557,9 @@ wire back unless a new wire comes within 0.5 um of it. Run eco-1 found 9 neighbo
 room and 2 clock nets exported with a moved pin via, 79 nets against the plan's 68. Routing the
 touched nets in a session of their own with every other net held as special wires (``make
 eco1-held-route``, run eco-2) left 8 Metal2 spacing markers: the nets that only gain a load are
-routed again from fresh guides and meet the held neighbours at their old pins, so the release flow
-keeps run eco-1's method.
+routed again from fresh guides and meet the held neighbours at their old pins. Keeping their old
+wires and routing a branch from an old pin (``make eco1-branch-route``) did not converge, so the
+release flow keeps run eco-1's method.
 
 Each D path gains one gate. The top's worst setup path in release 1.1 ends at ``rf_strobe``
 (+0.475 ns at the slow corner, from ``rf_atten[2]``), and a ``sg13g2_nor2b_1`` adds about 0.1 to

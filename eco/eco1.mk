@@ -100,14 +100,15 @@ eco1-records: eco1
 # wires, and only the touched nets are routed. On release 1.1's top the router
 # left 8 Metal2 spacing markers, so gain_port_route.tcl stops there; with none
 # left, gain_port_splice.tcl would join the wires to the placed database.
-ECO1_HELD := $(ECO1)/held_route
-.PHONY: eco1-held-route
+ECO1_HELD ?= $(ECO1)/held_route
+ECO1_HELD_ENV ?=
+.PHONY: eco1-held-route eco1-branch-route
 eco1-held-route: $(TOP_ECO)/6_final.odb
 	rm -rf $(ECO1_HELD)
 	mkdir -p $(ECO1_HELD)
 	ECO_HELD_ROUTE=1 ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_START_DB=$(TOP_ECO)/6_final.odb ECO_RESULTS=$(ECO1_HELD) \
 	    $(OPENROAD) -log $(ECO1_HELD)/gain_port_eco.log flow/agc_top/gain_port_eco.tcl
-	ECO_RESULTS=$(ECO1_HELD) ECO_LEFS="$(TOP_LEFS)" FASTROUTE_TCL=$(COMMON_FLOW)/fastroute.tcl \
+	$(ECO1_HELD_ENV) ECO_RESULTS=$(ECO1_HELD) ECO_LEFS="$(TOP_LEFS)" FASTROUTE_TCL=$(COMMON_FLOW)/fastroute.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    $(OPENROAD) -log $(ECO1_HELD)/gain_port_route.log flow/agc_top/gain_port_route.tcl; status=$$?; \
 	if grep -q "bbox" $(ECO1_HELD)/eco1_route_drc.rpt 2>/dev/null; then \
@@ -115,3 +116,8 @@ eco1-held-route: $(TOP_ECO)/6_final.odb
 	        $(ECO1_HELD)/held_route_markers.png eco1_ $(TOP_LEFS); \
 	fi; exit $$status
 	ECO_RESULTS=$(ECO1_HELD) $(OPENROAD) -log $(ECO1_HELD)/gain_port_splice.log flow/agc_top/gain_port_splice.tcl
+
+# The held route with branches: a net that only gains loads keeps its old wire
+# and gets a branch from its old pin nearest to the new ones.
+eco1-branch-route:
+	$(MAKE) --no-print-directory eco1-held-route ECO1_HELD=$(ECO1)/branch_route ECO1_HELD_ENV=ECO_BRANCHES=1

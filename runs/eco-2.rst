@@ -70,14 +70,49 @@ route's, with 0 antenna violations. Every other net's wire data was equal, opcod
 the start database's. With one point of the wire file moved by 0.21 um the splice stopped with
 ``the copy of net2096 differs from the route's wire``.
 
+Branches from an old pin
+------------------------
+
+Seven of the eight markers involve a net that only gains a load. Two more runs kept the old wires
+of those 18 nets and routed only their new pins (``make eco1-branch-route``, ``ECO_BRANCHES`` set,
+8 threads): in the route session each such net keeps its new pins and the old pin nearest to them,
+its old wire is held as fixed shapes, and the splice would append the branch to the old wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Old wire of a net that gains a load
+     - Result
+   * - 3
+     - held as special wires of the net itself
+     - The global router skipped the 18 nets (``Routed nets: 50``), so they got no wire and the
+       route script stopped. The other 50 nets ended at 1 marker after 45 iterations, Metal2
+       spacing between ``eco1_strobe_gate_d`` and ``u_rssi.gen_chain[1].scaled_q[19]`` at
+       (635.62, 693.74), the one marker of runs 1 and 2 that no gain-only net takes part in.
+       This form of the script was replaced by run 4's and is not kept.
+   * - 4
+     - held as special wires of a net of its own (``eco1_hold_NAME``), the form the target now
+       runs
+     - All 68 nets were routed, and the router's count went 98, 56, 48, 35 and then stayed
+       between 21 and 30 through 56 iterations. The run was stopped as not converging, so no
+       marker report was written.
+
+With the old wire on another net, the branch starts at a pin that the held shapes of that other
+net already reach, and the router counts each such meeting as a violation; a branch would need to
+start on the old wire itself, as a pin of its own net. That was not tried, and the splice's code
+that appends a branch to an old wire has not run.
+
 What it tells
 -------------
 
 With every other net held, the touched nets have no clean route: the 68-net plan needs the router
 either to move neighbours (run eco-1: 9) or to keep the old wires of the nets that only gain a
-load, which a route from fresh guides does not do. The release flow stays at run eco-1's method,
-and the goal stays in ``signoff/pending`` at 79. A next try would give the gain-only nets their old
-wires or guides in the route session and route only the new branches.
+load, which a route from fresh guides does not do and which runs 3 and 4 did not reach. Even then
+one marker is left (run 3), inside the outline of the ``rf_strobe`` register (placed at 633.12,
+691.74), on its new D net. The release flow stays at run eco-1's method, and the goal stays in
+``signoff/pending`` at 79. A next try would start each branch on the old wire itself and give the
+strobe gate a site from which its output reaches the register's D pin clear of held wires.
 
 ``gain_port_lines.txt`` holds the scripts' own lines of run 2 and ``detailed_route_lines.txt`` the
 router's violation counts. Not done here: no database came out, so no signoff check ran on this

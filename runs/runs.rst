@@ -155,7 +155,8 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
    * - eco-2
      - ``agc_top`` release 1.2: the ECO's touched nets routed in a session of their own with every
        other net held (``make eco1-held-route``)
-     - 8 Metal2 spacing markers left after 45 router iterations, the same at 4 and 8 threads; no
+     - 8 Metal2 spacing markers left after 45 router iterations, the same at 4 and 8 threads; with
+       branches from old pins (``make eco1-branch-route``) 21 to 30 violations, stopped; no
        database, so no sign-off
      - 
      - 

@@ -28,9 +28,17 @@ foreach name [read $channel] {
 close $channel
 
 # Hold a net: its wire becomes special wires of the same shapes
-proc hold_net {net} {
+# The wire of a net that is to be routed still (a branch, below) goes to a
+# special net of its own, since the global router skips a net with special
+# wires.
+proc hold_net {net {special 1}} {
     set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
+    set holder $net
+    if {!$special} {
+        set holder [odb::dbNet_create $::block "eco1_hold_[$net getName]"]
+        $holder setSpecial
+    }
+    set swire [odb::dbSWire_create $holder ROUTED]
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -52,7 +60,65 @@ proc hold_net {net} {
         }
     }
     odb::dbWire_destroy $wire
-    $net setSpecial
+    if {$special} {
+        $net setSpecial
+    }
+}
+
+# Route only the new branches of the nets that gain a load, when asked
+# With ECO_BRANCHES set, a touched net that kept its wire (it only gains
+# loads) keeps that wire as fixed shapes, and only its new pins and
+# the old pin nearest to them stay on it in this session, so that the router
+# adds a branch from that pin and leaves the old wire as it is. The splice
+# appends the branch to the old wire.
+set branches [dict create]
+if {[info exists ::env(ECO_BRANCHES)]} {
+    dict for {name net} $touched {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set new_pins {}
+        set old_pins {}
+        foreach iterm [$net getITerms] {
+            if {[string match "eco1_*" [[$iterm getInst] getName]]} {
+                lappend new_pins $iterm
+            } else {
+                lappend old_pins $iterm
+            }
+        }
+        if {![llength $new_pins]} {
+            error "gain_port_route.tcl: $name kept its wire but has no new pin"
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $new_pins {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set cx [expr {$sum_x / [llength $new_pins]}]
+        set cy [expr {$sum_y / [llength $new_pins]}]
+        set best {}
+        foreach iterm $old_pins {
+            lassign [[$iterm getInst] getLocation] x y
+            set cost [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $iterm]
+            }
+        }
+        if {![llength $best]} {
+            error "gain_port_route.tcl: $name has no old pin to branch from"
+        }
+        set anchor [lindex $best 1]
+        hold_net $net 0
+        foreach iterm $old_pins {
+            if {$iterm ne $anchor} {
+                $iterm disconnect
+            }
+        }
+        dict set branches $name [list [[$anchor getInst] getName] [[$anchor getMTerm] getName]]
+    }
+    puts "gain_port_route.tcl: [dict size $branches] nets get a branch from an old pin: $branches"
 }
 
 set held 0
@@ -168,7 +234,7 @@ dict for {name net} $touched {
             error "gain_port_route.tcl: opcode $op in the wire of $name is not copied"
         }
     }
-    puts $out [list eco_net $name $ops [shapes_of $wire]]
+    puts $out [list eco_net $name $ops [shapes_of $wire] [dict exists $branches $name]]
 }
 dict for {name via} $vias {
     set boxes {}

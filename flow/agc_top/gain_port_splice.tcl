@@ -11,8 +11,8 @@ set tech [[ord::get_db] getTech]
 
 set nets {}
 set new_vias [dict create]
-proc eco_net {name ops shapes} {
-    lappend ::nets [list $name $ops $shapes]
+proc eco_net {name ops shapes {branch 0}} {
+    lappend ::nets [list $name $ops $shapes $branch]
 }
 proc eco_via {name boxes} {
     dict set ::new_vias $name $boxes
@@ -70,12 +70,21 @@ proc shapes_of {wire} {
 # Encode each net's wire and compare its shapes with the route's
 set encoder [odb::dbWireEncoder]
 foreach entry $nets {
-    lassign $entry name ops shapes
+    lassign $entry name ops shapes branch
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "gain_port_splice.tcl: no net $name in the placed database"
     }
-    if {[$net getWire] ne "NULL"} {
+    # A branch is encoded on a scratch net and appended to the old wire.
+    set old_shapes {}
+    if {$branch} {
+        if {[$net getWire] eq "NULL"} {
+            error "gain_port_splice.tcl: $name has no old wire for its branch"
+        }
+        set old_shapes [shapes_of [$net getWire]]
+        set target $net
+        set net [odb::dbNet_create $block eco1_branch_scratch]
+    } elseif {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     set wire [odb::dbWire_create $net]
@@ -142,6 +151,14 @@ foreach entry $nets {
     $encoder end
     if {[shapes_of $wire] ne $shapes} {
         error "gain_port_splice.tcl: the copy of $name differs from the route's wire"
+    }
+    if {$branch} {
+        [$target getWire] append $wire
+        odb::dbWire_destroy $wire
+        odb::dbNet_destroy $net
+        if {[shapes_of [$target getWire]] ne [lsort [concat $old_shapes $shapes]]} {
+            error "gain_port_splice.tcl: the old wire of $name with its branch differs from the two"
+        }
     }
 }
 puts "gain_port_splice.tcl: [llength $nets] wires joined, each equal in shapes to the route's"

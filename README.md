@@ -149,7 +149,7 @@ Other targets:
 | `make eco1-src`, `make eco1-synth` | the patched copy of release 1.2 under `build/eco1/src`, and its synthesis through the frozen top script (`files.synth` of `agc_top_eco1`) |
 | `make eco1`, `make eco1-views`, `make eco1-records` | the gain-port ECO on release 1.1's final top, the release 1.2 hand-off views under `build/handoff_1.2/`, and the ECO's picture and gain-port path figures |
 | `make check-coordinator`, `make eco1-delay-sweep`, `make eco1-step-latency`, `make eco1-flat-timing` | the coordinator test, the delay sweep, the step-latency measurement and flat timing of release 1.2 |
-| `make eco1-held-route` | the held-route try of run eco-2: the ECO's touched nets routed alone with every other net held; it stops on the router's markers (not part of the release flow) |
+| `make eco1-held-route`, `make eco1-branch-route` | the held-route tries of run eco-2: the ECO's touched nets routed alone with every other net held, the second with branches from old pins for the nets that only gain a load; each stops on the router's markers (not part of the release flow) |
 | `make check-mutant-equivalence` | the proof that the top's limit-compare mutant (bit 3 stuck at 1) is equivalent |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 40 s) |
 | `tests/step_latency.sh` | the crossing-to-gain-port latency of each chain in both modes (about 30 s) |
@@ -213,8 +213,10 @@ Or clone commit 7ab398d beside the locked limits and run the same command there 
   each, for a cause not found. Holding every other net as special wires in the ECO's session gave
   no database (run eco-1), and in a session of its own from DEF it left 8 Metal2 spacing markers
   (run eco-2, `make eco1-held-route`): the nets that only gain a load are routed again from fresh
-  guides and meet the held neighbours at their old pins. A next try would give those nets their old
-  wires or guides in the held route.
+  guides and meet the held neighbours at their old pins. Keeping those nets' old wires and routing
+  only a branch from an old pin did not converge (21 to 30 violations through 56 iterations,
+  `make eco1-branch-route`, run eco-2), and one marker at the `rf_strobe` register's new D net
+  stood in every held route.
 - The random run of the bench fails with seeds 3, 10 and 11, which are not in the run list, at a
   delay change: for example "chain 1 changed delay from cycle 21015 (drop 21020), chain 0 from
   21015 (drop 21021)". Release 1.1's RTL with the locked bench fails the same three seeds the same
