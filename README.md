@@ -23,6 +23,7 @@ SIGNOFF PASS for `agc_chain` and for `agc_top` with `signoff run --release`, and
 plan's 68, which stands in `signoff/pending` and which `--release` does not accept. Every own
 check passed on both tops, and the hand-off views of release 1.2 were built (`runs/release-3.rst`).
 The route tries of runs eco-1 and eco-2 did not meet that goal.
+
 **Release 1.1 is signed off at both levels** (run release-2, commit 7ab398d): SIGNOFF PASS for
 `agc_chain` and `agc_top` with `signoff run --release`, a die of 7,044,038 um2 against the
 release's goal of 7,100,000, and every own check passed. Run release-3 rebuilt release 1.1's
