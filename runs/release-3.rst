@@ -143,5 +143,5 @@ Not done
   and eco-2).
 * The kit's latch-up rules at the top, and metal density at all levels, as listed in the README.
 * The 11 gates of the stricter antenna reading are not repaired.
-* CI is not part of ``make signoff``. ``.ci/run`` in a fresh clone of commit a2903a2 with an empty
-  HOME (apt included) passed 28 of 28 steps in 16 min.
+* CI is not part of ``make signoff``. ``.ci/run`` in a fresh clone with an empty HOME (apt
+  included) passed 28 of 28 steps in 16 min at commit a2903a2 and again at 07520e0.
