@@ -37,7 +37,7 @@ Results
      - 45 iterations, 33 min 36 s (violations 138, 95, 103, 80 ... 28 ... 16 ... 8, 7, 8)
      - 8
    * - 2
-     - the commit of this record, ``make eco1-held-route`` (the same route script behind the release
+     - a2903a2, ``make eco1-held-route`` (the same route script behind the release
        flow's placement script); the picture was drawn by hand with the command that the target
        now runs after the route
      - 8
@@ -59,9 +59,9 @@ The markers (``eco1_route_drc.rpt`` of run 2, equal to run 1's), all Metal2 spac
 are ``rf_atten`` Q nets: nets that only gain a load. The route session gives them new guides from
 scratch, and the router then routes the whole net again, up to its old loads, where the held
 neighbours leave no legal way in: the four markers of ``net903`` lie 240 to 255 um west of the
-nearest added cell, where that net runs to its old loads. The other markers pair a touched net with a held neighbour at a
-register pin in the change. In the ECO's own session the router moves such a neighbour (the 9 of
-run eco-1).
+nearest added cell, where that net runs to its old loads. The other four lie among the added
+cells, between a touched net and a held neighbour or within one touched net. In the ECO's own
+session the router moves such a neighbour (the 9 of run eco-1).
 
 The splice was seen to work on a scratch copy of the partition's final database: 30 signal nets
 within 40 um of one point had their wires taken up, the route session routed them with 26,560
@@ -98,10 +98,10 @@ its old wire is held as fixed shapes, and the splice would append the branch to 
        between 21 and 30 through 56 iterations. The run was stopped as not converging, so no
        marker report was written.
 
-With the old wire on another net, the branch starts at a pin that the held shapes of that other
-net already reach, and the router counts each such meeting as a violation; a branch would need to
-start on the old wire itself, as a pin of its own net. That was not tried, and the splice's code
-that appends a branch to an old wire has not run.
+A likely cause, not confirmed since no marker report was written, is that each branch starts at a
+pin that the held shapes of the holder net already reach, so the two nets meet there. A branch
+would then need to start on the old wire itself, as a pin of its own net. That was not tried, and
+the splice's code that appends a branch to an old wire has not run.
 
 What it tells
 -------------
