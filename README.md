@@ -217,7 +217,7 @@ Or clone commit 7ab398d beside the locked limits and run the same command there 
   guides and meet the held neighbours at their old pins. Keeping those nets' old wires and routing
   only a branch from an old pin did not converge (21 to 30 violations through 56 iterations,
   `make eco1-branch-route`, run eco-2), and one marker at the `rf_strobe` register's new D net
-  stood in every held route.
+  stood in every held route that wrote a marker report.
 - The random run of the bench fails with seeds 3, 10 and 11, which are not in the run list, at a
   delay change: for example "chain 1 changed delay from cycle 21015 (drop 21020), chain 0 from
   21015 (drop 21021)". Release 1.1's RTL with the locked bench fails the same three seeds the same
