@@ -27,7 +27,13 @@ eco1-synth: eco1-src macros
 	@grep -E "Chip area|cells$$" $(ECO1_SYNTH_WORK)/reports/ihp-sg13g2/agc_top/base/synth_stat.txt | tail -3
 
 # Gate the registers on release 1.1's final database
-ECO1_STAGE := flow/agc_top/gain_port_eco.tcl $(TOP_FLOW)/eco_design.tcl
+# gain_port_eco.tcl adds and places the cells and writes the placed database
+# with the list of touched nets, gain_port_route.tcl routes those nets alone in
+# a session of their own with every other net held as it is (a net that only
+# gains loads keeps its old wire and gets a branch), and gain_port_splice.tcl
+# joins the new wires to the placed database (run eco-3).
+ECO1_STAGE := flow/agc_top/gain_port_eco.tcl $(TOP_FLOW)/eco_design.tcl flow/agc_top/gain_port_route.tcl \
+    flow/agc_top/gain_port_splice.tcl $(COMMON_FLOW)/fastroute.tcl
 $(ECO1_STAMPS)/eco.sha: FORCE
 	@scripts/update_stamp.sh $@ $(ECO1_STAGE)
 
@@ -36,11 +42,15 @@ eco1: $(ECO1_RESULTS)/6_final.odb
 $(ECO1_RESULTS)/6_final.odb: $(TOP_ECO)/6_final.odb $(ECO1_STAMPS)/eco.sha
 	rm -rf $(ECO1_RESULTS)
 	mkdir -p $(ECO1_RESULTS)
-	ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_START_DB=$(TOP_ECO)/6_final.odb ECO_RESULTS=$(ECO1_RESULTS) \
-	    $(OPENROAD) -log $(ECO1)/gain_port_eco.log flow/agc_top/gain_port_eco.tcl
+	ECO_HELD_ROUTE=1 ECO_KEEP_ACCESS=1 ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_START_DB=$(TOP_ECO)/6_final.odb \
+	    ECO_RESULTS=$(ECO1_RESULTS) $(OPENROAD) -log $(ECO1)/gain_port_eco.log flow/agc_top/gain_port_eco.tcl
+	ECO_BRANCHES=1 ECO_RESULTS=$(ECO1_RESULTS) ECO_LEFS="$(TOP_LEFS)" FASTROUTE_TCL=$(COMMON_FLOW)/fastroute.tcl \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    $(OPENROAD) -log $(ECO1)/gain_port_route.log flow/agc_top/gain_port_route.tcl
+	ECO_RESULTS=$(ECO1_RESULTS) $(OPENROAD) -log $(ECO1)/gain_port_splice.log flow/agc_top/gain_port_splice.tcl
 	cp $(TOP_ECO)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(ORFS_TOP_LAYOUT) FLOW_VARIANT=eco1 do-6_report do-gds
-	@grep -h "^gain_port_eco" $(ECO1)/gain_port_eco.log
+	@grep -h "^gain_port_" $(ECO1)/gain_port_eco.log $(ECO1)/gain_port_route.log $(ECO1)/gain_port_splice.log
 
 # Coordinator test on the patched copy
 # A busy linked chain can't be reached at the top's ports, so this test drives
@@ -95,11 +105,10 @@ eco1-records: eco1
 	    done; \
 	done 2>&1 | grep "^gain_port_paths" | tee $(ECO1_RECORDS)/gain_port_paths.txt
 
-# Held route of the touched nets (a try, not the release flow)
-# The placed ECO database goes out as DEF, every other net is held as special
-# wires, and only the touched nets are routed. On release 1.1's top the router
-# left 8 Metal2 spacing markers, so gain_port_route.tcl stops there; with none
-# left, gain_port_splice.tcl would join the wires to the placed database.
+# Held route of every touched net from scratch (run eco-2's try)
+# The release flow's route with every touched net routed whole, and no kept
+# pin access: on release 1.1's top the router left 8 Metal2 spacing markers,
+# so gain_port_route.tcl stops there.
 ECO1_HELD ?= $(ECO1)/held_route
 ECO1_HELD_ENV ?=
 .PHONY: eco1-held-route eco1-branch-route
@@ -117,7 +126,7 @@ eco1-held-route: $(TOP_ECO)/6_final.odb
 	fi; exit $$status
 	ECO_RESULTS=$(ECO1_HELD) $(OPENROAD) -log $(ECO1_HELD)/gain_port_splice.log flow/agc_top/gain_port_splice.tcl
 
-# The held route with branches: a net that only gains loads keeps its old wire
-# and gets a branch from its old pin nearest to the new ones.
+# The held route with branches and without the kept pin access (run eco-3's
+# first try): one marker at the rf_strobe register's D pin.
 eco1-branch-route:
 	$(MAKE) --no-print-directory eco1-held-route ECO1_HELD=$(ECO1)/branch_route ECO1_HELD_ENV=ECO_BRANCHES=1

@@ -194,6 +194,7 @@ connect $strobe_buffer A $strobe_net
 connect $strobe_buffer X $select_net
 
 # Gate rf_strobe
+set strobe_old_d [pin_net $strobe_reg D]
 set gate [add_cell sg13g2_nor2b_1 eco1_strobe_gate $x $y]
 connect $gate A $select_net
 gate_d $strobe_reg $gate B_N
@@ -406,6 +407,76 @@ foreach inst $added {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# Keep the rf_strobe register's D pin access, when asked
+# In the held route, the router's own access to that D pin, beside the SCD
+# pin's wire, broke Metal2 spacing (run eco-3). With ECO_KEEP_ACCESS set, the
+# new D net starts with the old D net's Via1 on the pin and the Metal2 segment
+# on it, which were clean in release 1.1, and the route adds the branch from
+# the gate to that segment.
+proc keep_access {register old new} {
+    set pin_box [[$register findITerm D] getBBox]
+    set via_point {}
+    set segment {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set shapes {}
+    $paths begin [$old getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal1"} {
+                    lassign [$shape getViaXY] x y
+                    if {$x >= [$pin_box xMin] && $x <= [$pin_box xMax] && $y >= [$pin_box yMin] && $y <= [$pin_box yMax]} {
+                        lappend via_point [list $via $x $y]
+                    }
+                }
+            } elseif {[[$shape getTechLayer] getName] eq "Metal2"} {
+                lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    if {[llength $via_point] != 1} {
+        error "gain_port_eco.tcl: [llength $via_point] Via1 on the D pin of [$register getName], expected 1"
+    }
+    lassign [lindex $via_point 0] via x y
+    foreach box $shapes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            lappend segment $box
+        }
+    }
+    if {[llength $segment] != 1} {
+        error "gain_port_eco.tcl: [llength $segment] Metal2 segments on the D pin's Via1 of [$register getName], expected 1"
+    }
+    lassign [lindex $segment 0] x0 y0 x1 y1
+    set half [expr {min($x1 - $x0, $y1 - $y0) / 2}]
+    if {$x1 - $x0 > $y1 - $y0} {
+        set end_x [expr {abs($x0 + $half - $x) > abs($x1 - $half - $x) ? $x0 + $half : $x1 - $half}]
+        set end_y $y
+    } else {
+        set end_x $x
+        set end_y [expr {abs($y0 + $half - $y) > abs($y1 - $half - $y) ? $y0 + $half : $y1 - $half}]
+    }
+    set tech [$::db getTech]
+    set wire [odb::dbWire_create $new]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [$tech findLayer Metal1] ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia $via
+    $encoder addPoint $end_x $end_y
+    $encoder end
+    puts [format "gain_port_eco.tcl: %s keeps the D pin access of %s: %s at %.3f %.3f, Metal2 to %.3f %.3f" \
+        [$new getName] [$old getName] [$via getName] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] \
+        [expr {$end_x / double($::dbu)}] [expr {$end_y / double($::dbu)}]]
+}
+if {[info exists ::env(ECO_KEEP_ACCESS)]} {
+    keep_access $strobe_reg $strobe_old_d [pin_net $strobe_reg D]
+}
+
 # Take up the wires of the nets that lost a pin
 # A net that only gains a load keeps its wire, and the router adds the branch.
 dict for {name net} $cut {
@@ -418,9 +489,11 @@ puts "gain_port_eco.tcl: [llength $added] cells added, [dict size $touched] nets
     [dict size $cut] of the existing ones from scratch"
 
 # Write the placed database for the held route, when asked
-# make eco1-held-route routes the touched nets in a session of their own with
-# every other net held (gain_port_route.tcl), a try that the release flow does
-# not use (see the specification, "Release 1.2 gain-port ECO").
+# make eco1 (the release flow, run eco-3) routes the touched nets in a session
+# of their own with every other net held (gain_port_route.tcl) and joins their
+# wires to this database (gain_port_splice.tcl). Without ECO_HELD_ROUTE, the
+# script goes on with run eco-1's route in this session, which moved 11 other
+# nets; the release flow no longer takes that path.
 if {[info exists ::env(ECO_HELD_ROUTE)]} {
     filler_placement $fill_cells
     global_connect

@@ -28,17 +28,8 @@ foreach name [read $channel] {
 close $channel
 
 # Hold a net: its wire becomes special wires of the same shapes
-# The wire of a net that is to be routed still (a branch, below) goes to a
-# special net of its own, since the global router skips a net with special
-# wires.
-proc hold_net {net {special 1}} {
-    set wire [$net getWire]
-    set holder $net
-    if {!$special} {
-        set holder [odb::dbNet_create $::block "eco1_hold_[$net getName]"]
-        $holder setSpecial
-    }
-    set swire [odb::dbSWire_create $holder ROUTED]
+proc wire_shapes {wire} {
+    set shapes {}
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -51,31 +42,60 @@ proc hold_net {net {special 1}} {
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                lassign [$shape getViaXY] x y
-                odb::dbSBox_create $swire $via $x $y NONE
+                lappend shapes [list via $via {*}[$shape getViaXY]]
             } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
+                lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
     }
-    odb::dbWire_destroy $wire
-    if {$special} {
-        $net setSpecial
+    return $shapes
+}
+
+proc make_swire {net shapes} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            lassign $shape kind layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+        }
     }
+}
+
+proc hold_net {net} {
+    set wire [$net getWire]
+    make_swire $net [wire_shapes $wire]
+    odb::dbWire_destroy $wire
+    $net setSpecial
 }
 
 # Route only the new branches of the nets that gain a load, when asked
 # With ECO_BRANCHES set, a touched net that kept its wire (it only gains
-# loads) keeps that wire as fixed shapes, and only its new pins and
-# the old pin nearest to them stay on it in this session, so that the router
-# adds a branch from that pin and leaves the old wire as it is. The splice
-# appends the branch to the old wire.
+# loads) keeps that wire in this session as fixed special wires of the net
+# itself, its old pins leave it, and it gets a pin of its own, eco1_anchor_NAME,
+# on the old wire segment nearest to its new pins. The router then routes
+# only the branch from the new pins to that pin, and the splice appends the
+# branch to the old wire, which the anchor lies on. The global router skips a
+# net with a wire or special wires, so the old wire is taken up before it runs
+# and comes back as special wires of the net before the detailed route.
 set branches [dict create]
+set branch_shapes [dict create]
+set anchor_reach [expr {10 * [$block getDbUnitsPerMicron]}]
+proc distance_to_box {x y box} {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    return [expr {$dx + $dy}]
+}
 if {[info exists ::env(ECO_BRANCHES)]} {
     dict for {name net} $touched {
         if {[$net getWire] eq "NULL"} {
             continue
+        }
+        if {[llength [$net getBTerms]]} {
+            error "gain_port_route.tcl: $name kept its wire and has a port, which the branch form does not handle"
         }
         set new_pins {}
         set old_pins {}
@@ -92,33 +112,65 @@ if {[info exists ::env(ECO_BRANCHES)]} {
         set sum_x 0
         set sum_y 0
         foreach iterm $new_pins {
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
         set cx [expr {$sum_x / [llength $new_pins]}]
         set cy [expr {$sum_y / [llength $new_pins]}]
+        # The nearest straight segment of the old wire on Metal2 to Metal5
         set best {}
-        foreach iterm $old_pins {
-            lassign [[$iterm getInst] getLocation] x y
-            set cost [expr {abs($x - $cx) + abs($y - $cy)}]
-            if {![llength $best] || $cost < [lindex $best 0]} {
-                set best [list $cost $iterm]
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set layer [$shape getTechLayer]
+                if {[lsearch {Metal2 Metal3 Metal4 Metal5} [$layer getName]] < 0} {
+                    continue
+                }
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                set cost [distance_to_box $cx $cy $box]
+                if {![llength $best] || $cost < [lindex $best 0]} {
+                    set best [list $cost $layer $box]
+                }
             }
         }
         if {![llength $best]} {
-            error "gain_port_route.tcl: $name has no old pin to branch from"
+            error "gain_port_route.tcl: $name has no wire segment on Metal2 to Metal5 for an anchor"
         }
-        set anchor [lindex $best 1]
-        hold_net $net 0
+        lassign $best cost layer box
+        lassign $box x0 y0 x1 y1
+        # The anchor is the part of the segment within 10 um of its point
+        # nearest to the new pins.
+        set px [expr {min(max($cx, $x0), $x1)}]
+        set py [expr {min(max($cy, $y0), $y1)}]
+        if {$x1 - $x0 > $y1 - $y0} {
+            set x0 [expr {max($x0, $px - $anchor_reach)}]
+            set x1 [expr {min($x1, $px + $anchor_reach)}]
+        } else {
+            set y0 [expr {max($y0, $py - $anchor_reach)}]
+            set y1 [expr {min($y1, $py + $anchor_reach)}]
+        }
+        dict set branch_shapes $name [wire_shapes [$net getWire]]
+        odb::dbWire_destroy [$net getWire]
         foreach iterm $old_pins {
-            if {$iterm ne $anchor} {
-                $iterm disconnect
-            }
+            $iterm disconnect
         }
-        dict set branches $name [list [[$anchor getInst] getName] [[$anchor getMTerm] getName]]
+        set bterm [odb::dbBTerm_create $net "eco1_anchor_$name"]
+        $bterm setIoType INPUT
+        $bterm setSigType SIGNAL
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus FIRM
+        dict set branches $name [list [$layer getName] $x0 $y0 $x1 $y1]
     }
-    puts "gain_port_route.tcl: [dict size $branches] nets get a branch from an old pin: $branches"
+    puts "gain_port_route.tcl: [dict size $branches] nets get a branch to an anchor on their old wire: $branches"
 }
 
 set held 0
@@ -134,6 +186,9 @@ puts "gain_port_route.tcl: $held nets held as special wires, [dict size $touched
 # Route with the flow's global-route settings
 source $::env(FASTROUTE_TCL)
 global_route -verbose
+dict for {name shapes} $branch_shapes {
+    make_swire [dict get $touched $name] $shapes
+}
 set drc_report $eco_results/eco1_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 

@@ -141,6 +141,11 @@ foreach entry $nets {
                 $encoder addITerm [$inst findITerm $pin]
             }
             bterm {
+                # A branch's anchor pin stood on the old wire only in the
+                # route session: the branch joins that wire there.
+                if {[string match "eco1_anchor_*" [lindex $args 0]]} {
+                    continue
+                }
                 $encoder addBTerm [$block findBTerm [lindex $args 0]]
             }
             default {
