@@ -31,7 +31,11 @@ eco1-synth: eco1-src macros
 # with the list of touched nets, gain_port_route.tcl routes those nets alone in
 # a session of their own with every other net held as it is (a net that only
 # gains loads keeps its old wire and gets a branch), and gain_port_splice.tcl
-# joins the new wires to the placed database (run eco-3).
+# joins the new wires to the placed database (run eco-3). The new D nets of
+# the rf_strobe and rf_atten[15] registers keep the old D nets' pin access
+# (patterns of register names), where the router's own access met a held
+# neighbour in run eco-3.
+ECO1_KEEP_ACCESS := rf_strobe rf_atten..15
 ECO1_STAGE := flow/agc_top/gain_port_eco.tcl $(TOP_FLOW)/eco_design.tcl flow/agc_top/gain_port_route.tcl \
     flow/agc_top/gain_port_splice.tcl $(COMMON_FLOW)/fastroute.tcl
 $(ECO1_STAMPS)/eco.sha: FORCE
@@ -42,7 +46,7 @@ eco1: $(ECO1_RESULTS)/6_final.odb
 $(ECO1_RESULTS)/6_final.odb: $(TOP_ECO)/6_final.odb $(ECO1_STAMPS)/eco.sha
 	rm -rf $(ECO1_RESULTS)
 	mkdir -p $(ECO1_RESULTS)
-	ECO_HELD_ROUTE=1 ECO_KEEP_ACCESS=1 ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_START_DB=$(TOP_ECO)/6_final.odb \
+	ECO_HELD_ROUTE=1 ECO_KEEP_ACCESS="$(ECO1_KEEP_ACCESS)" ECO_DESIGN_TCL=$(TOP_FLOW)/eco_design.tcl ECO_START_DB=$(TOP_ECO)/6_final.odb \
 	    ECO_RESULTS=$(ECO1_RESULTS) $(OPENROAD) -log $(ECO1)/gain_port_eco.log flow/agc_top/gain_port_eco.tcl
 	ECO_BRANCHES=1 ECO_RESULTS=$(ECO1_RESULTS) ECO_LEFS="$(TOP_LEFS)" FASTROUTE_TCL=$(COMMON_FLOW)/fastroute.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
@@ -106,9 +110,10 @@ eco1-records: eco1
 	done 2>&1 | grep "^gain_port_paths" | tee $(ECO1_RECORDS)/gain_port_paths.txt
 
 # Held route of every touched net from scratch (run eco-2's try)
-# The release flow's route with every touched net routed whole, and no kept
-# pin access: on release 1.1's top the router left 8 Metal2 spacing markers,
-# so gain_port_route.tcl stops there.
+# The release flow's scripts with every touched net routed whole and no kept
+# pin access. In run eco-2 the router left 8 Metal2 spacing markers here; the
+# route then stopped on them. Since run eco-3 the route goes on to the splice,
+# whose checker judges the joined database. Not part of the release flow.
 ECO1_HELD ?= $(ECO1)/held_route
 ECO1_HELD_ENV ?=
 .PHONY: eco1-held-route eco1-branch-route
@@ -126,7 +131,7 @@ eco1-held-route: $(TOP_ECO)/6_final.odb
 	fi; exit $$status
 	ECO_RESULTS=$(ECO1_HELD) $(OPENROAD) -log $(ECO1_HELD)/gain_port_splice.log flow/agc_top/gain_port_splice.tcl
 
-# The held route with branches and without the kept pin access (run eco-3's
-# first try): one marker at the rf_strobe register's D pin.
+# The held route with branches and without the kept pin access (not part of
+# the release flow)
 eco1-branch-route:
 	$(MAKE) --no-print-directory eco1-held-route ECO1_HELD=$(ECO1)/branch_route ECO1_HELD_ENV=ECO_BRANCHES=1

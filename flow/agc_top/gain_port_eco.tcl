@@ -144,6 +144,7 @@ remove_fillers
 source $platform/setRC.tcl
 global_route -start_incremental
 set added {}
+set gated {}
 set touched [dict create]
 set cut [dict create]
 
@@ -175,6 +176,7 @@ proc gate_d {register gate gate_pin} {
     set new [odb::dbNet_create $::block "[$gate getName]_d"]
     connect $gate [gate_output $gate] $new
     $iterm connect $new
+    lappend ::gated [list $register $old $new]
 }
 
 proc gate_output {gate} {
@@ -194,7 +196,6 @@ connect $strobe_buffer A $strobe_net
 connect $strobe_buffer X $select_net
 
 # Gate rf_strobe
-set strobe_old_d [pin_net $strobe_reg D]
 set gate [add_cell sg13g2_nor2b_1 eco1_strobe_gate $x $y]
 connect $gate A $select_net
 gate_d $strobe_reg $gate B_N
@@ -407,12 +408,14 @@ foreach inst $added {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Keep the rf_strobe register's D pin access, when asked
-# In the held route, the router's own access to that D pin, beside the SCD
-# pin's wire, broke Metal2 spacing (run eco-3). With ECO_KEEP_ACCESS set, the
-# new D net starts with the old D net's Via1 on the pin and the Metal2 segment
-# on it, which were clean in release 1.1, and the route adds the branch from
-# the gate to that segment.
+# Keep a gated register's D pin access, when asked
+# In the held route, the router's own access to the D pins of the rf_strobe
+# and rf_atten[15] registers met a held neighbour: the SCD pin's wire beside
+# the first, an rf_atten Q wire at the second (run eco-3). For each register
+# whose name matches a pattern of ECO_KEEP_ACCESS, the new D net starts with
+# the old D net's Via1 on the pin and the Metal2 segment on it, which were
+# clean in release 1.1, and the route adds the branch from the gate to that
+# segment.
 proc keep_access {register old new} {
     set pin_box [[$register findITerm D] getBBox]
     set via_point {}
@@ -474,7 +477,15 @@ proc keep_access {register old new} {
         [expr {$end_x / double($::dbu)}] [expr {$end_y / double($::dbu)}]]
 }
 if {[info exists ::env(ECO_KEEP_ACCESS)]} {
-    keep_access $strobe_reg $strobe_old_d [pin_net $strobe_reg D]
+    foreach entry $gated {
+        lassign $entry register old new
+        foreach pattern $::env(ECO_KEEP_ACCESS) {
+            if {[regexp $pattern [$register getName]]} {
+                keep_access $register $old $new
+                break
+            }
+        }
+    }
 }
 
 # Take up the wires of the nets that lost a pin

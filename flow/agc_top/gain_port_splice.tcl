@@ -42,6 +42,48 @@ proc find_layer {name} {
     return $layer
 }
 
+# The min-area patches of a wire (RECT steps), which the path iterator leaves
+# out: each is a box on the path's layer, relative to the last point.
+proc wire_patches {wire} {
+    set patches {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set x 0
+    set y 0
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+                  || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            set layer [$decoder getLayer]
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y
+        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+            if {$op == $odb::dbWireDecoder_VIA} {
+                set via [$decoder getVia]
+            } else {
+                set via [$decoder getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] eq [$layer getName]} {
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$via getBottomLayer]
+            }
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            # The binding can't return the deltas, so they come from the
+            # wire's own data: the rect step and its three operands.
+            set index [$decoder getJunctionId]
+            lassign [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}] dx0 dy0 dx1 dy1
+            lappend patches [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        }
+    }
+    return $patches
+}
+
 proc shapes_of {wire} {
     set shapes {}
     set paths [odb::dbWirePathItr]
@@ -63,6 +105,10 @@ proc shapes_of {wire} {
                     [$shape xMax] [$shape yMax]]
             }
         }
+    }
+    foreach patch [wire_patches $wire] {
+        lassign $patch layer x0 y0 x1 y1
+        lappend shapes [list [$layer getName] $x0 $y0 $x1 $y1]
     }
     return [lsort $shapes]
 }
@@ -167,6 +213,54 @@ foreach entry $nets {
     }
 }
 puts "gain_port_splice.tcl: [llength $nets] wires joined, each equal in shapes to the route's"
+
+# Check the joined wires with the detailed router's checker
+# The route session's markers cover only what that session sees. Here the
+# checker reads the joined database over the box of every touched net, with
+# 20 um around it, and any marker stops the stage. On run eco-3's first
+# database, whose route had not seen the old wires of the nets that gain a
+# load, it found 51 markers in the ECO's region.
+set box {}
+foreach entry $nets {
+    set net [$block findNet [lindex $entry 0]]
+    foreach shape [shapes_of [$net getWire]] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind name x0 y0
+            set x1 $x0
+            set y1 $y0
+        } else {
+            lassign $shape layer x0 y0 x1 y1
+        }
+        if {![llength $box]} {
+            set box [list $x0 $y0 $x1 $y1]
+        } else {
+            lassign $box bx0 by0 bx1 by1
+            set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+        }
+    }
+}
+set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+lassign $box bx0 by0 bx1 by1
+set box [list [expr {$bx0 - $margin}] [expr {$by0 - $margin}] [expr {$bx1 + $margin}] [expr {$by1 + $margin}]]
+set check_report $eco_results/eco1_splice_drc.rpt
+drt::check_drc -box $box -output_file $check_report
+if {![file exists $check_report]} {
+    error "gain_port_splice.tcl: the checker wrote no report"
+}
+set markers 0
+set channel [open $check_report]
+foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $channel
+set dbu [$block getDbUnitsPerMicron]
+puts [format "gain_port_splice.tcl: %d markers from the router's checker in %.1f %.1f %.1f %.1f um" $markers \
+    {*}[lmap value $box {expr {$value / double($dbu)}}]]
+if {$markers} {
+    error "gain_port_splice.tcl: $markers markers on the joined wires ($check_report)"
+}
 
 # Check antennas and write the variant
 set antennas [check_antennas]
