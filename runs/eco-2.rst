@@ -117,3 +117,12 @@ strobe gate a site from which its output reaches the register's D pin clear of h
 ``gain_port_lines.txt`` holds the scripts' own lines of run 2 and ``detailed_route_lines.txt`` the
 router's violation counts. Not done here: no database came out, so no signoff check ran on this
 try.
+
+Later finding
+-------------
+
+Run eco-3 found that this run's held nets lacked their min-area patches: ``hold_net`` took the
+shapes of ``odb::dbWirePathItr``, which leaves out a wire's ``RECT`` steps, and 31,253 patches on
+13,230 nets of release 1.1's top were not in the route session. Some of the markers above may
+come from that, and some routes that the router found may cross a patch. The tries of this run
+were not repeated with the patches held; the release flow now holds them (``runs/eco-3.rst``).

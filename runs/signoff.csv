@@ -39,11 +39,11 @@ agc_top_eco1,core_area_um2,6.82904e+06
 agc_top_eco1,die_area_um2,7.04404e+06
 agc_top_eco1,excepted_endpoints,5108
 agc_top_eco1,exceptions,13
-agc_top_eco1,hold_slack_ns,0.023487
+agc_top_eco1,hold_slack_ns,0.023425
 agc_top_eco1,max_delays_ns,8
 agc_top_eco1,period_ns,8.68
-agc_top_eco1,power_mw,155.094
-agc_top_eco1,setup_slack_ns,0.362389
+agc_top_eco1,power_mw,155.096
+agc_top_eco1,setup_slack_ns,0.275155
 agc_top_eco1,synth_cells,16830
 agc_top_eco1,timed_endpoints,13174
-agc_top_eco1,wire_length_um,1.18607e+06
+agc_top_eco1,wire_length_um,1.18604e+06
