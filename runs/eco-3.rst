@@ -70,9 +70,9 @@ Tries
        of release 1.1. The splice's checker found **0 markers** on the joined database, 68 wires
        joined, 0 antenna violations.
 
-The one marker of try 5 stands beside ``net7302``'s Via1 on the ``rf_atten[15]`` register's
-neighbour; the shapes there are those of release 1.1's D net, which its own route and sign-off
-passed as regular wires. In the session ``net7302`` is a special wire, and the router's spacing
+The one marker of try 5 lies between the new D net of ``rf_atten[15]`` and the Via1 of
+``net7302`` beside it, where the new net runs on the shapes of release 1.1's D net, which release
+1.1's route and sign-off passed as regular wires. In the session ``net7302`` is a special wire, and the router's spacing
 between a via's enclosure and a wire differs for special wires. The checker on the joined
 database, where both are regular wires again, finds nothing there.
 
@@ -89,7 +89,60 @@ The release flow's ``make eco1`` in the development build (commit ef47c9a) gave 
 try 5, byte for byte (``eco1_wires.tcl``). Its own lines are in ``gain_port_lines.txt``; the
 router's violation counts per iteration in ``detailed_route_lines.txt``.
 
-SIGNOFF_PLACEHOLDER
+``signoff run signoff/agc_top_eco1.toml --record -j 6`` on that database (development build,
+commit ef47c9a, without ``--release``; ``eco1_signoff.txt`` holds every line) ended in
+``SIGNOFF PASS agc_top_eco1: 31 passed; not applicable: rebuilt, faults, record``. Its figures went
+to ``runs/signoff.csv`` (commit 77b11e8). Beside run release-3, whose ECO database came from run
+eco-1's route in the ECO's own session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-3 (eco-1's route)
+     - eco-3
+   * - ECO plan goals
+     - cells added 27, **nets rerouted 79**, cells moved 0
+     - cells added 27, nets rerouted 68 (at most 68), cells moved 0
+   * - ``frozen``
+     - 6 of 6, 0 changes
+     - 6 of 6, 0 changes
+   * - setup, slow corner
+     - +0.362 ns, ``rf_atten[2]`` to ``rf_strobe``
+     - +0.275 ns, the same path
+   * - hold, fast corner
+     - +0.023 ns
+     - +0.023 ns (+0.023425), ``u_chain0/west_status_out[84]`` to ``power_q[1]`` of chain 3
+   * - ``rf_*`` output budget
+     - +1.206 ns setup, slow
+     - +1.195 ns setup, slow (``rf_atten[0]``); +0.031 ns output hold, fast (``chz0_gain[7]``)
+   * - routing (signoff's checker)
+     - 0 violations, 0 shorts
+     - 0 violations, 0 shorts, 0 opens of 20,419 signal nets
+   * - DRC (main deck), LVS, antenna
+     - clean, clean, 0 nets
+     - clean (590 rules), clean (266,689 instances, 20,618 nets), 0 nets
+   * - IR drop
+     - 0.14% VDD, 0.16% VSS
+     - 0.143% VDD, 0.159% VSS
+   * - power
+     - 155.1 mW
+     - 155.1 mW
+   * - wire length
+     - 1,186,072 um
+     - 1,186,040 um (``runs/signoff.csv``)
+   * - mutants
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+
+The setup slack fell by 0.087 ns on the path into the ``rf_strobe`` register, whose new D net now
+runs from the gate to the old D net's access (item 4) instead of on the route that the router chose
+in run eco-1. ``agc_top_eco1_cells.png`` shows the 27 added cells (red) on the cell rows, drawn by
+``make eco1-records`` from this database; ``agc_top_eco1_final.png`` the whole top.
+
+``make eco1-flat-timing`` on that run's exported netlists and parasitics with the partition's
+(``flat_timing.txt``, both modes): setup +0.029 ns (inside a partition, as in release 1.1), hold
++0.034 ns fast and +0.070 ns slow, equal to run release-3.
 
 Not done here: the stricter antenna deck was not run on this database, and the held-route tries
 of run eco-2 were not repeated with the patches held.

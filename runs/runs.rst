@@ -177,3 +177,17 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - signoff drc (main deck) and lvs pass at all three
      - 7,044,038 die, 27 cells added
      - ``release-3.rst``
+   * - eco-3
+     - ``agc_top`` release 1.2: the touched nets routed with every other net held (patches too),
+       branches to windows of old wires, kept pin access at two registers, and the splice's check
+       on the joined database (``make eco1``, commit ef47c9a)
+     - ``signoff`` of ``agc_top_eco1`` in the development build (without ``--release``): SIGNOFF
+       PASS, 31 groups; goals 27 cells added, 68 nets rerouted, 0 moved
+     - +0.275 (signoff, top); flat +0.029
+     - 0
+     - +0.023 (signoff, top, fast); flat +0.034 fast, +0.070 slow
+     - 0
+     - signoff drc (main deck), lvs and routing pass; 0 markers from the router's checker on the
+       joined database
+     - 7,044,038 die, 27 cells added
+     - ``eco-3.rst``
