@@ -550,16 +550,17 @@ The ECO plan figures follow from the netlist change.
      - unchanged, against the release 1.1 goal of 7,100,000 um2
 
 The plan keeps the wires of every other net. The new cells go into the nearest sites that no cell
-takes and no other net's wire crosses on Metal1, Via1 or Metal2, so that the router can reach the
-new pins without moving a neighbour. The detailed router still starts again from the guides of every
-net, so the script keeps a copy of every other net's wire and gives a re-emitted neighbour its own
-wire back unless a new wire comes within 0.5 um of it. Run eco-1 found 9 neighbours moved to make
-room and 2 clock nets exported with a moved pin via, 79 nets against the plan's 68. Routing the
-touched nets in a session of their own with every other net held as special wires (``make
-eco1-held-route``, run eco-2) left 8 Metal2 spacing markers: the nets that only gain a load are
-routed again from fresh guides and meet the held neighbours at their old pins. Keeping their old
-wires and routing a branch from an old pin (``make eco1-branch-route``) did not converge, so the
-release flow keeps run eco-1's method.
+takes and no other net's wire crosses on Metal1, Via1 or Metal2. In the ECO's own session the
+detailed router starts again from the guides of every net and moves neighbours to make room: run
+eco-1 found 9 neighbours moved and 2 clock nets exported with a moved pin via, 79 nets against the
+plan's 68. The release flow therefore routes the touched nets in a session of their own (run
+eco-3): the placed database goes out as DEF, every other net is held as special wires of the same
+shapes with their min-area patches, a net that only gains a load keeps its old wire and gets only
+a branch to a window of that wire, and the new D nets of ``rf_strobe`` and ``rf_atten[15]`` keep
+the old D nets' pin access. ``gain_port_splice.tcl`` then joins the new wires to the placed
+database, checks each copy shape by shape and runs the router's checker on the joined database,
+which stops the stage on any marker. Run eco-3 met the plan: 68 nets rerouted, 0 markers on the
+joined database.
 
 Each D path gains one gate. The top's worst setup path in release 1.1 ends at ``rf_strobe``
 (+0.475 ns at the slow corner, from ``rf_atten[2]``), and a ``sg13g2_nor2b_1`` adds about 0.1 to

@@ -15,14 +15,16 @@ The picture is the final `agc_top` of release 1.1 (run release-2, drawn by
 between them, and the SRAMs in red, the event log in the west region and two delay banks and the
 history macro in each partition.
 
-**Status: release 1.2 is not signed off.** Release 1.2 keeps `rf_strobe` low for at least one
-cycle between gain-port words, as a functional ECO on release 1.1's routed top (see "Release 1.2"
-below). `make signoff RELEASE=1` from a clean checkout of commit eae3eb7 (run release-3) printed
-SIGNOFF PASS for `agc_chain` and for `agc_top` with `signoff run --release`, and SIGNOFF FAIL for
-`agc_top_eco1`: 31 groups passed and only the goal `nets_rerouted` failed, 79 against the ECO
-plan's 68, which stands in `signoff/pending` and which `--release` does not accept. Every own
-check passed on both tops, and the hand-off views of release 1.2 were built (`runs/release-3.rst`).
-The route tries of runs eco-1 and eco-2 did not meet that goal.
+**Status: release 1.2 is not signed off from a clean checkout yet.** Release 1.2 keeps
+`rf_strobe` low for at least one cycle between gain-port words, as a functional ECO on release
+1.1's routed top (see "Release 1.2" below). Run eco-3 changed the ECO's route (commit ef47c9a):
+the touched nets are routed in a session of their own with every other net held, and the ECO top
+`agc_top_eco1` then passed `signoff run` in the development build (SIGNOFF PASS, 31 groups, 68
+rerouted nets against the plan's 68; `runs/eco-3.rst`). Before that, `make signoff RELEASE=1`
+from a clean checkout of commit eae3eb7 (run release-3) signed off `agc_chain` and `agc_top` with
+`signoff run --release` and failed `agc_top_eco1` on that goal alone (79 nets), with every own
+check passing (`runs/release-3.rst`). A clean-checkout `make signoff RELEASE=1` of commit ef47c9a
+(run release-4) is the step that decides release 1.2.
 
 **Release 1.1 is signed off at both levels** (run release-2, commit 7ab398d): SIGNOFF PASS for
 `agc_chain` and `agc_top` with `signoff run --release`, a die of 7,044,038 um2 against the
@@ -77,9 +79,13 @@ change is one patch, `eco/gain_port_gap.patch` (RTL, model, bench, bench guide a
 test), which `make eco1-src` applies to a copy under `build/eco1/src`. The RTL patch gates the D
 inputs of `rf_strobe`, `rf_atten`, the four notice `code_valid` bits and the linked-entry register
 with one next-state rule, block below reset and ahead of recovery, and adds no register. The
-layout change is `flow/agc_top/gain_port_eco.tcl` (`make eco1`), a script on release 1.1's final
-top database that finds the registers by query, adds 27 cells in free sites beside them, moves
-none, and reroutes the touched nets. It writes the flow variant `eco1`, which the flow reports,
+layout change is `make eco1`, three scripts on release 1.1's final top database.
+`flow/agc_top/gain_port_eco.tcl` finds the registers by query, adds 27 cells in free sites beside
+them and moves none; `flow/agc_top/gain_port_route.tcl` routes the 68 touched nets in a session of
+their own with every other net held as it is, where a net that only gains a load keeps its wire and
+gets a branch; and `flow/agc_top/gain_port_splice.tcl` joins the new wires to the database, checks
+them shape by shape and with the router's checker (run eco-3). Together they write the flow
+variant `eco1`, which the flow reports,
 extracts and streams as it does the frozen top. The specification ("Release 1.2 gain-port ECO")
 derives the plan's figures.
 
@@ -150,7 +156,7 @@ Other targets:
 | `make eco1-src`, `make eco1-synth` | the patched copy of release 1.2 under `build/eco1/src`, and its synthesis through the frozen top script (`files.synth` of `agc_top_eco1`) |
 | `make eco1`, `make eco1-views`, `make eco1-records` | the gain-port ECO on release 1.1's final top, the release 1.2 hand-off views under `build/handoff_1.2/`, and the ECO's picture and gain-port path figures |
 | `make check-coordinator`, `make eco1-delay-sweep`, `make eco1-step-latency`, `make eco1-flat-timing` | the coordinator test, the delay sweep, the step-latency measurement and flat timing of release 1.2 |
-| `make eco1-held-route`, `make eco1-branch-route` | the held-route tries of run eco-2: the ECO's touched nets routed alone with every other net held, the second with branches from old pins for the nets that only gain a load; each stops on the router's markers (not part of the release flow) |
+| `make eco1-held-route`, `make eco1-branch-route` | route tries outside the release flow: every touched net routed whole (run eco-2's try), and branches without the kept pin access; each goes on to the splice, whose checker judges the joined database |
 | `make check-mutant-equivalence` | the proof that the top's limit-compare mutant (bit 3 stuck at 1) is equivalent |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 40 s) |
 | `tests/step_latency.sh` | the crossing-to-gain-port latency of each chain in both modes (about 30 s) |
@@ -205,19 +211,14 @@ Or clone commit 7ab398d beside the locked limits and run the same command there 
 
 ## Open items
 
-- Release 1.2 is not signed off. The ECO plan's goal of at most 68 rerouted nets reads 79 in runs
-  eco-1 and release-3 and stands in `signoff/pending`. The 27 new nets and 41 nets whose pins
-  changed make the plan's 68. In the ECO's own session the detailed router starts again from the
-  guides of every net, and 9 neighbours keep the route that it gave them to make room for new
-  wires, because their old wires would cross the new ones (tried, three shorts). Two clock nets
-  whose wire data equal release 1.1's are exported with a pin via moved by 0.42 um at one sink
-  each, for a cause not found. Holding every other net as special wires in the ECO's session gave
-  no database (run eco-1), and in a session of its own from DEF it left 8 Metal2 spacing markers
-  (run eco-2, `make eco1-held-route`): the nets that only gain a load are routed again from fresh
-  guides and meet the held neighbours at their old pins. Keeping those nets' old wires and routing
-  only a branch from an old pin did not converge (21 to 30 violations through 56 iterations,
-  `make eco1-branch-route`, run eco-2), and one marker at the `rf_strobe` register's new D net
-  stood in every held route that wrote a marker report.
+- Release 1.2 is not yet signed off from a clean checkout (run release-4 decides it). The ECO
+  plan's goal of at most 68 rerouted nets read 79 with run eco-1's route in the ECO's own session,
+  where the detailed router moves neighbours to make room; run eco-3's route in a session of its
+  own meets it (68). That route holds the 20,212 other nets as special wires, whose spacing the
+  router reads otherwise than that of regular wires: it leaves one marker beside the `rf_atten[15]`
+  register's D pin, where the new net runs on release 1.1's shapes. The stage does not stop on
+  the route's markers but on those of the router's checker on the joined database (0 in run
+  eco-3); signoff's routing, DRC and LVS checks passed on it.
 - The random run of the bench fails with seeds 3, 10 and 11, which are not in the run list, at a
   delay change: for example "chain 1 changed delay from cycle 21015 (drop 21020), chain 0 from
   21015 (drop 21021)". Release 1.1's RTL with the locked bench fails the same three seeds the same
