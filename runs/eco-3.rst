@@ -76,11 +76,14 @@ The one marker of try 5 lies between the new D net of ``rf_atten[15]`` and the V
 between a via's enclosure and a wire differs for special wires. The checker on the joined
 database, where both are regular wires again, finds nothing there.
 
-The splice's check was seen to fail on a bad input: on try 1's route files it stopped with
-``51 markers on the joined wires`` in the ECO's region (``splice_check_bad_input.txt``, with the
-splice of commit 31387cb's successor that first held the check; the check's code is unchanged
-since, while the splice's shape comparison now includes patches and so refuses try 1's wire file
-before the check).
+The splice's check was seen to fail on two bad inputs (``splice_check_bad_input.txt``): on try
+1's route files it stopped with 51 markers in the ECO's region (with the splice as it stood before
+its shape comparison took in patches; the check's code is the same since), and with the release
+flow's splice (commit ef47c9a) on try 5's route files with the wire of ``eco1_strobe_gate_d`` moved
+0.48 um east, points and shapes alike, it stopped with 6 markers (shorts to ``eco1_strobe_net``
+and ``VDD``). A re-run of run eco-2's held route with the patches held (every touched net routed
+whole, 6 threads) was stopped by its process group id after 21 iterations at 16 violations, to
+free the cores for run release-4; it gave no result.
 
 Results
 -------
