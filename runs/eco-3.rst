@@ -147,5 +147,9 @@ in run eco-1. ``agc_top_eco1_cells.png`` shows the 27 added cells (red) on the c
 (``flat_timing.txt``, both modes): setup +0.029 ns (inside a partition, as in release 1.1), hold
 +0.034 ns fast and +0.070 ns slow, equal to run release-3.
 
-Not done here: the stricter antenna deck was not run on this database, and the held-route tries
-of run eco-2 were not repeated with the patches held.
+The stricter copy of the kit's antenna deck (run release-2's, by hand, 25 minutes) on this run's
+GDS marked the same 11 gates at the same five places as on release 1.1 and run release-3, with
+cumulative ratios from 200.2 to 202.4 against 200, none near the added cells; no repair was made.
+
+Not done here: the held-route tries of run eco-2 were not repeated to the end with the patches
+held.
