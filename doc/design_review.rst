@@ -253,21 +253,21 @@ most one cycle, and that the worst setup path stays positive. Its four findings 
        right after the recovery update cannot be reached at the ports, since a crossing reaches the
        coordinator seven cycles after it enters, so the recovery order rests on the proof.
      - ``signoff run --only equiv`` on the first ECO database (6 of 6 items), and equiv in every
-       full sign-off of ``agc_top_eco1`` (runs eco-1 and release-3)
+       full sign-off of ``agc_top_eco1`` (runs eco-1, release-3, eco-3 and release-4)
    * - E2
      - An ``except`` on fillers in ``[frozen]`` matches no change, because the placement item
        ignores physical cells, and an exception that matches nothing fails.
      - moderate
      - ``[frozen]`` keeps placement with no exception. Fillers give way to the new cells.
-     - frozen check of ``agc_top_eco1``, 0 cells moved (runs eco-1 and release-3)
+     - frozen check of ``agc_top_eco1``, 0 cells moved (runs eco-1, release-3, eco-3 and release-4)
    * - E3
      - A blocked cycle right after the recovery update, and a busy chain, cannot be reached at the
        block's ports. The hold floors allow at most 29 pending entries against the busy level of 32.
      - moderate
      - The busy cases go to a coordinator test that drives the status slots directly. The recovery
        case rests on the equivalence proof (E1).
-     - ``make check-coordinator`` (five cases, 6,190 cycles; CI and run release-3) and ``make
-       test-coordinator``, which fails the release 1.1 coordinator (CI)
+     - ``make check-coordinator`` (five cases, 6,190 cycles; CI and runs release-3 and
+       release-4) and ``make test-coordinator``, which fails the release 1.1 coordinator (CI)
    * - E4
      - The select reaches 22 gate inputs against the kit's fanout limit of 8, and the ``rf_*``
        output budget rides on the ``rf_strobe`` register's net.
@@ -275,4 +275,5 @@ most one cycle, and that the worst setup path stays positive. Its four findings 
      - A buffer beside the ``rf_strobe`` register drives eight loads, two hold selects drive the
        ``rf_atten`` multiplexers, and the port buffer's net is unchanged. ``rf_atten[5]``, whose Q
        net already had eight loads, hands its scan data load and the hold input to a buffer.
-     - signoff's electrical, slack and sdc items on the ECO database (runs eco-1 and release-3)
+     - signoff's electrical, slack and sdc items on the ECO database (runs eco-1, release-3, eco-3 and
+       release-4)

@@ -22,10 +22,10 @@ unchanged. The interface ("Step coordinator") gives the rule.
 The change was made as an ECO on release 1.1's routed top (specification, "Release 1.2 gain-port
 ECO"), so the release 1.1 LEF, pin positions and partition views stay valid. ``make eco1-views``
 writes the release 1.2 views of the top from the ECO database into ``build/handoff_1.2/``, and the
-partition's views there are those of release 1.1. Release 1.2 is not signed off: run release-3
-passed every sign-off group of the ECO top but one goal of the ECO plan, the number of rerouted
-nets (79 against 68), which is a measure of how far the ECO disturbed other wiring and not of the
-layout's function, timing or rules (see the README's open items).
+partition's views there are those of release 1.1. Release 1.2 is signed off: run release-4, a
+clean-checkout ``make signoff RELEASE=1`` of the release commit, gave SIGNOFF PASS for
+``agc_chain``, ``agc_top`` and ``agc_top_eco1`` with ``signoff run --release``. The ECO touched
+68 nets and moved no cell; every other net keeps release 1.1's wiring.
 
 Views
 -----

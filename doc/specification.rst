@@ -559,8 +559,8 @@ shapes with their min-area patches, a net that only gains a load keeps its old w
 a branch to a window of that wire, and the new D nets of ``rf_strobe`` and ``rf_atten[15]`` keep
 the old D nets' pin access. ``gain_port_splice.tcl`` then joins the new wires to the placed
 database, checks each copy shape by shape and runs the router's checker on the joined database,
-which stops the stage on any marker. Run eco-3 met the plan: 68 nets rerouted, 0 markers on the
-joined database.
+which stops the stage on any marker. Runs eco-3 and release-4 met the plan: 68 nets rerouted, 0
+markers on the joined database.
 
 Each D path gains one gate. The top's worst setup path in release 1.1 ends at ``rf_strobe``
 (+0.475 ns at the slow corner, from ``rf_atten[2]``), and a ``sg13g2_nor2b_1`` adds about 0.1 to

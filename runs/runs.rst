@@ -191,3 +191,16 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
        joined database
      - 7,044,038 die, 27 cells added
      - ``eco-3.rst``
+   * - release-4
+     - three configurations from a clean checkout (release 1.2, commit ef47c9a fast-forwarded to
+       77b11e8 before the ECO top's sign-off)
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at ``agc_chain``, ``agc_top`` and
+       ``agc_top_eco1``; ECO plan met (27 added, 68 rerouted, 0 moved); own checks pass on both
+       tops, 12 views of each level of release 1.2
+     - +0.275 (signoff, ECO top), +0.475 (top), +0.029 (partition); flat +0.029
+     - 0
+     - +0.023 (signoff, ECO top, fast), +0.024 (top); flat +0.034 fast, +0.070 slow
+     - 0
+     - signoff drc (main deck), lvs and routing pass at all three
+     - 7,044,038 die, 27 cells added
+     - ``release-4.rst``

@@ -15,16 +15,15 @@ The picture is the final `agc_top` of release 1.1 (run release-2, drawn by
 between them, and the SRAMs in red, the event log in the west region and two delay banks and the
 history macro in each partition.
 
-**Status: release 1.2 is not signed off from a clean checkout yet.** Release 1.2 keeps
-`rf_strobe` low for at least one cycle between gain-port words, as a functional ECO on release
-1.1's routed top (see "Release 1.2" below). Run eco-3 changed the ECO's route (commit ef47c9a):
-the touched nets are routed in a session of their own with every other net held, and the ECO top
-`agc_top_eco1` then passed `signoff run` in the development build (SIGNOFF PASS, 31 groups, 68
-rerouted nets against the plan's 68; `runs/eco-3.rst`). Before that, `make signoff RELEASE=1`
-from a clean checkout of commit eae3eb7 (run release-3) signed off `agc_chain` and `agc_top` with
-`signoff run --release` and failed `agc_top_eco1` on that goal alone (79 nets), with every own
-check passing (`runs/release-3.rst`). A clean-checkout `make signoff RELEASE=1` of commit ef47c9a
-(run release-4) is the step that decides release 1.2.
+**Status: release 1.2 is signed off** (run release-4, commit 77b11e8, tag `v1.2`). Release 1.2
+keeps `rf_strobe` low for at least one cycle between gain-port words, as a functional ECO on
+release 1.1's routed top (see "Release 1.2" below). `make signoff RELEASE=1` from a clean checkout
+printed SIGNOFF PASS for `agc_chain`, `agc_top` and `agc_top_eco1` with `signoff run --release`:
+the ECO top met every goal of the ECO plan (27 cells added, 68 nets rerouted, 0 moved) with the
+route of run eco-3, which routes the touched nets in a session of their own with every other net
+held. Every own check passed on both tops, and the hand-off views of release 1.2 were built
+(`runs/release-4.rst`). The earlier release run of commit eae3eb7 (run release-3) had failed the
+ECO top on the goal of 68 rerouted nets alone (79, with run eco-1's route).
 
 **Release 1.1 is signed off at both levels** (run release-2, commit 7ab398d): SIGNOFF PASS for
 `agc_chain` and `agc_top` with `signoff run --release`, a die of 7,044,038 um2 against the
@@ -91,18 +90,20 @@ derives the plan's figures.
 
 | Target | Specification | Measured | Run (commit) |
 | --- | --- | --- | --- |
-| Gain port | `rf_strobe` never high in two consecutive cycles | bench assertion in every run; coordinator test (5 cases, 6,190 cycles) | release-3 (eae3eb7) |
-| Step latency | at most 10 cycles | 8 cycles in the workload, 9 at worst (`FIGURE step_latency_cycles`, gain-port cases); 8 to 9 on every chain in both modes | release-3 (eae3eb7), `make eco1-step-latency` |
-| Sample path | at most D + 10 cycles | D + 6 at all 961 delays | release-3 (eae3eb7), `make eco1-delay-sweep` |
-| Equivalence | final netlist against the resynthesized patched RTL | 6 of 6 items | release-3 (eae3eb7) |
-| Sample clock, hold | as release 1.1 | setup +0.362 ns (`rf_atten[2]` to `rf_strobe`, was +0.475), hold +0.023 ns fast; flat +0.029 ns setup, +0.034 ns fast hold, +0.070 ns slow hold | release-3 (eae3eb7) |
-| `rf_*` port budget | output 4.7 ns | +1.206 ns setup slow, +0.336 ns hold fast | release-3 (eae3eb7, `make eco1-records`) |
-| ECO plan | cells added at most 27, nets rerouted at most 68, cells moved 0, die at most 7,100,000 um2 | 27, **79**, 0, 7,044,038 um2 | release-3 (eae3eb7) |
-| Mutants | 85% of 30, 70% of 20 in control, on the patched RTL | 28 of 30, 19 of 20; survivors are listed in the open items | release-3 (eae3eb7) |
-| DRC, LVS, IR drop, power | as release 1.1 | clean (main deck), clean, 0.14% VDD and 0.16% VSS, 155.1 mW | release-3 (eae3eb7) |
+| Gain port | `rf_strobe` never high in two consecutive cycles | bench assertion in every run; coordinator test (5 cases, 6,190 cycles) | release-4 (77b11e8) |
+| Step latency | at most 10 cycles | 8 cycles in the workload, 9 at worst (`FIGURE step_latency_cycles`, gain-port cases); 8 to 9 on every chain in both modes | release-4 (77b11e8), `make eco1-step-latency` |
+| Sample path | at most D + 10 cycles | D + 6 at all 961 delays | release-4 (77b11e8), `make eco1-delay-sweep` |
+| Equivalence | final netlist against the resynthesized patched RTL | 6 of 6 items | release-4 (77b11e8) |
+| Sample clock, hold | as release 1.1 | setup +0.275 ns (`rf_atten[2]` to `rf_strobe`, was +0.475), hold +0.023 ns fast; flat +0.029 ns setup, +0.034 ns fast hold, +0.070 ns slow hold | release-4 (77b11e8) |
+| `rf_*` port budget | output 4.7 ns | +1.195 ns setup slow, +0.338 ns hold fast | release-4 (77b11e8, `scripts/gain_port_paths.tcl`) |
+| ECO plan | cells added at most 27, nets rerouted at most 68, cells moved 0, die at most 7,100,000 um2 | 27, 68, 0, 7,044,038 um2 | release-4 (77b11e8) |
+| Mutants | 85% of 30, 70% of 20 in control, on the patched RTL | 28 of 30, 19 of 20; survivors are listed in the open items | release-4 (77b11e8) |
+| DRC, LVS, IR drop, power | as release 1.1 | clean (main deck), clean, 0.14% VDD and 0.16% VSS, 155.1 mW | release-4 (77b11e8) |
 
-The run records are `runs/eco-1.rst` (the ECO, its picture and the route tries), `runs/eco-2.rst`
-(the held route) and `runs/release-3.rst` (the release run).
+The run records are `runs/eco-1.rst` (the ECO, its picture and the first route tries),
+`runs/eco-2.rst` (the held route), `runs/eco-3.rst` (the route of the release flow),
+`runs/release-3.rst` (the release run with run eco-1's route) and `runs/release-4.rst` (the
+release run).
 
 ## What is in here
 
@@ -174,12 +175,17 @@ elsewhere. Every result is rebuilt from committed files.
 
 ## Release
 
-**Release 1.2 is not released.** Its candidate is commit eae3eb7: run release-3, `make signoff
-RELEASE=1` from a clean checkout of it, signed off `agc_chain` and `agc_top` (release 1.1) and
-failed `agc_top_eco1` on the goal `nets_rerouted` alone (79 against the plan's 68), with every own
-check passing and 12 views of each level built under `build/handoff_1.2/` (`runs/release-3.rst`).
-A later commit builds the same release 1.2 databases: the release flow of `make signoff` is
-unchanged since eae3eb7, apart from the held-route switch that it does not set. No tag was made.
+**Release 1.2 is commit 77b11e8 (tag `v1.2`).** It keeps release 1.1's RTL, bench, flows and
+both levels' configurations, and adds the gain-port ECO: the patch in `eco/`, the ECO scripts
+and `signoff/agc_top_eco1.toml`. `make signoff RELEASE=1 NUM_CORES=8` from a clean checkout
+(run release-4) gave SIGNOFF PASS for `agc_chain`, `agc_top` and `agc_top_eco1` with `signoff run
+--release`, every own check passed on both tops, and 12 views of each level were built under
+`build/handoff_1.2/`. The checkout started at commit ef47c9a, which holds the whole flow, and
+was fast-forwarded to 77b11e8 before the ECO top's `signoff` run began; that commit adds only
+records, among them run eco-3's figures in `runs/signoff.csv`, which signoff's record check
+compares and the build does not read. The clean build's ECO database is byte-identical to run
+eco-3's. `.ci/run` in a fresh clone of commit 745522e (records and documents after 77b11e8) with an
+empty HOME passed 28 of 28 steps in 22 min 53 s, beside run release-4.
 
 **Release 1.1 is commit 7ab398d (tag `v1.1`).** It keeps the RTL, the constraints, the bench and
 every target of release 1.0 and changes the floorplan: shorter, wider partitions with a keep-out in
@@ -205,20 +211,19 @@ first to sign the 1.0 layout off against it. Release 1.0's open items are those 
 
 To rebuild release 1.1 at a later commit, run `make signoff RELEASE=1` there: it builds both
 levels of release 1.1 from the frozen RTL, flows and configurations before it makes the ECO, and
-`signoff/agc_chain.toml` and `signoff/agc_top.toml` sign them off (run release-3 did so at eae3eb7
-with the figures of run release-2). `make top-eco top-records` alone builds release 1.1's final top.
+`signoff/agc_chain.toml` and `signoff/agc_top.toml` sign them off (runs release-3 and release-4 did
+so with the figures of run release-2). `make top-eco top-records` alone builds release 1.1's final top.
 Or clone commit 7ab398d beside the locked limits and run the same command there (run release-2).
 
 ## Open items
 
-- Release 1.2 is not yet signed off from a clean checkout (run release-4 decides it). The ECO
-  plan's goal of at most 68 rerouted nets read 79 with run eco-1's route in the ECO's own session,
-  where the detailed router moves neighbours to make room; run eco-3's route in a session of its
-  own meets it (68). That route holds the 20,212 other nets as special wires, whose spacing the
-  router reads otherwise than that of regular wires: it leaves one marker beside the `rf_atten[15]`
-  register's D pin, where the new net runs on release 1.1's shapes. The stage does not stop on
-  the route's markers but on those of the router's checker on the joined database (0 in run
-  eco-3); signoff's routing, DRC and LVS checks passed on it.
+- The ECO's route session holds the 20,212 other nets as special wires, whose spacing the router
+  reads otherwise than that of regular wires: it leaves one marker beside the `rf_atten[15]`
+  register's D pin, where the new net runs on release 1.1's shapes (run eco-3). The stage does not
+  stop on the route's markers but on those of the router's checker on the joined database (0), and
+  signoff's routing, DRC and LVS checks passed on it (run release-4). The in-session route of run
+  eco-1, which moved 11 other nets, is still in `gain_port_eco.tcl` behind a switch that the
+  release flow does not set.
 - The random run of the bench fails with seeds 3, 10 and 11, which are not in the run list, at a
   delay change: for example "chain 1 changed delay from cycle 21015 (drop 21020), chain 0 from
   21015 (drop 21021)". Release 1.1's RTL with the locked bench fails the same three seeds the same
@@ -230,7 +235,7 @@ Or clone commit 7ab398d beside the locked limits and run the same command there 
   blockers cleared before that phase, seeds 1, 2, 3, 10 and 11 passed in a scratch copy. The bench
   was not changed, and seeds 1 and 2 may pass only because no gap fell on their drop cycles.
 - At `agc_top_eco1` the sign-off draw on the patched RTL catches 28 of 30 mutants and 19 of 20 in
-  control (runs eco-1 and release-3). The patched bench kills three that survived the first draw
+  control (runs eco-1, release-3 and release-4). The patched bench kills three that survived the first draw
   (the history SRAM's inverted write clock, the queue's head read and the ring node's stale flag). Survivor 0 is
   equivalent (`make check-mutant-equivalence`). Survivors 29 (the ring node's frame register in
   `u_chain3` without reset) and 109 (`gain_load_q` in `u_chain0` without reset) differ only under
@@ -268,7 +273,7 @@ Or clone commit 7ab398d beside the locked limits and run the same command there 
   metal only once that metal joins it found, on the release 1.0 layout, four gates at the
   event-log SRAM's outputs up to a ratio of 286 against 200 (run top-final-1). On the release 1.1
   GDS it finds none there, and 11 gates at five other places from 200.2 to 202.4 (run release-2),
-  and the same 11 gates on the release 1.2 GDS, none near the ECO's cells (run release-3).
+  and the same 11 gates on the release 1.2 GDS, none near the ECO's cells (runs release-3 and eco-3).
   Neither `signoff`'s antenna check nor the router's flags them, and they are not repaired.
 - The top carries 1,587 antenna cells (7.6% of its cells), 1,526 of them placed by
   `flow/agc_top/antennas.tcl` beside every partition input and every top gate that a partition
