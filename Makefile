@@ -378,8 +378,25 @@ test-check-floorplan:
 # Hand-off views
 include flow/handoff/views.mk
 
-# Release 1.2: gain-port ECO on the routed top
-include eco/eco1.mk
+# Coordinator test
+# A busy linked chain can't be reached at the top's ports, so this test drives
+# the coordinator's status slots directly. The release 1.1 coordinator, kept
+# in tests/cases, strobes in consecutive cycles and must fail it.
+.PHONY: check-coordinator test-coordinator
+check-coordinator:
+	sh tests/coordinator/run.sh
+
+test-coordinator:
+	@echo "test-coordinator: the release 1.1 coordinator must fail"
+	@mkdir -p $(BUILD)/tests/coordinator_1_1/rtl
+	@cp rtl/agc_chain_pkg.sv $(BUILD)/tests/coordinator_1_1/rtl/agc_chain_pkg.sv
+	@cp tests/cases/agc_coordinator_1_1.sv $(BUILD)/tests/coordinator_1_1/rtl/agc_coordinator.sv
+	@if COORDINATOR_RTL=$(BUILD)/tests/coordinator_1_1/rtl COORDINATOR_WORK=$(BUILD)/tests/coordinator_1_1 \
+	    sh tests/coordinator/run.sh > $(BUILD)/tests/coordinator_1_1/check.log 2>&1; then \
+	    echo "test-coordinator: FAIL, the release 1.1 coordinator passed"; exit 1; \
+	elif ! grep -q "^coordinator: FAIL.*rf_strobe high in consecutive cycles" $(BUILD)/tests/coordinator_1_1/check.log; then \
+	    echo "test-coordinator: FAIL, the test failed for another reason"; tail -5 $(BUILD)/tests/coordinator_1_1/check.log; exit 1; \
+	else echo "test-coordinator: PASS, the release 1.1 coordinator fails"; fi
 
 # Full build and sign-off of both levels
 # Rebuilds each level to GDS, runs signoff on the partition and the top, and

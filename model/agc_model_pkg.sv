@@ -811,6 +811,15 @@ package agc_model_pkg;
     int pending_mode;
     int pending_mask;
 
+    // Configurations still possible at the coordinator, one bit each: in force or pending, with the
+    // linked-entry rule clear or armed. A write can land in any cycle while its frame is in flight, and
+    // it stays armed until an update is made, so more than one can fit the gain port for a while.
+    localparam int OLD_CLEAR = 0;
+    localparam int OLD_ARMED = 1;
+    localparam int NEW_CLEAR = 2;
+    localparam int NEW_ARMED = 3;
+    bit [3:0] config_states;
+
     // Status seen by the coordinator, by input time
     int wanted_history [256][NUM_CHAINS];
     bit busy_history [256][NUM_CHAINS];
@@ -820,6 +829,7 @@ package agc_model_pkg;
     int release_cycle;
     int strobe_count;
     int last_strobe;
+    int blocked_requests;
     attack_t attack_log [$];
     int delay_issue;
     bit delay_pending;
@@ -839,6 +849,7 @@ package agc_model_pkg;
         end
       strobe_count = 0;
       last_strobe = NEVER;
+      blocked_requests = 0;
       reset_top(0);
     endfunction
 
@@ -860,6 +871,8 @@ package agc_model_pkg;
       updates = 0;
       log_offset_known = 0;
       config_pending = 0;
+      config_states = 4'b0001;
+      last_strobe = NEVER;
       delay_pending = 0;
       in_reset = 1;
       awaiting_recovery = 0;
@@ -895,13 +908,13 @@ package agc_model_pkg;
       return word;
     endfunction
 
-    function void write_log(int s, bit recovery);
+    function void write_log(int s, bit recovery, bit old_fits, bit new_fits);
       longint data;
       data = longint'(packed_codes(codes)) | (longint'(link_mask) << 16) | (longint'(mode) << 20)
            | (longint'(recovery) << 21);
       log_data[log_ptr] = data;
       // A MODE or LINK_MASK write may or may not have reached the sample side yet
-      log_has_other[log_ptr] = config_pending;
+      log_has_other[log_ptr] = old_fits && new_fits;
       log_other[log_ptr] = longint'(packed_codes(codes)) | (longint'(pending_mask) << 16)
                          | (longint'(pending_mode) << 20) | (longint'(recovery) << 21);
       log_strobe[log_ptr] = s;
@@ -949,16 +962,19 @@ package agc_model_pkg;
 
     // Coordinator cycle s against the gain port
     function string coordinate(int s, bit dut_strobe, logic [15:0] dut_atten);
-      int now_targets [NUM_CHAINS];
-      int new_targets [NUM_CHAINS];
-      bit now_update;
-      bit new_update;
+      int targets [4][NUM_CHAINS];
+      bit update [4];
+      bit [3:0] fits;
+      int first;
+      int chosen;
       if (in_reset) begin
         if (dut_strobe) return $sformatf("rf_strobe high in cycle %0d during sample reset", s);
         return "";
       end
       if (awaiting_recovery) begin
         if (!dut_strobe) begin
+          if (dut_atten != 0)
+            return $sformatf("rf_atten 0x%04h in cycle %0d before the recovery update", dut_atten, s);
           if (s - release_cycle > 16)
             return $sformatf("no recovery update within 16 cycles of the sample reset release (cycle %0d)",
                              release_cycle);
@@ -968,44 +984,91 @@ package agc_model_pkg;
         awaiting_recovery = 0;
         recovery_cycle = s;
         for (int k = 0; k < NUM_CHAINS; k++) codes[k] = 0;
-        write_log(s, 1);
+        config_states = config_pending ? 4'b0101 : 4'b0001;
+        write_log(s, 1, 1, config_pending);
         for (int k = 0; k < NUM_CHAINS; k++) send_notice(k, s, 0, 1);
         strobe_count++;
         last_strobe = s;
         return "";
       end
 
-      targets_for(s - 8, mode, link_mask, 0, now_targets);
-      now_update = differs(now_targets);
-      if (config_pending) begin
-        targets_for(s - 8, pending_mode, pending_mask, pending_mode == 1, new_targets);
-        new_update = differs(new_targets);
-        if ((new_update != now_update || packed_codes(new_targets) != packed_codes(now_targets))
-            && dut_strobe == new_update && (!new_update || dut_atten == packed_codes(new_targets))) begin
-          mode = pending_mode;
-          link_mask = pending_mask;
-          config_pending = 0;
-          now_targets = new_targets;
-          now_update = new_update;
+      // Let a pending MODE or LINK_MASK write land in this cycle
+      if (config_pending && config_states[1:0] != 0) config_states[NEW_ARMED] = 1;
+
+      // The cycle after an update is blocked and leaves every state as it was
+      if (s == last_strobe + 1) begin
+        if (dut_strobe)
+          return $sformatf("gain port cycle %0d: strobe in the blocked cycle after the update of cycle %0d", s,
+                           last_strobe);
+        if (dut_atten != packed_codes(codes))
+          return $sformatf("gain port cycle %0d: rf_atten 0x%04h without a strobe, codes in force 0x%04h", s,
+                           dut_atten, packed_codes(codes));
+        for (int h = 0; h < 4; h++)
+          if (config_states[h]) begin
+            targets_for(s - 8, (h >= NEW_CLEAR) ? pending_mode : mode, (h >= NEW_CLEAR) ? pending_mask : link_mask,
+                        h == OLD_ARMED || h == NEW_ARMED, targets[h]);
+
+            // Count a request held over to the next cycle
+            if (differs(targets[h])) begin
+              blocked_requests++;
+              break;
+            end
+          end
+        return "";
+      end
+
+      // Keep the configurations that give what the gain port shows
+      fits = 0;
+      first = -1;
+      chosen = -1;
+      for (int h = 0; h < 4; h++) begin
+        if (!config_states[h]) continue;
+        targets_for(s - 8, (h >= NEW_CLEAR) ? pending_mode : mode, (h >= NEW_CLEAR) ? pending_mask : link_mask,
+                    h == OLD_ARMED || h == NEW_ARMED, targets[h]);
+        update[h] = differs(targets[h]);
+        if (first < 0) first = h;
+        if (dut_strobe == update[h] && (!update[h] || dut_atten == packed_codes(targets[h]))) begin
+          fits[h] = 1;
+          chosen = h;
         end
       end
-      if (dut_strobe != now_update || (now_update && dut_atten != packed_codes(now_targets))) begin
+      if (fits == 0) begin
         string detail;
+        string pending;
         detail = "";
+        pending = "";
+        if (config_states[3:2] != 0) pending = " (or as a pending MODE or LINK_MASK write gives)";
         foreach (chains[k])
           detail = {detail, $sformatf("; chain %0d wanted %0d in force %0d, last apply %0d, loud %0d, release %0d",
                                       k, wanted_history[(s - 8) & 255][k], chains[k].code_force, chains[k].last_apply,
                                       chains[k].last_low, chains[k].last_release)};
-        return $sformatf("gain port cycle %0d: strobe %0d atten 0x%04h, expected strobe %0d atten 0x%04h%s",
-                         s, dut_strobe, dut_atten, now_update, packed_codes(now_targets), detail);
+        return $sformatf("gain port cycle %0d: strobe %0d atten 0x%04h, expected strobe %0d atten 0x%04h%s%s",
+                         s, dut_strobe, dut_atten, update[first], packed_codes(targets[first]), pending, detail);
       end
-      if (!now_update) return "";
+
+      // Commit a write that only the pending configuration fits
+      if (config_pending && fits[1:0] == 0) begin
+        mode = pending_mode;
+        link_mask = pending_mask;
+        config_pending = 0;
+        fits = {2'b00, fits[3:2]};
+      end
+      config_states = fits;
+      if (!dut_strobe) begin
+        if (dut_atten != packed_codes(codes))
+          return $sformatf("gain port cycle %0d: rf_atten 0x%04h without a strobe, codes in force 0x%04h", s,
+                           dut_atten, packed_codes(codes));
+        return "";
+      end
+
+      // Update with the codes that every fitting configuration gives, and disarm the entry rule
       for (int k = 0; k < NUM_CHAINS; k++)
-        if (now_targets[k] != codes[k]) begin
-          codes[k] = now_targets[k];
+        if (targets[chosen][k] != codes[k]) begin
+          codes[k] = targets[chosen][k];
           send_notice(k, s, codes[k], 0);
         end
-      write_log(s, 0);
+      write_log(s, 0, fits[1:0] != 0, fits[3:2] != 0);
+      config_states = {1'b0, fits[3] | fits[2], 1'b0, fits[1] | fits[0]};
       strobe_count++;
       last_strobe = s;
       return "";
@@ -1064,6 +1127,7 @@ package agc_model_pkg;
       mode = pending_mode;
       link_mask = pending_mask;
       config_pending = 0;
+      config_states = {2'b00, config_states[3:2]};
     endfunction
 
     // A DELAY write: the chains resolve the cycle it took effect from their outputs

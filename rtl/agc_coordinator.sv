@@ -33,6 +33,7 @@ module agc_coordinator
   logic [CODE_W-1:0]     target [NUM_CHAINS];
   logic [NUM_CHAINS-1:0] changed;
   logic                  update;
+  logic                  blocked;
   logic                  recovery_q;
   logic                  entry_q;
 
@@ -81,12 +82,21 @@ module agc_coordinator
 
   assign update = |changed;
 
+  // Block the cycle after an update
+  // The gain port needs one cycle with rf_strobe low between words, so a cycle in which rf_strobe
+  // is high makes no update. The requests are levels and are formed again in the next cycle.
+  // In every gated register the block comes right below the reset and ahead of recovery, so that
+  // the RTL and the layout's gates at the D pins have one next-state rule in every state.
+  assign blocked = rf_strobe;
+
   // Drive the gain port
   // A synchronous reset keeps rf_strobe and rf_atten from changing between clock edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rf_strobe <= 1'b0;
       rf_atten  <= '0;
+    end else if (blocked) begin
+      rf_strobe <= 1'b0;
     end else if (recovery_q) begin
       rf_strobe <= 1'b1;
       rf_atten  <= '0;
@@ -105,7 +115,9 @@ module agc_coordinator
       entry_q    <= 1'b0;
     end else begin
       recovery_q <= 1'b0;
-      if (update || recovery_q) begin
+      if (blocked) begin
+        entry_q <= entry_q | link_written;
+      end else if (update || recovery_q) begin
         entry_q <= 1'b0;
       end else if (link_written) begin
         entry_q <= 1'b1;
@@ -135,7 +147,7 @@ module agc_coordinator
 
     assign notice.delay_valid = delay_written | recovery_q;
     assign notice.delay       = delay;
-    assign notice.code_valid  = changed[k] | recovery_q;
+    assign notice.code_valid  = !blocked && (changed[k] || recovery_q);
     assign notice.code        = recovery_q ? '0 : target[k];
 
     always_ff @(posedge clk or negedge rst_n) begin

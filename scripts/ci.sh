@@ -28,13 +28,6 @@ top_pid=$!
 signoff run signoff/agc_chain.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_chain >"$log/function_chain.log" 2>&1 &
 chain_pid=$!
 
-# Apply the release 1.2 patch to its copy and check its function too
-echo "ci: release 1.2 patched copy and its function checks, in the background"
-make --no-print-directory eco1-src >"$log/eco1_src.log" 2>&1
-result eco1_src $?
-signoff run signoff/agc_top_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_eco1 >"$log/function_eco1.log" 2>&1 &
-eco1_pid=$!
-
 # Run the chain through global placement
 echo "ci: agc_chain through global placement"
 make --no-print-directory ci-flow NUM_CORES=8 >"$log/ci_flow.log" 2>&1
@@ -99,16 +92,12 @@ result step_latency $?
 make --no-print-directory test-step-latency >"$log/test_step_latency.log" 2>&1
 result test_step_latency $?
 
-# Run the release 1.2 coordinator test, and see it fail on the release 1.1 coordinator
-echo "ci: release 1.2 coordinator test, delay sweep and step latency"
+# Run the coordinator test, and see it fail on the release 1.1 coordinator
+echo "ci: coordinator test"
 make --no-print-directory check-coordinator >"$log/check_coordinator.log" 2>&1
 result check_coordinator $?
 make --no-print-directory test-coordinator >"$log/test_coordinator.log" 2>&1
 result test_coordinator $?
-make --no-print-directory eco1-delay-sweep >"$log/eco1_delay_sweep.log" 2>&1
-result eco1_delay_sweep $?
-make --no-print-directory eco1-step-latency >"$log/eco1_step_latency.log" 2>&1
-result eco1_step_latency $?
 
 # Collect the function checks
 echo "ci: waiting for the function checks"
@@ -116,8 +105,6 @@ wait $top_pid
 result function_top $?
 wait $chain_pid
 result function_chain $?
-wait $eco1_pid
-result function_eco1 $?
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"

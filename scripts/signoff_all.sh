@@ -1,5 +1,5 @@
 #!/bin/bash
-# Full build and sign-off of both levels and the release 1.2 ECO
+# Full build and sign-off of both levels
 set -u
 cd "$(dirname "$0")/.."
 cores=${NUM_CORES:-8}
@@ -44,24 +44,12 @@ else
 fi
 grep -E "^SIGNOFF" "$log/chain_signoff.log"
 
-# Run the release 1.2 ECO on the top's final database
-step eco1_build make --no-print-directory eco1-synth eco1 NUM_CORES="$cores"
+# Sign off the top
+step top_signoff signoff run signoff/agc_top.toml "${release[@]}" -j "$cores"
+grep -E "^SIGNOFF" "$log/top_signoff.log"
 
-# Sign off the frozen top and the ECO top side by side
-echo "signoff_all: top_signoff, in the background"
-signoff run signoff/agc_top.toml "${release[@]}" -j $((cores / 2 + 1)) >"$log/top_signoff.log" 2>&1 &
-top_signoff=$!
-step eco1_signoff signoff run signoff/agc_top_eco1.toml "${release[@]}" -j $((cores / 2 + 1))
-if wait $top_signoff; then
-  echo "signoff_all: top_signoff done"
-else
-  echo "signoff_all: top_signoff FAILED (see $log/top_signoff.log)"
-  failed="$failed top_signoff"
-fi
-grep -E "^SIGNOFF" "$log/top_signoff.log" "$log/eco1_signoff.log"
-
-# Build the hand-off views of release 1.2
-step views make --no-print-directory eco1-views
+# Build the hand-off views of both levels
+step views make --no-print-directory views
 
 # Run the project's own checks
 chain_final=build/agc_chain/results/ihp-sg13g2/agc_chain/eco/6_final.odb
@@ -75,18 +63,7 @@ step outline make --no-print-directory check-outline OUTLINE_DB="$top_final"
 step delay_sweep tests/delay_sweep.sh
 step step_latency tests/step_latency.sh
 
-# Run them again on the release 1.2 ECO design
-eco1_final=build/agc_top/results/ihp-sg13g2/agc_top/eco1/6_final.odb
-step eco1_flat_timing make --no-print-directory eco1-flat-timing
-step eco1_reset_x make --no-print-directory check-reset-x \
-  TOP_RESULTS=build/eco1/synth/results/ihp-sg13g2/agc_top/base
-step eco1_scan_shift make --no-print-directory check-scan SCAN_NETLIST="$chain_final" SCAN_TOP_NETLIST="$eco1_final"
-step eco1_withdrawn make --no-print-directory check-withdrawn-final TOP_FINAL=build/agc_top/results/ihp-sg13g2/agc_top/eco1 \
-  TOP_RESULTS=build/eco1/synth/results/ihp-sg13g2/agc_top/base
-step eco1_outline make --no-print-directory check-outline OUTLINE_DB="$eco1_final"
-step eco1_coordinator make --no-print-directory check-coordinator
-step eco1_delay_sweep make --no-print-directory eco1-delay-sweep
-step eco1_step_latency make --no-print-directory eco1-step-latency
+step coordinator make --no-print-directory check-coordinator
 
 if [ -n "$failed" ]; then
   echo "signoff_all: FAIL in$failed"

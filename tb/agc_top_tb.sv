@@ -547,6 +547,11 @@ module agc_top_tb;
       fail($sformatf("rf_strobe or rf_atten changed at %0t ns, between sample_clk edges", $realtime));
   end
 
+  // Gain port spacing from release 1.2
+  strobe_spaced: assert property (@(posedge sample_clk) disable iff (!judge) rf_strobe |=> !rf_strobe)
+    else fail($sformatf("assertion strobe_spaced: rf_strobe high in cycles %0d and %0d", $sampled(cycle) - 1,
+                        $sampled(cycle)));
+
   // Ring bus-functional model
   logic [7:0] tx_bytes [7];
   int tx_left = 0;
@@ -1204,6 +1209,7 @@ module agc_top_tb;
     phase($sformatf("ring_out_data judged in %0d idle ring cycles, %0d of them with a held header, %0d frames back",
                     ring_idle_checks, ring_hold_checks, ring_frames_back));
     if (ring_frames_back > 0 && ring_hold_checks == 0) fail("no held header judged on ring_out_data");
+    phase($sformatf("%0d updates, %0d requests held over a blocked cycle", model.strobe_count, model.blocked_requests));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1486,7 +1492,7 @@ module agc_top_tb;
                      first));
     wait_settled(2000);
 
-    phase("finding 7: release on chain 0 and attack on chain 3 one cycle later");
+    phase("finding 7: release on chain 0 and attack on chain 3 one cycle later, which meets the blocked cycle");
     reg_write(0, TOP_LINK_MASK, 'h9);
     wait_settled(2000);
     if (code_of(3) != code_of(0)) fail("finding 7: entering the mask did not raise chain 3");
@@ -1503,7 +1509,8 @@ module agc_top_tb;
     spike_size(3, release_at + 1, 1);
     updates_before = code_of(3);
     wait_until(release_at + 12);
-    if (strobes_between(release_at + 8, release_at + 10) != 2 || code_of(3) != updates_before + 1)
+    if (strobes_between(release_at + 8, release_at + 9) != 1 || strobes_between(release_at + 9, release_at + 10) != 0
+        || strobes_between(release_at + 10, release_at + 11) != 1 || code_of(3) != updates_before + 1)
       fail($sformatf("finding 7: codes %0d %0d after a release in cycle %0d and an attack one cycle later",
                      code_of(0), code_of(3), release_at));
     wait_settled(2000);
@@ -1781,6 +1788,75 @@ module agc_top_tb;
       wait_comp_ready();
       wait_cycles(model.delay + 50);
     end
+
+    history_write_in_reset();
+  endtask
+
+  // A sample reset in the cycle in which a window is written to the history. The pair of resets of
+  // each cycle comes a quarter and three quarters of a period after its sample_clk edge, and the two
+  // must leave the same entry, because the history takes its writes on rising edges only.
+  task automatic history_write_in_reset();
+    int trial;
+    int done_cycle;
+    int value;
+    int power [NUM_CHAINS];
+    bit written [2][NUM_CHAINS];
+    int written_count;
+    string outcome;
+    string early;
+    string late;
+    phase("history write met by a sample reset early and late in each cycle around it, on every chain");
+    set_all_signals(KIND_OFF, 0.0, 0);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_recovery();
+    trial = 0;
+    written_count = 0;
+    for (int after = 4; after <= 9; after++) begin
+      for (int half = 0; half < 2; half++) begin
+
+        // Open the first window after the reset with a constant level of its own on each chain
+        for (int k = 0; k < NUM_CHAINS; k++)
+          set_signal(k, KIND_DC, 2500.0 + 150.0 * real'(trial) + 40.0 * real'(k), 0);
+        trial++;
+        done_cycle = 0;
+        while (done_cycle == 0) begin
+          @(cycle_done);
+          if (model.chains[0].window_done_now) done_cycle = cycle;
+        end
+        for (int k = 0; k < NUM_CHAINS; k++) begin
+          if (!model.chains[k].window_done_now || model.chains[k].hist_ptr != 1)
+            fail($sformatf("chain %0d: first window after the reset not written to entry 0 in cycle %0d", k, cycle));
+          power[k] = model.chains[k].window_done_power;
+        end
+
+        // Reset a quarter or three quarters of a period after an edge near the write
+        wait_until(done_cycle + after);
+        #(period_ns * (half == 0 ? 0.25 : 0.75));
+        sample_rst_n = 1'b0;
+        set_all_signals(KIND_OFF, 0.0, 0);
+        #(RESET_MIN_NS);
+        sample_rst_n = 1'b1;
+        wait_recovery();
+
+        // Entry 0 now holds the window or its older word
+        for (int k = 0; k < NUM_CHAINS; k++) begin
+          reg_read(k + 1, CHAIN_HISTORY, value);
+          written[half][k] = value == power[k];
+          if (written[half][k]) written_count++;
+        end
+      end
+      for (int k = 0; k < NUM_CHAINS; k++)
+        if (written[0][k] != written[1][k]) begin
+          early = written[0][k] ? "written" : "unwritten";
+          late = written[1][k] ? "written" : "unwritten";
+          fail($sformatf("chain %0d: a reset %0.2f ns after the edge of cycle %0d left entry 0 %s, one %0.2f ns after it %s",
+                         k, period_ns * 0.25, done_cycle + after, early, period_ns * 0.75, late));
+        end
+      outcome = written[0][0] ? "written" : "not written";
+      phase($sformatf("reset in cycle %0d after the last sample of the window: entry 0 of chain 0 %s", after, outcome));
+    end
+    if (written_count == 0 || written_count == 2 * 6 * NUM_CHAINS)
+      fail("history resets never met the write, every window was written or none was");
   endtask
 
   // A frame exactly as given, returned bytes as they come
@@ -1872,6 +1948,81 @@ module agc_top_tb;
     reg_check(node, read_address);
     wait_ring(4);
     reg_check(node, first_address);
+  endtask
+
+  // Stop sample_clk after the sample side has acknowledged a write but before the handshake has ended,
+  // then time out a second write, which raises no request. The node must take the next frame as a
+  // new access: sent while the clock is still stopped, it completes once the clock runs again.
+  // The stop moves one ring_clk cycle later per attempt until the first write returns without error.
+  task automatic unraised_time_out(int node);
+    int value;
+    int old_second;
+    int first_address;
+    int second_address;
+    int third_address;
+    int first_data;
+    int second_data;
+    int third_data;
+    bit error;
+    bit lost;
+    bit stopped_in_handshake;
+    first_address = (node == 0) ? TOP_ATTEN_POWER + 5 : CHAIN_LOOP_HOLD;
+    second_address = (node == 0) ? TOP_ATTEN_POWER + 6 : CHAIN_TARGET;
+    third_address = (node == 0) ? TOP_ATTEN_POWER + 7 : CHAIN_TARGET + 1;
+    reg_read(node, second_address, old_second);
+    stopped_in_handshake = 1'b0;
+    for (int stop = 7 + node; stop <= 30 && !stopped_in_handshake; stop++) begin
+      first_data = 'h0100 + 16 * node + stop;
+      second_data = (old_second + 'h11) & 'hFF;
+      third_data = 'h0A0 + stop;
+
+      // Write and stop the clock 'stop' ring_clk cycles after its header
+      fork
+        ring_access(node, 1'b1, first_address, first_data, EXPECT_EITHER, value, error, lost);
+        begin
+          while (tx_left != 6) @(ring_done);
+          wait_ring(stop);
+          sample_run = 1'b0;
+        end
+      join
+      if (error) begin
+        wait_ring(5);
+        sample_run = 1'b1;
+        wait_ring(12);
+        model.write_register(node, first_address, first_data);
+        reg_check(node, first_address);
+        continue;
+      end
+
+      // Time out a write, then send a third and restart the clock once it has entered the node
+      ring_access(node, 1'b1, second_address, second_data, EXPECT_ERROR, value, error, lost);
+      fork
+        ring_access(node, 1'b1, third_address, third_data, EXPECT_EITHER, value, error, lost);
+        begin
+          while (tx_left != 6) @(ring_done);
+          while (tx_left != 0) @(ring_done);
+          sample_run = 1'b1;
+        end
+      join
+      wait_ring(12);
+
+      // A second write that lands later had its request raised, so the stop came too late
+      check_reads = 1'b0;
+      reg_read(node, second_address, value);
+      check_reads = 1'b1;
+      if (value == second_data)
+        fail($sformatf("node %0d: sample_clk stopped %0d ring cycles after the header, past the handshake of the first write",
+                       node, stop));
+      if (error)
+        fail($sformatf("node %0d: write sent after a time-out that raised no request returned with error", node));
+      phase($sformatf("node %0d: clock stopped in the handshake %0d ring_clk cycles after the header, time-out without request, next write done",
+                      node, stop));
+      stopped_in_handshake = 1'b1;
+      reg_check(node, first_address);
+      reg_check(node, second_address);
+      reg_check(node, third_address);
+    end
+    if (!stopped_in_handshake) fail($sformatf("node %0d: first write never acknowledged before the stop", node));
   endtask
 
   // Register ring: every node, every register, errors and time-outs
@@ -1980,6 +2131,9 @@ module agc_top_tb;
 
     phase("finding 14: a write with sample_clk stopped times out and lands after the restart, on every node");
     for (int node = 0; node <= NUM_CHAINS; node++) stale_access(node);
+
+    phase("sample_clk stopped inside a handshake: a time-out that raises no request leaves no access open");
+    for (int node = 0; node <= NUM_CHAINS; node++) unraised_time_out(node);
 
     phase("traffic with settings away from their reset values");
     set_chains(CHAIN_THR_HIGH, 'h6000);
@@ -2586,6 +2740,17 @@ module agc_top_tb;
           wait_cycles(16);
           wait_settled(2000);
         end
+
+      phase($sformatf("step latency: crossings on two chains in consecutive cycles, %s mode, quiet tones",
+                      mode_name[m]));
+      set_all_signals(KIND_TONE, QUIET_TONE, 0);
+      for (int round = 0; round < 2; round++)
+        for (int k = 0; k < NUM_CHAINS; k++) begin
+          wait_codes_zero(12000);
+          crossing_pair(k, (k + 1) % NUM_CHAINS, (m == 1) ? 6 : 1);
+        end
+      wait_codes_zero(12000);
+      set_all_signals(KIND_TONE, LOUD_TONE, 0);
     end
     wait_cycles(100);
     for (int m = 0; m < 2; m++)
@@ -2594,6 +2759,8 @@ module agc_top_tb;
           fail($sformatf("step latency: no crossing measured on chain %0d in %s mode", k, mode_name[m]));
         $display("LATENCY chain %0d %s: %0d crossings, %0d to %0d cycles", k, mode_name[m],
                  chain_latency_count[k][m], chain_latency_min[k][m], chain_latency_max[k][m]);
+        if (chain_latency_max[k][m] != 9)
+          fail($sformatf("step latency: no crossing on chain %0d in %s mode met a blocked cycle", k, mode_name[m]));
       end
   endtask
 
@@ -2672,6 +2839,422 @@ module agc_top_tb;
     end
   endtask
 
+  // Crossings on two chains in consecutive cycles. The second request meets the blocked cycle after the
+  // first update, so its strobe comes 9 cycles after its crossing.
+  task automatic crossing_pair(int first_chain, int second_chain, int second_size);
+    int at;
+    int want_first;
+    int want_second;
+    wait_attack_ready(first_chain);
+    wait_attack_ready(second_chain);
+    at = cycle + 2;
+    want_first = (code_of(first_chain) + 1 > 15) ? 15 : code_of(first_chain) + 1;
+    want_second = (code_of(second_chain) + second_size > 15) ? 15 : code_of(second_chain) + second_size;
+    spike_size(first_chain, at, 1);
+    spike_size(second_chain, at + 1, second_size);
+    wait_until(at + 12);
+    if (strobes_between(at + 8, at + 9) != 1 || strobes_between(at + 9, at + 10) != 0
+        || strobes_between(at + 10, at + 11) != 1)
+      fail($sformatf("crossings on chains %0d and %0d in cycles %0d and %0d: %0d, %0d and %0d strobes in cycles %0d to %0d",
+                     first_chain, second_chain, at, at + 1, strobes_between(at + 8, at + 9),
+                     strobes_between(at + 9, at + 10), strobes_between(at + 10, at + 11), at + 8, at + 10));
+    if (code_of(first_chain) < want_first || code_of(second_chain) != want_second)
+      fail($sformatf("crossings on chains %0d and %0d in consecutive cycles left codes %0d and %0d", first_chain,
+                     second_chain, code_of(first_chain), code_of(second_chain)));
+    wait_settled(2000);
+  endtask
+
+  // Ring frames launched at one phase of ring_clk to sample_clk reach the sample side in a repeatable
+  // cycle, because both clock periods are whole picoseconds. The first call picks a phase well away
+  // from the sample_clk edges.
+  real launch_phase = -1.0;
+  int launch_cycle = 0;
+
+  task automatic wait_launch_phase();
+    real offset;
+    int limit;
+    limit = ring_cycle + 4000;
+    forever begin
+      @(ring_done);
+      offset = $realtime - last_sample_edge;
+      if (launch_phase < 0.0 && offset > 1.0 && offset < period_ns - 1.0) launch_phase = offset;
+      if (launch_phase >= 0.0 && offset > launch_phase - 0.01 && offset < launch_phase + 0.01) break;
+      if (ring_cycle > limit) fail("no ring_clk edge at the launch phase in 4000 cycles");
+    end
+    launch_cycle = cycle;
+  endtask
+
+  // Sample cycle of the next launch edge, from the launch edge just found
+  function automatic int next_launch_cycle();
+    real since;
+    int cycles;
+    for (int n = 1; n < 4000; n++) begin
+      since = $realtime - last_sample_edge + RING_PERIOD_NS * real'(n);
+      cycles = int'($floor(since / period_ns));
+      since = since - real'(cycles) * period_ns;
+      if (since > launch_phase - 0.01 && since < launch_phase + 0.01) return launch_cycle + cycles;
+    end
+    fail("no ring_clk edge at the launch phase in 4000 cycles");
+    return 0;
+  endfunction
+
+  task automatic wait_launch_at(int expected);
+    wait_launch_phase();
+    if (launch_cycle != expected)
+      fail($sformatf("launch edge in cycle %0d, predicted %0d", launch_cycle, expected));
+  endtask
+
+  function automatic int first_strobe_from(int from);
+    foreach (strobe_cycles[n])
+      if (strobe_cycles[n] >= from) return n;
+    return -1;
+  endfunction
+
+  // Every chain at code 1 under a tone that is loud but gives no crossing, so that no chain releases
+  localparam real HOLD_TONE = 6000.0;
+
+  task automatic codes_at_one();
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_codes_zero(12000);
+    set_all_signals(KIND_TONE, HOLD_TONE, 0);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      wait_attack_ready(k);
+      spike_size(k, cycle + 2, 1);
+      wait_cycles(4);
+    end
+    wait_cycles(16);
+    wait_settled(2000);
+  endtask
+
+  // Eight updates every other cycle from cycle first: releases on chains 0 to 3, then attacks that each
+  // meet the blocked cycle of the update before. Every chain must be at code 1 under HOLD_TONE.
+  task automatic alternating_updates(int first);
+    int release_at;
+    release_at = first - 8;
+    if (release_at - 200 < cycle + 4)
+      fail($sformatf("alternating updates from cycle %0d planned too late, in cycle %0d", first, cycle));
+    wait_until(release_at - 200);
+
+    // Release each chain exactly one hold after a loud sample below THR_HIGH
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      spike(k, release_at + 2 * k - model.chains[k].release_hold, 8000, 0);
+      spike_size(k, release_at + 7 + 2 * k, 1);
+    end
+    wait_until(first + 16);
+    for (int n = 0; n < 8; n++)
+      if (strobes_between(first + 2 * n, first + 2 * n + 1) != 1)
+        fail($sformatf("alternating updates: no strobe in cycle %0d", first + 2 * n));
+  endtask
+
+  // A MODE write whose first cycle at the coordinator is blocked by another chain's update
+  task automatic mode_write_blocked(output int landing_cycles);
+    int landing [2];
+    int first;
+    int launch_at;
+    int decision;
+    int release_at;
+    int n;
+    phase("MODE write: chains 0 and 1 in LINK_MASK at codes 9 and 0, chain 0 loud, chain 3 independent");
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_codes_zero(12000);
+    reg_write(0, TOP_LINK_MASK, 'h3);
+    set_signal(0, KIND_TONE, LOUD_TONE, 0);
+    step_chain_to(0, 9);
+
+    phase("MODE write landing measured twice at one launch phase");
+    for (int round = 0; round < 2; round++) begin
+      wait_launch_phase();
+      reg_write(0, TOP_MODE, 1);
+      wait_cycles(40);
+      n = first_strobe_from(launch_cycle);
+      if (n < 0 || code_of(1) != 9)
+        fail($sformatf("MODE write entering linked mode left chain 1 at code %0d", code_of(1)));
+      landing[round] = strobe_cycles[n] - launch_cycle;
+      reg_write(0, TOP_MODE, 0);
+      first = cycle;
+      while (code_of(1) != 0) begin
+        @(cycle_done);
+        if (cycle > first + 12000) fail("chain 1 not released to code 0 after 12000 cycles");
+      end
+      wait_settled(2000);
+    end
+    if (landing[0] != landing[1])
+      fail($sformatf("MODE writes launched at one phase gave strobes %0d and %0d cycles later", landing[0],
+                     landing[1]));
+    phase($sformatf("MODE write gives its update %0d cycles after the launch edge", landing[0]));
+    landing_cycles = landing[0];
+
+    // Chain 0 releases so that its request first meets the coordinator in the blocked cycle
+    phase("MODE write landing in the blocked cycle after an update of chain 3, with chain 0 released");
+    wait_attack_ready(3);
+    wait_launch_phase();
+    launch_at = next_launch_cycle();
+    decision = launch_at + landing[0] - 1;
+    release_at = decision - 7;
+    fork
+      begin
+        wait_until(release_at - 200);
+        set_signal(0, KIND_TONE, QUIET_TONE, 0);
+        spike(0, release_at - model.chains[0].release_hold, 8000, 0);
+        spike_size(3, decision - 8, 1);
+      end
+      begin
+        wait_launch_at(launch_at);
+        reg_write(0, TOP_MODE, 1);
+      end
+    join
+    wait_until(decision + 12);
+    if (model.chains[0].last_release != release_at)
+      fail($sformatf("chain 0 released in cycle %0d, planned for %0d", model.chains[0].last_release, release_at));
+    n = first_strobe_from(decision - 2);
+    if (n < 0 || strobe_cycles[n] != decision || strobe_codes[n] != 'h1009)
+      fail($sformatf("MODE write: first strobe from cycle %0d is not chain 3 alone in cycle %0d", decision - 2,
+                     decision));
+    if (n + 1 >= strobe_cycles.size() || strobe_cycles[n + 1] != decision + 2 || strobe_codes[n + 1] != 'h1099)
+      fail($sformatf("MODE write: the entry update after the blocked cycle %0d did not keep chain 0 at 9", decision));
+    phase($sformatf("chain 3 update in cycle %0d, entry update with chains 0 and 1 at code 9 in cycle %0d",
+                    decision, decision + 2));
+    reg_write(0, TOP_MODE, 0);
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_codes_zero(12000);
+    reg_write(0, TOP_LINK_MASK, 'hF);
+  endtask
+
+  // Event-log reads and DELAY writes that reach the sample side while updates alternate
+  task automatic accesses_in_alternation(int landing);
+    int trip [2];
+    int entry;
+    int value;
+    int updates_before;
+    int arrival [2];
+    int launch_at;
+    int first;
+    phase("event-log read round trip measured twice at the launch phase, no updates");
+    entry = (model.log_ptr + LOG_SIZE - 1) % LOG_SIZE;
+    for (int round = 0; round < 2; round++) begin
+      wait_launch_phase();
+      reg_check(0, TOP_EVENT_LOG + 2 * entry);
+      trip[round] = last_round_trip;
+    end
+    if (trip[0] != trip[1]) fail($sformatf("event-log reads at one phase took %0d and %0d ring_clk cycles", trip[0],
+                                           trip[1]));
+
+    phase("UPDATES read aimed at eight alternating updates");
+    codes_at_one();
+    wait_launch_phase();
+    launch_at = next_launch_cycle();
+    first = launch_at + landing - 8;
+    updates_before = model.updates;
+    fork
+      alternating_updates(first);
+      begin
+        wait_launch_at(launch_at);
+        reg_read(0, TOP_UPDATES, value);
+      end
+    join
+    if (value - updates_before < 1 || value - updates_before > 7)
+      fail($sformatf("UPDATES read after %0d of the eight alternating updates from cycle %0d", value - updates_before,
+                     first));
+    phase($sformatf("UPDATES read after %0d of the eight alternating updates", value - updates_before));
+
+    for (int round = 0; round < 2; round++) begin
+      phase($sformatf("event-log read among eight alternating updates, shifted by %0d", round));
+      codes_at_one();
+      wait_launch_phase();
+      launch_at = next_launch_cycle();
+      fork
+        alternating_updates(launch_at + landing - 8 + round);
+        begin
+          wait_launch_at(launch_at);
+          reg_check(0, TOP_EVENT_LOG + 2 * entry);
+        end
+      join
+      if (last_round_trip > trip[0] + 1)
+        fail($sformatf("event-log read took %0d ring_clk cycles among alternating updates, %0d without", last_round_trip,
+                       trip[0]));
+      phase($sformatf("event-log read took %0d ring_clk cycles, %0d without updates", last_round_trip, trip[0]));
+    end
+
+    phase("DELAY write arrival measured twice at the launch phase, no updates");
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_codes_zero(12000);
+    for (int round = 0; round < 2; round++) begin
+      wait_launch_phase();
+      delay_change((round == 0) ? 80 : 64);
+      arrival[round] = resolved_start - launch_cycle;
+    end
+    if (arrival[0] != arrival[1])
+      fail($sformatf("DELAY writes at one phase took effect %0d and %0d cycles after the launch", arrival[0],
+                     arrival[1]));
+    phase($sformatf("DELAY write takes effect %0d cycles after the launch edge", arrival[0]));
+    for (int round = 0; round < 2; round++) begin
+      phase($sformatf("DELAY write among eight alternating updates, shifted by %0d", round));
+      codes_at_one();
+      wait_launch_phase();
+      launch_at = next_launch_cycle();
+      fork
+        alternating_updates(launch_at + landing - 8 + round);
+        begin
+          wait_launch_at(launch_at);
+          delay_change((round == 0) ? 80 : 64);
+        end
+      join
+      if (resolved_start - launch_cycle != arrival[0])
+        fail($sformatf("DELAY write among alternating updates took effect %0d cycles after the launch, %0d without",
+                       resolved_start - launch_cycle, arrival[0]));
+      phase($sformatf("DELAY write took effect %0d cycles after the launch, updates %0d to %0d cycles after it",
+                      resolved_start - launch_cycle, landing - 8 + round, landing + 6 + round));
+    end
+  endtask
+
+  task automatic test_gain_port();
+    int landing;
+    start_up();
+    phase("gain port: holds at the floor, analog latency 20, quiet tones");
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 150);
+    set_latency(20);
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+
+    phase("crossings on two chains in consecutive cycles, independent mode");
+    measure_from = cycle;
+    measure_to = 32'h7FFF_FFFF;
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      wait_codes_zero(12000);
+      crossing_pair(k, (k + 1) % NUM_CHAINS, 1);
+    end
+    phase("crossings on two linked chains in consecutive cycles, the second one larger");
+    wait_codes_zero(12000);
+    reg_write(0, TOP_MODE, 1);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      wait_codes_zero(12000);
+      crossing_pair((k + 1) % NUM_CHAINS, k, 6);
+    end
+    wait_cycles(64);
+    measure_to = cycle;
+    reg_write(0, TOP_MODE, 0);
+
+    mode_write_blocked(landing);
+    accesses_in_alternation(landing);
+    $display("FIGURE step_latency_cycles %0d", max_step_latency);
+  endtask
+
+  // Apply times in the step controllers wrap at 2^12 cycles
+  localparam int TIME_WRAP = 4096;
+
+  // Three steps pending on every chain when the delay shrinks from 1,024 to 64. The first two become
+  // due at once and leave the multiplier in consecutive cycles, and the third is not due until after the
+  // first valid output at the new delay, so a wrong head-time read applies it early on the outputs.
+  // Each round moves the third step on by six queue slots, and one round of eleven entries changes
+  // their parity, until the third step has been in each of the 40 slots.
+  task automatic shrink_slots();
+    int base [NUM_CHAINS];
+    bit covered [QUEUE_DEPTH];
+    int left;
+    int pushes;
+    int slot;
+    int stale;
+    int stale_time;
+    int age;
+    int last_size;
+    int first_valid;
+    int times [3];
+    bit settled;
+    string verdict;
+    start_up();
+    phase("queue slots at a delay shrink: holds 150 and 200, analog latency 255, quiet tones, D = 1,024");
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 200);
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_comp_ready();
+    delay_change(1024);
+    wait_settled(4000);
+    for (int k = 0; k < NUM_CHAINS; k++)
+      base[k] = model.chains[k].notice_count - model.chains[k].applied.size();
+    foreach (covered[n]) covered[n] = 1'b0;
+    left = QUEUE_DEPTH;
+
+    for (int round = 0; round < 64 && left > 0; round++) begin
+      pushes = model.chains[0].notice_count - base[0];
+      for (int k = 1; k < NUM_CHAINS; k++)
+        if (model.chains[k].notice_count - base[k] != pushes)
+          fail($sformatf("chain %0d queued %0d steps since the reset, chain 0 %0d", k,
+                         model.chains[k].notice_count - base[k], pushes));
+      slot = (pushes + 2) % QUEUE_DEPTH;
+
+      // Change parity once every slot of this parity is done
+      last_size = 1;
+      if (covered[slot]) begin
+        last_size = 6;
+        for (int n = slot % 2; n < QUEUE_DEPTH; n += 2) if (!covered[n]) last_size = 1;
+      end
+
+      // With bit 1 of the slot clear, the wrong read would take the entry two slots on, last written
+      // 36 entries back. Start when that entry's apply time lies 500 to 1,500 cycles, modulo the time
+      // count, before the multiplier time at the shrink, so that it would read as due.
+      stale = pushes + 4 - QUEUE_DEPTH;
+      stale_time = 0;
+      if ((slot & 2) == 0 && stale >= 0) begin
+        stale_time = model.chains[0].applied[model.chains[0].applied.size() - pushes + stale].apply_time;
+        age = ((cycle + 830 - stale_time) % TIME_WRAP + TIME_WRAP) % TIME_WRAP;
+        while (age < 500 || age > 1500) begin
+          @(cycle_done);
+          age = ((cycle + 830 - stale_time) % TIME_WRAP + TIME_WRAP) % TIME_WRAP;
+        end
+      end
+
+      // Three steps one attack hold apart on every chain
+      for (int step = 0; step < 3; step++) begin
+        int at;
+        for (int k = 0; k < NUM_CHAINS; k++) wait_attack_ready(k);
+        at = cycle + 2;
+        for (int k = 0; k < NUM_CHAINS; k++) spike_size(k, at, step == 2 ? last_size : 1);
+        wait_cycles(16);
+      end
+      for (int k = 0; k < NUM_CHAINS; k++)
+        if (model.chains[k].mult_pending.size() != 3)
+          fail($sformatf("chain %0d: %0d steps pending before the shrink, expected 3", k,
+                         model.chains[k].mult_pending.size()));
+
+      // Shrink the delay and keep it until the third step has applied
+      delay_change(64);
+      first_valid = resolved_start;
+      for (int n = 0; n < 3; n++)
+        times[n] = model.chains[0].applied[model.chains[0].applied.size() - 3 + n].apply_time;
+      wait_until(first_valid + 64 + 6 + (times[2] - first_valid) + 20);
+
+      // Count the slot only if the round met its timing
+      settled = times[0] < first_valid - 20 && times[1] < first_valid - 20 && times[2] > first_valid + 20;
+      if ((slot & 2) == 0) begin
+        age = ((first_valid - stale_time) % TIME_WRAP + TIME_WRAP) % TIME_WRAP;
+        if (stale < 0 || age < 200 || age > 1800) settled = 1'b0;
+      end
+      if (settled && !covered[slot]) begin
+        covered[slot] = 1'b1;
+        left--;
+      end
+      verdict = settled ? "counted" : "not counted";
+      phase($sformatf("round %0d: third step in slot %0d, apply times %0d %0d %0d, first sample at D = 64 from %0d, %s, %0d slots left",
+                      round, slot, times[0], times[1], times[2], first_valid, verdict, left));
+
+      // Back to D = 1,024 and code 0
+      delay_change(1024);
+      wait_codes_zero(6000);
+    end
+    if (left > 0) fail($sformatf("%0d queue slots never held the third step at a delay shrink", left));
+  endtask
+
+  // Step tests, then the gain-port cases and the queue slots at a delay shrink, each from a new reset
+  // The run list has room for twelve runs, so these cases share the steps run.
+  task automatic test_steps_and_gain_port();
+    test_steps();
+    test_gain_port();
+    shrink_slots();
+  endtask
+
   // Run selection; each test has its own process, which keeps the generated code small
   bit test_known = 1'b0;
 
@@ -2693,7 +3276,7 @@ module agc_top_tb;
 
   `AGC_RUN("sample_path", test_sample_path)
   `AGC_RUN("delay_sweep_full", test_delay_sweep_full)
-  `AGC_RUN("steps", test_steps)
+  `AGC_RUN("steps", test_steps_and_gain_port)
   `AGC_RUN("linked", test_linked)
   `AGC_RUN("resets", test_resets)
   `AGC_RUN("ring", test_ring)
@@ -2704,6 +3287,7 @@ module agc_top_tb;
   `AGC_RUN("random", test_random)
   `AGC_RUN("limits", test_limits)
   `AGC_RUN("queue_slots", test_queue_slots)
+  `AGC_RUN("gain_port", test_gain_port)
 
   initial begin
     #0.002;
