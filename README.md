@@ -33,8 +33,13 @@ another run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 27590f0. Every later commit changes flows, constraints, the bench or
-documents, and no file under `rtl/` has changed since. The testbench in `tb/` is a locked copy. At
+The RTL was frozen at commit 27590f0, and releases 1.0 to 1.2 were built from it. For release 1.3
+the freeze is lifted for `rtl/agc_coordinator.sv` alone: release 1.2's functional change (one idle
+cycle between gain-port strobes), which release 1.2 made as an ECO on release 1.1's routed top,
+enters the RTL because the top is rebuilt, and an ECO on a database that is rebuilt anyway has no
+purpose. The patched coordinator, model, bench, bench guide and coordinator test that release 1.2
+applied to a copy are committed in place, and nothing else under `rtl/` changes. The partition's RTL
+and layout are those of release 1.1. The testbench in `tb/` is a locked copy, now release 1.2's. At
 freeze `size_core.tcl` sized the partition core so that the synthesized standard cells
 (289,486 um2) and the three SRAMs (389,782 um2) fill 52% of it. Release 1.0 used a core of
 1126.08 x 1160.46 um, a partition of 1146.24 x 1183.14 um and a die of 6369.60 x 1273.86 um
@@ -72,13 +77,11 @@ the next cycle, so a crossing reaches the gain port after 8 cycles, or 9 when it
 cycle. The interface ("Step coordinator") gives the rule and the integration notes say what
 changed at the gain port.
 
-The frozen design stays as it is: `rtl/`, `model/`, `tb/` (the locked bench), the flow scripts and
-`signoff/agc_chain.toml` and `signoff/agc_top.toml` still build and sign off release 1.1. The
-change is one patch, `eco/gain_port_gap.patch` (RTL, model, bench, bench guide and the coordinator
+Release 1.2 (commit 77b11e8) kept release 1.1's design as it was and made the change as one patch, `eco/gain_port_gap.patch` (RTL, model, bench, bench guide and the coordinator
 test), which `make eco1-src` applies to a copy under `build/eco1/src`. The RTL patch gates the D
 inputs of `rf_strobe`, `rf_atten`, the four notice `code_valid` bits and the linked-entry register
 with one next-state rule, block below reset and ahead of recovery, and adds no register. The
-layout change is `make eco1`, three scripts on release 1.1's final top database.
+layout change was `make eco1`, three scripts on release 1.1's final top database.
 `flow/agc_top/gain_port_eco.tcl` finds the registers by query, adds 27 cells in free sites beside
 them and moves none; `flow/agc_top/gain_port_route.tcl` routes the 68 touched nets in a session of
 their own with every other net held as it is, where a net that only gains a load keeps its wire and
@@ -110,7 +113,6 @@ release run).
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `agc_chain_pkg.sv` holds the sizes and slot formats |
-| `eco/` | the release 1.2 patch, the script that applies it to a copy, and the ECO's make targets |
 | `model/`, `tb/` | reference model and the self-checking top-level testbench (`tb/README.rst`) |
 | `tests/` | the full delay sweep, the step-latency measurement, the project's own checks and their bad inputs (`tests/cases/`) |
 | `constraints/` | SDC by mode for both levels |
@@ -131,11 +133,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench, coverage and mutants of both levels and of the release 1.2 configuration
-through `signoff run --only`, takes
+It runs the bench, coverage and mutants of both levels through `signoff run --only`, takes
 `agc_chain` through global placement and holds it to its floorplan and scan targets, synthesizes
 `agc_top`, runs `signoff run --early` on both levels, runs the full delay sweep and the step-latency
-measurement, and shows the project's own checks failing on their bad inputs.
+measurement and the coordinator test, and shows the project's own checks failing on their bad inputs.
 
 Other targets:
 
@@ -149,15 +150,12 @@ Other targets:
 | `make top-floorplan` to `make top-final`, `make top-eco` | the top's stages on the partition views and its ECO rounds, whose result is the top's final database |
 | `make chain-records`, `make top-records` | layout pictures, the floorplan picture and routing usage maps of the final databases |
 | `make views` | the hand-off views of both levels under `build/handoff/` (see the integration notes) |
-| `make signoff` | every level of release 1.1 from a clean checkout to GDS, the release 1.2 ECO, `signoff run` on the partition (beside the top's build), on the top and on `agc_top_eco1`, the release 1.2 hand-off views, and the project's own checks on both tops (flat timing, reset, scan, withdrawn macro, outline, delay sweep, step latency, coordinator test); about three hours on 8 cores, not for CI. `make signoff RELEASE=1` applies the release bars |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and on the top, the hand-off views of both levels, and the project's own checks (flat timing, reset, scan, withdrawn macro, floorplan, outline, delay sweep, step latency, coordinator test); about three hours on 8 cores, not for CI. `make signoff RELEASE=1` applies the release bars |
 | `make flat-timing` | setup and hold across both levels from the netlists and per-corner SPEF that sign-off exports, with port-register skew and partition insertion delay |
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make check-withdrawn`, `make check-withdrawn-final` | the withdrawn-macro check on the synthesized and final views |
 | `make check-floorplan`, `make check-outline` | the partition's floorplan, utilization and scan chains, and the top's row, channels, outline and TopMetal2 grid |
-| `make eco1-src`, `make eco1-synth` | the patched copy of release 1.2 under `build/eco1/src`, and its synthesis through the frozen top script (`files.synth` of `agc_top_eco1`) |
-| `make eco1`, `make eco1-views`, `make eco1-records` | the gain-port ECO on release 1.1's final top, the release 1.2 hand-off views under `build/handoff_1.2/`, and the ECO's picture and gain-port path figures |
-| `make check-coordinator`, `make eco1-delay-sweep`, `make eco1-step-latency`, `make eco1-flat-timing` | the coordinator test, the delay sweep, the step-latency measurement and flat timing of release 1.2 |
-| `make eco1-held-route`, `make eco1-branch-route` | route tries outside the release flow: every touched net routed whole (run eco-2's try), and branches without the kept pin access; each goes on to the splice, whose checker judges the joined database |
+| `make check-coordinator` | the coordinator test, which drives the coordinator's status slots directly |
 | `make check-mutant-equivalence` | the proof that the top's limit-compare mutant (bit 3 stuck at 1) is equivalent |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 40 s) |
 | `tests/step_latency.sh` | the crossing-to-gain-port latency of each chain in both modes (about 30 s) |
@@ -167,8 +165,7 @@ Each own check has a bad-input test (`make test-withdrawn`, `test-withdrawn-fina
 `test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-merge-spef`,
 `test-mutant-equivalence`, `test-views`, `test-delay-sweep`, `test-step-latency`,
 `test-coordinator`, `test-check-outline`). All but `test-check-outline`, which needs the routed
-top, run in CI. CI also runs the function checks of `agc_top_eco1` and the coordinator test, delay
-sweep and step latency on the patched copy.
+top, run in CI.
 
 `build/` is a link to a folder outside the checkout on the development machine and a plain folder
 elsewhere. Every result is rebuilt from committed files.
