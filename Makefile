@@ -57,7 +57,8 @@ STAGE_global_place := $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tc
 STAGE_cts := $(CHAIN_FLOW)/layout.mk $(CHAIN_FLOW)/post_cts.tcl $(CHAIN_FLOW)/slack.tcl
 STAGE_global_route := $(CHAIN_FLOW)/global_route.tcl $(CHAIN_FLOW)/post_global_route.tcl
 STAGE_eco := $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/fanout.tcl $(COMMON_FLOW)/extract.tcl $(CHAIN_FLOW)/eco_design.tcl
-STAGE_views := $(CHAIN_FLOW)/views.tcl $(COMMON_FLOW)/extract.tcl $(CHAIN_FLOW)/eco_design.tcl constraints/agc_chain.sdc
+STAGE_views := $(CHAIN_FLOW)/views.tcl $(COMMON_FLOW)/extract.tcl $(CHAIN_FLOW)/eco_design.tcl constraints/agc_chain.sdc \
+    scripts/antenna_lef.py
 STAGES := synth floorplan macro_place tapcell pdn global_place cts global_route eco views
 
 stamps: $(foreach stage,$(STAGES),$(CHAIN_STAMPS)/$(stage).sha)
@@ -139,7 +140,9 @@ $(CHAIN_ECO)/agc_chain_fast.lib: $(CHAIN_ECO)/6_final.odb $(CHAIN_STAMPS)/views.
 	        $(OPENROAD) -log $(CHAIN_WORK)/views_$$corner.log \
 	        $(CHAIN_FLOW)/views.tcl || exit 1; \
 	done
-	@ls -l $(CHAIN_ECO)/agc_chain.lef $(CHAIN_ECO)/agc_chain_*.lib $(CHAIN_ECO)/6_final.v
+	openroad -python -exit scripts/antenna_lef.py $(CHAIN_ECO)/6_final.odb $(CHAIN_ECO)/agc_chain_abstract.lef \
+	    $(CHAIN_ECO)/agc_chain.lef $(CHAIN_ECO)/agc_chain_router.lef
+	@ls -l $(CHAIN_ECO)/agc_chain.lef $(CHAIN_ECO)/agc_chain_router.lef $(CHAIN_ECO)/agc_chain_*.lib $(CHAIN_ECO)/6_final.v
 
 # Run record of the routed partition
 CHAIN_RECORDS := $(BUILD)/chain_records
@@ -182,7 +185,7 @@ top-synth: macros
 TOP_FLOW := flow/agc_top
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_CHAIN_VIEWS ?= $(CHAIN_ECO)
-TOP_STAGE_views := $(TOP_CHAIN_VIEWS)/agc_chain.lef $(TOP_CHAIN_VIEWS)/agc_chain_slow.lib \
+TOP_STAGE_views := $(TOP_CHAIN_VIEWS)/agc_chain_router.lef $(TOP_CHAIN_VIEWS)/agc_chain_slow.lib \
     $(TOP_CHAIN_VIEWS)/agc_chain_fast.lib
 TOP_STAGE_floorplan := $(TOP_FLOW)/config.mk $(TOP_FLOW)/sizes.tcl $(TOP_FLOW)/size_die.tcl \
     $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/pins.tcl constraints/agc_top.sdc \
@@ -193,7 +196,7 @@ TOP_STAGE_tapcell := $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW
 TOP_STAGE_pdn := $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.tcl
 TOP_STAGE_global_place := $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tcl
 TOP_STAGE_cts := $(TOP_FLOW)/clock_trunks.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/geometry.tcl
-TOP_STAGE_global_route := $(TOP_FLOW)/antennas.tcl
+TOP_STAGE_global_route := $(TOP_FLOW)/global_route.tcl
 TOP_STAGES := views floorplan macro_place tapcell pdn global_place cts global_route eco
 ORFS_TOP_LAYOUT = $(ORFS_TOP) CHAIN_VIEWS=$(abspath $(TOP_CHAIN_VIEWS)) STAMP_DIR=$(TOP_STAMPS)
 
@@ -340,6 +343,26 @@ test-check-outline:
 	elif ! grep -q "channel west of u_chain1 is 48.40 um" $(BUILD)/tests/outline/check.log; then \
 	    echo "test-check-outline: FAIL, the check failed for another reason"; exit 1; \
 	else echo "test-check-outline: PASS, the check failed on the channel"; fi
+
+# Antenna cells of the top
+# Release 1.3 allows at most 790, against 1,587 in release 1.2.
+.PHONY: check-antenna-cells test-antenna-cells
+ANTENNA_CELL_LIMIT ?= 790
+ANTENNA_BAD_DB ?=
+
+check-antenna-cells:
+	ANTENNA_CELL_LIMIT=$(ANTENNA_CELL_LIMIT) openroad -python -exit scripts/outline_figures.py \
+	    $(CHAIN_ECO)/6_final.odb $(OUTLINE_DB) 2>&1 | tee $(TOP_WORK)/antenna_cells.log | grep "^outline_figures"
+
+test-antenna-cells:
+	@echo "test-antenna-cells: release 1.2's top (1,587 antenna cells, ANTENNA_BAD_DB) must fail"
+	@mkdir -p $(BUILD)/tests/antenna_cells
+	@if ANTENNA_CELL_LIMIT=$(ANTENNA_CELL_LIMIT) openroad -python -exit scripts/outline_figures.py \
+	    $(CHAIN_ECO)/6_final.odb $(or $(ANTENNA_BAD_DB),no-database-given) > $(BUILD)/tests/antenna_cells/check.log 2>&1; then \
+	    echo "test-antenna-cells: FAIL, the check passed a top over the limit"; exit 1; \
+	elif ! grep -q "FAIL agc_top has 1587 antenna cells, over the limit of 790" $(BUILD)/tests/antenna_cells/check.log; then \
+	    echo "test-antenna-cells: FAIL, the check failed for another reason"; tail -3 $(BUILD)/tests/antenna_cells/check.log; exit 1; \
+	else echo "test-antenna-cells: PASS, the check failed on the antenna cells"; fi
 
 # Withdrawn macro
 

@@ -23,5 +23,8 @@ for level in agc_chain agc_top; do
         fi
     done
     echo "check_views.sh: checked ${#views[@]} views of $level"
+    if [ -s "$handoff/$level/$level.lef" ]; then
+        scripts/check_lef_antenna.sh "$handoff/$level/$level.lef" || failed=1
+    fi
 done
 exit $failed

@@ -66,6 +66,8 @@ make --no-print-directory test-mutant-equivalence >"$log/test_mutant_equivalence
 result test_mutant_equivalence $?
 make --no-print-directory test-views >"$log/test_views.log" 2>&1
 result test_views $?
+make --no-print-directory test-lef-antenna >"$log/test_lef_antenna.log" 2>&1
+result test_lef_antenna $?
 
 # Shift every scan chain and look for unknown outputs after reset
 echo "ci: scan shift and four-state reset simulations"

@@ -1,7 +1,9 @@
 # Outline figures of both levels
 #
 # openroad -python -exit scripts/outline_figures.py CHAIN.odb TOP.odb
+# ANTENNA_CELL_LIMIT, when set, fails a top with more antenna cells.
 
+import os
 import sys
 from collections import Counter
 
@@ -144,6 +146,14 @@ for label, count in kinds.most_common():
     report(f"agc_top antenna cells on nets with {label}: {count} on {kind_nets[label]} nets")
 for name, count in diodes.most_common(8):
     report(f"agc_top antenna net {name}: {count} cells")
+
+# Hold the antenna cells to their limit
+limit = os.environ.get("ANTENNA_CELL_LIMIT")
+if limit is not None:
+    if total > int(limit):
+        report(f"FAIL agc_top has {total} antenna cells, over the limit of {limit}")
+        sys.exit(1)
+    report(f"agc_top antenna cells {total}, within the limit of {limit}")
 
 # Net of the worst setup path at the top
 for inst in top.getInsts():

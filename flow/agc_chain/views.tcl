@@ -25,7 +25,8 @@ file delete $lib.raw
 puts "views.tcl: wrote $lib"
 
 # Write the abstract once
+# It carries no antenna figures. scripts/antenna_lef.py adds them.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $results/agc_chain.lef
-    puts "views.tcl: wrote $results/agc_chain.lef"
+    write_abstract_lef -bloat_occupied_layers $results/agc_chain_abstract.lef
+    puts "views.tcl: wrote $results/agc_chain_abstract.lef"
 }

@@ -11,11 +11,13 @@ TOP_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
 TOP_SLOW_LIBS = $(foreach m,$(TOP_MACROS),$(MACRO_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 
 # Partition views
-# CHAIN_VIEWS holds agc_chain.lef, 6_final.gds and agc_chain_{slow,fast,typ}.lib.
+# CHAIN_VIEWS holds agc_chain_router.lef, 6_final.gds and agc_chain_{slow,fast,typ}.lib.
 # It defaults to the partition's hand-off views, and can point at a folder of
-# early views with the same names.
+# early views with the same names. The flow reads the router's view of the
+# abstract, whose gate areas allow for the partition's own antenna ratios
+# (scripts/antenna_lef.py).
 CHAIN_VIEWS ?= $(PROJECT_ROOT)/build/agc_chain/results/ihp-sg13g2/agc_chain/base
-export CHAIN_LEF = $(CHAIN_VIEWS)/agc_chain.lef
+export CHAIN_LEF = $(CHAIN_VIEWS)/agc_chain_router.lef
 export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(MACRO_DIR)/lef/$(m).lef) $(CHAIN_LEF)
 export ADDITIONAL_GDS = $(foreach m,$(TOP_MACROS),$(MACRO_DIR)/gds/$(m).gds) $(CHAIN_VIEWS)/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(TOP_SLOW_LIBS) $(CHAIN_VIEWS)/agc_chain_slow.lib
@@ -99,7 +101,9 @@ export TOP_SDC = $(SDC_FILE)
 export CHAIN_SLOW_LIB = $(CHAIN_VIEWS)/agc_chain_slow.lib
 
 # Routing and finishing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+# The router repairs antennas from the partition's figures, at global route
+# and after detailed route (5 rounds each, the flow's default).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Rerun a stage when its scripts or the partition views change

@@ -22,10 +22,16 @@ views:
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/agc_chain/netlist.log $(HANDOFF_FLOW)/netlist.tcl
 	HANDOFF_DB=$(TOP_ECO)/6_final.odb HANDOFF_DIR=$(HANDOFF)/agc_top \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/agc_top/netlist.log $(HANDOFF_FLOW)/netlist.tcl
-	HANDOFF_DB=$(CHAIN_ECO)/6_final.odb HANDOFF_DIR=$(HANDOFF)/agc_chain \
+	HANDOFF_DB=$(CHAIN_ECO)/6_final.odb HANDOFF_DIR=$(HANDOFF_WORK)/agc_chain \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/agc_chain/abstract.log $(HANDOFF_FLOW)/abstract.tcl
-	HANDOFF_DB=$(TOP_ECO)/6_final.odb HANDOFF_DIR=$(HANDOFF)/agc_top \
+	HANDOFF_DB=$(TOP_ECO)/6_final.odb HANDOFF_DIR=$(HANDOFF_WORK)/agc_top \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/agc_top/abstract.log $(HANDOFF_FLOW)/abstract.tcl
+
+	@echo "views: add the antenna figures to both abstracts"
+	openroad -python -exit $(ROOT)/scripts/antenna_lef.py $(CHAIN_ECO)/6_final.odb $(HANDOFF_WORK)/agc_chain/agc_chain.lef \
+	    $(HANDOFF)/agc_chain/agc_chain.lef
+	openroad -python -exit $(ROOT)/scripts/antenna_lef.py $(TOP_ECO)/6_final.odb $(HANDOFF_WORK)/agc_top/agc_top.lef \
+	    $(HANDOFF)/agc_top/agc_top.lef
 
 	@echo "views: extract both levels at each corner"
 	for corner in $(HANDOFF_CORNERS); do \
@@ -78,3 +84,15 @@ test-views:
 	elif ! grep -q "agc_top/agc_top_typ.lib is empty" $(HANDOFF_WORK)/test_views/check.log; then \
 	    echo "test-views: FAIL, the check failed for another reason"; exit 1; \
 	else echo "test-views: PASS, the check failed on the empty Liberty"; fi
+
+# Antenna check of an abstract without figures
+# The case is a cut of release 1.2's partition abstract.
+.PHONY: test-lef-antenna
+test-lef-antenna:
+	@echo "test-lef-antenna: release 1.2's partition abstract, which has no antenna figures, must fail"
+	@mkdir -p $(HANDOFF_WORK)
+	@if scripts/check_lef_antenna.sh tests/cases/abstract_1_2.lef > $(HANDOFF_WORK)/test_lef_antenna.log 2>&1; then \
+	    echo "test-lef-antenna: FAIL, the check passed an abstract without figures"; exit 1; \
+	elif ! grep -q "agc_chain pin chz_gain\[10\] has no antenna figures" $(HANDOFF_WORK)/test_lef_antenna.log; then \
+	    echo "test-lef-antenna: FAIL, the check failed for another reason"; exit 1; \
+	else echo "test-lef-antenna: PASS, the check failed on the pins without figures"; fi
