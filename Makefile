@@ -304,6 +304,29 @@ test-flat-timing:
 	    echo "test-flat-timing: FAIL, the script failed for another reason"; exit 1; \
 	else echo "test-flat-timing: PASS, the script failed on the missing parasitics"; fi
 
+.PHONY: test-flat-annotation
+test-flat-annotation: macros
+	@echo "test-flat-annotation: a SPEF without one loaded net must fail, whole SPEFs must pass"
+	@rm -rf $(BUILD)/tests/flat_annotation
+	@mkdir -p $(BUILD)/tests/flat_annotation
+	@cp -r tests/cases/flat_timing/top $(BUILD)/tests/flat_annotation/top_missing_net
+	@sed -i '/^\*D_NET \*4 /,/^\*END/d' $(BUILD)/tests/flat_annotation/top_missing_net/parasitics/fast_1p32V_m40C.spef
+	@FLAT_TOP_DIR=tests/cases/flat_timing/top FLAT_CHAIN_DIR=tests/cases/flat_timing/chain \
+	    FLAT_OUT=$(BUILD)/tests/flat_annotation/good \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/tests/flat_annotation/good.log 2>&1 || true
+	@if ! grep -q "func fast annotation, .* 0 loaded), 0 partly annotated" $(BUILD)/tests/flat_annotation/good.log; then \
+	    echo "test-flat-annotation: FAIL, the whole SPEFs did not pass the annotation check"; exit 1; \
+	elif grep -q "^Warning 101:" $(BUILD)/tests/flat_annotation/good.log; then \
+	    echo "test-flat-annotation: FAIL, the open clkload outputs still raise Warning 101"; exit 1; fi
+	@if FLAT_TOP_DIR=$(BUILD)/tests/flat_annotation/top_missing_net FLAT_CHAIN_DIR=tests/cases/flat_timing/chain \
+	    FLAT_OUT=$(BUILD)/tests/flat_annotation/bad \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/tests/flat_annotation/bad.log 2>&1; then \
+	    echo "test-flat-annotation: FAIL, the script passed a SPEF without a loaded net"; exit 1; \
+	elif ! grep -q "FAIL func fast: 1 drivers of loaded nets have no parasitics, first u_chain1/output1/X" \
+	    $(BUILD)/tests/flat_annotation/bad.log; then \
+	    echo "test-flat-annotation: FAIL, the script failed for another reason"; exit 1; \
+	else echo "test-flat-annotation: PASS, the script failed on the missing net at the fast corner"; fi
+
 .PHONY: test-merge-spef
 test-merge-spef:
 	@echo "test-merge-spef: a partition port without a net must fail, a whole pair must join"

@@ -31,14 +31,32 @@ proc fail {message} {
 # can't take back within a session.
 if {![info exists ::env(FLAT_MODE)]} {
     set failed {}
+    set warnings [dict create]
     foreach mode {func shift} {
         puts "flat_timing: $mode mode"
         set ::env(FLAT_MODE) $mode
-        if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr}]} {
+        set session [open |[list [info nameofexecutable] -no_init -no_splash -exit [info script] 2>@1]]
+        while {[gets $session line] >= 0} {
+            puts $line
+            if {[regexp {^Warning ([0-9]+):} $line -> id]} {
+                dict incr warnings $id
+            }
+        }
+        if {[catch {close $session}]} {
             lappend failed $mode
         }
     }
     unset ::env(FLAT_MODE)
+
+    # Count the warnings of both sessions by number
+    # Any Warning 101 fails the run, because it marks a lookup that found no
+    # object and no step of this script expects one.
+    foreach id [lsort -integer [dict keys $warnings]] {
+        puts "flat_timing: Warning $id, [dict get $warnings $id] lines"
+    }
+    if {[dict exists $warnings 101]} {
+        lappend failed "Warning 101"
+    }
     if {[llength $failed]} {
         fail "modes $failed"
     }
@@ -95,42 +113,108 @@ puts "flat_timing: linked agc_top with [llength $chains] partitions"
 
 # Annotate both levels at each corner
 # This sta keeps one SPEF per corner, and read_spef -path replaces what an
-# earlier read gave, so the levels are merged into one flat file first.
+# earlier read gave, so the levels are merged into one flat file first. A
+# reader warning means a SPEF name that the flat netlist lacks, and the
+# parasitics behind it are dropped.
 foreach corner {slow fast} {
     set merged $out/${mode}_$corner.spef
     exec python3 $root/scripts/merge_spef.py [dict get $files top_${corner}_spef] \
         [dict get $files chain_${corner}_spef] $merged {*}$chains >@ stdout
-    read_spef -corner $corner $merged
+    set reader_log $out/${mode}_${corner}_spef.log
+    sta::redirect_file_begin $reader_log
+    set status [catch {read_spef -corner $corner $merged} message]
+    sta::redirect_file_end
+    set channel [open $reader_log]
+    set messages [read $channel]
+    close $channel
+    puts -nonewline $messages
+    set count [regexp -all -line {^(Warning|Error)} $messages]
+    puts "flat_timing: $mode $corner SPEF read with $count warnings"
+    if {$status} {
+        fail "$mode $corner SPEF read stopped: $message"
+    }
+    if {$count} {
+        fail "$mode $corner SPEF read gave $count warnings (see $reader_log)"
+    }
 }
 
-# Stop when a driver of a loaded net has no parasitics
-# Dummy clock loads, ties and unused SRAM outputs drive nothing and are left
-# out. Nets into a partition pin are only partly annotated, because the top's
-# SPEF ends at the pin and the partition's starts there.
-set annotation_file $out/${mode}_annotation.txt
-report_parasitic_annotation -report_unannotated > $annotation_file
-set channel [open $annotation_file]
-set annotation [read $channel]
-close $channel
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation]} {
-    fail "no annotation summary in $annotation_file"
-}
-set section [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} $annotation] 1]
-set missing 0
-foreach name [split $section "\n"] {
-    set name [string trim $name]
-    if {$name eq ""} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1} {
-        incr missing
+# Count the drivers that parasitics can annotate
+set drivers [llength [all_inputs]]
+foreach pin [get_pins -hierarchical -quiet -filter "direction==output" *] {
+    if {[$pin is_leaf]} {
+        incr drivers
     }
 }
-puts "flat_timing: $mode, $missing loaded drivers without parasitics"
-if {$missing > 0} {
-    fail "$missing drivers of loaded nets have no parasitics (see $annotation_file)"
+
+# Leaf loads and output ports on the flat net of a pin
+proc flat_load_count {pin} {
+    set count 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+        if {[[$iterator next] is_load]} {
+            incr count
+        }
+    }
+    $iterator finish
+    return $count
 }
+
+# Stop when a loaded net has no parasitics at either corner
+# report_parasitic_annotation reads the command scene and ignores -name, so
+# the scene is switched for each corner and set back to slow at the end.
+# Drivers without a net (clock dummy loads) or without loads (unused SRAM
+# outputs, partition outputs that the top leaves open) time nothing, so they
+# are counted and listed but pass.
+foreach corner {slow fast} {
+    sta::set_cmd_scene $corner
+    set annotation_file $out/${mode}_${corner}_annotation.txt
+    report_parasitic_annotation -report_unannotated > $annotation_file
+    set channel [open $annotation_file]
+    set annotation [read $channel]
+    close $channel
+    if {![regexp {Found ([0-9]+) unannotated drivers\.\n(.*?)Found ([0-9]+) partially unannotated drivers} \
+            $annotation -> missing section partial]} {
+        fail "no annotation summary in $annotation_file"
+    }
+    set kinds [dict create "no net" {} "no load" {} "loaded" {}]
+    foreach name [split $section "\n"] {
+        set name [string trim $name]
+        if {$name eq ""} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            fail "$mode $corner unannotated driver $name is not in the flat netlist"
+        }
+        if {[flat_load_count $pin] > 0} {
+            dict lappend kinds "loaded" $name
+        } elseif {[$pin net] eq "NULL"} {
+            dict lappend kinds "no net" $name
+        } else {
+            dict lappend kinds "no load" $name
+        }
+    }
+    set channel [open $out/${mode}_${corner}_unannotated.txt w]
+    dict for {kind names} $kinds {
+        foreach name $names {
+            puts $channel "$kind\t$name"
+        }
+    }
+    close $channel
+    set loaded [dict get $kinds "loaded"]
+    puts [format "flat_timing: %s %s annotation, %d of %d drivers annotated, %d not annotated\
+        (%d with no net, %d with no load, %d loaded), %d partly annotated" $mode $corner \
+        [expr {$drivers - $missing}] $drivers $missing [llength [dict get $kinds "no net"]] \
+        [llength [dict get $kinds "no load"]] [llength $loaded] $partial]
+    if {[llength $loaded]} {
+        fail "$mode $corner: [llength $loaded] drivers of loaded nets have no parasitics,\
+            first [lindex $loaded 0] (see $annotation_file)"
+    }
+    if {$partial > 0} {
+        fail "$mode $corner: $partial nets are partly annotated (see $annotation_file)"
+    }
+}
+sta::set_cmd_scene slow
 
 # Read the constraints with the tree built
 set ::env(SIGNOFF_MODE) $mode
