@@ -225,7 +225,8 @@ top-final: macros top-stamps
 # settings. The eco variant is the top's final result.
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/agc_top/eco
 TOP_ECO_VIEWS := $(TOP_WORK)/results/ihp-sg13g2/agc_top/views
-TOP_STAGE_eco := $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/fanout.tcl $(COMMON_FLOW)/extract.tcl $(TOP_FLOW)/eco_design.tcl
+TOP_STAGE_eco := $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/fanout.tcl $(COMMON_FLOW)/extract.tcl $(TOP_FLOW)/eco_design.tcl \
+    scripts/antenna_joined.py scripts/antenna_lef.py $(TOP_CHAIN_VIEWS)/agc_chain.lef
 .PHONY: top-eco
 
 top-eco: $(TOP_ECO)/6_final.odb
@@ -386,6 +387,27 @@ test-antenna-cells:
 	elif ! grep -q "FAIL agc_top has 1587 antenna cells, over the limit of 790" $(BUILD)/tests/antenna_cells/check.log; then \
 	    echo "test-antenna-cells: FAIL, the check failed for another reason"; tail -3 $(BUILD)/tests/antenna_cells/check.log; exit 1; \
 	else echo "test-antenna-cells: PASS, the check failed on the antenna cells"; fi
+
+# Joined antenna ratios at the partition edges
+# OpenROAD's checker reads the partition's figures only in part, so this
+# works the joined ratio out from both levels' figures. The bad case is
+# release 1.2's top with the partition-edge diodes left out.
+.PHONY: check-antenna-joined test-antenna-joined
+ANTENNA_JOINED_DB ?= $(TOP_FINAL)/6_final.odb
+
+check-antenna-joined:
+	openroad -python -exit scripts/antenna_joined.py $(ANTENNA_JOINED_DB) $(CHAIN_ECO)/agc_chain.lef 2>&1 \
+	    | tee $(TOP_WORK)/antenna_joined.log | grep "^antenna_joined"
+
+test-antenna-joined:
+	@echo "test-antenna-joined: release 1.2's top without its partition-edge diodes (ANTENNA_BAD_DB) must fail"
+	@mkdir -p $(BUILD)/tests/antenna_joined
+	@if ANTENNA_IGNORE='partition_antenna_*' openroad -python -exit scripts/antenna_joined.py \
+	    $(or $(ANTENNA_BAD_DB),no-database-given) $(CHAIN_ECO)/agc_chain.lef > $(BUILD)/tests/antenna_joined/check.log 2>&1; then \
+	    echo "test-antenna-joined: FAIL, the check passed a top without diodes"; exit 1; \
+	elif ! grep -q "over the limit: net7573 u_chain0/scan_in\[1\] Metal3 280.0 against 200" $(BUILD)/tests/antenna_joined/check.log; then \
+	    echo "test-antenna-joined: FAIL, the check failed for another reason"; tail -3 $(BUILD)/tests/antenna_joined/check.log; exit 1; \
+	else echo "test-antenna-joined: PASS, the check failed on the joined ratios"; fi
 
 # Withdrawn macro
 

@@ -282,11 +282,16 @@ def pin_figures(block, bterm, levels, metals, cuts, dbu):
         fail(f"pin {bterm.getName()}: {len(unjoined)} terms not joined to the pin by the wire, e.g. {unjoined[0]}")
 
     # Wire and cut areas by layer
+    # A layer's partial area is the wire on it that joins the pin through that
+    # layer and those below, which a gate outside meets at that layer.
     metal_area = defaultdict(float)
     cut_area = defaultdict(float)
     wire_rects = defaultdict(list)
-    for rect in shapes.rects:
-        if rect[6]:
+    for index, rect in enumerate(shapes.rects):
+        if not rect[6]:
+            continue
+        sets = connections[levels[rect[0]]]
+        if any(sets.find(index) == sets.find(pin_index) for pin_index in shapes.groups[pin_group]):
             wire_rects[rect[0]].append(rect[1:5])
     for layer, rects in wire_rects.items():
         area = union_area(rects) / area_unit
@@ -488,4 +493,5 @@ def main():
         insert(lef_in, sys.argv[4], ROUTER_HEADER.format(db=db_path), router)
 
 
-main()
+if __name__ == "__main__":
+    main()

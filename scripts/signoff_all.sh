@@ -60,9 +60,10 @@ step scan_shift make --no-print-directory check-scan SCAN_NETLIST="$chain_final"
 step withdrawn make --no-print-directory check-withdrawn-final
 step floorplan make --no-print-directory check-floorplan CHECK_DB="$chain_final"
 step outline make --no-print-directory check-outline OUTLINE_DB="$top_final"
+step antenna_cells make --no-print-directory check-antenna-cells OUTLINE_DB="$top_final"
+step antenna_joined make --no-print-directory check-antenna-joined ANTENNA_JOINED_DB="$top_final"
 step delay_sweep tests/delay_sweep.sh
 step step_latency tests/step_latency.sh
-
 step coordinator make --no-print-directory check-coordinator
 
 if [ -n "$failed" ]; then

@@ -7,6 +7,7 @@ set sdc $root/constraints/agc_top.sdc
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set chain_views [expr {[info exists ::env(CHAIN_VIEWS)] ? $::env(CHAIN_VIEWS) : \
     "$root/build/agc_chain/results/ihp-sg13g2/agc_chain/eco"}]
+set joined_lef $chain_views/agc_chain.lef
 
 # Read the macro and partition views of one corner
 proc read_design_views {corner macro_view} {

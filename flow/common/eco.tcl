@@ -137,6 +137,63 @@ proc electrical_pins {report} {
     return $pins
 }
 
+# Find the gates over their joined antenna ratio
+# Only a level with partitions sets joined_lef. The check reads a database
+# file, so the session's database is written out first.
+proc joined_antenna_pins {} {
+    if {![info exists ::joined_lef]} {
+        return {}
+    }
+    set database $::views/joined.odb
+    write_db $database
+    set list $::views/joined.txt
+    file delete $list
+    catch {exec env ANTENNA_LIST=$list openroad -python -exit $::root/scripts/antenna_joined.py \
+        $database $::joined_lef > $::views/joined.log 2>@1}
+    if {![file exists $list]} {
+        error "eco.tcl: the joined antenna check wrote no list, see $::views/joined.log"
+    }
+    set channel [open $list]
+    set pins [lsort -unique [split [string trim [read $channel]] "\n"]]
+    close $channel
+    file delete $database
+    return [lsearch -all -inline -not $pins ""]
+}
+
+# Put a diode beside a gate on its net
+# A partition input gets its diode just outside the partition's edge, next
+# to the pin, the way release 1.2 placed them.
+proc add_joined_diode {pin name} {
+    set slash [string last "/" $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term_name [string range $pin [expr {$slash + 1}] end]
+    set inst [$::block findInst $inst_name]
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+    set dbu [$::block getDbUnitsPerMicron]
+    set clearance [expr {round(6.0 * $dbu)}]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] isBlock]} {
+        set outline [$inst getBBox]
+        if {[$box yMin] <= [$outline yMin]} {
+            set y [expr {[$outline yMin] - 2 * $clearance}]
+        } elseif {[$box yMax] >= [$outline yMax]} {
+            set y [expr {[$outline yMax] + $clearance}]
+        } elseif {[$box xMin] <= [$outline xMin]} {
+            set x [expr {[$outline xMin] - 2 * $clearance}]
+        } else {
+            set x [expr {[$outline xMax] + $clearance}]
+        }
+    }
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    return $net
+}
+
 # Count what is left to fix
 proc count_violations {report} {
     set pins [electrical_pins $report]
@@ -148,7 +205,8 @@ proc count_violations {report} {
         fanout [llength [fanout_drivers [file rootname $report]_fanout.txt]] \
         ports [llength [unbuffered_ports]] \
         clock [llength [slow_clock_pins]] \
-        antenna [check_antennas]]
+        antenna [check_antennas] \
+        joined [llength [joined_antenna_pins]]]
 }
 
 # Give a cell the next drive strength of its kind
@@ -212,8 +270,8 @@ while {!$patched} {
     puts "eco.tcl: $::env(ECO_MODE) mode, round $round, [dict get $before setup] setup,\
         [dict get $before hold] hold, [dict get $before slew] slew, [dict get $before capacitance] capacitance,\
         [dict get $before fanout] fanout,\
-        [dict get $before ports] unbuffered port, [dict get $before clock] clock slew\
-        and [dict get $before antenna] antenna violations,\
+        [dict get $before ports] unbuffered port, [dict get $before clock] clock slew,\
+        [dict get $before antenna] antenna and [dict get $before joined] joined antenna violations,\
         [dict get $before route] nets at router markers"
     set total 0
     dict for {kind count} $before {
@@ -235,6 +293,12 @@ while {!$patched} {
     source $platform/setRC.tcl
     global_route -start_incremental
     set count 0
+    set joined_nets {}
+    foreach pin [joined_antenna_pins] {
+        lappend joined_nets [add_joined_diode $pin eco_joined_diode_${round}_$count]
+        puts "eco.tcl: round $round, eco_joined_diode_${round}_$count beside $pin"
+        incr count
+    }
     set count 0
     foreach bterm [unbuffered_ports] {
         buffer_port $bterm eco_port_buffer_${round}_$count
@@ -357,6 +421,9 @@ while {!$patched} {
     set touched $marked
     dict for {name net} $marked {
         $net setNonDefaultRule NULL
+    }
+    foreach net $joined_nets {
+        dict set touched [$net getName] $net
     }
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
