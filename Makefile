@@ -272,6 +272,28 @@ test-mutant-equivalence:
 	    echo "test-mutant-equivalence: FAIL, the proof failed for another reason"; exit 1; \
 	else echo "test-mutant-equivalence: PASS, the proof found the difference"; fi
 
+# Equivalence of the top's surviving registers without reset
+# Survivors 29 and 109 of signoff's draw are equivalent with scan_mode low,
+# as the interface holds it in functional use. With scan_mode free the same
+# proofs must fail.
+.PHONY: check-mutant-equivalence-29 check-mutant-equivalence-109
+.PHONY: test-mutant-equivalence-29 test-mutant-equivalence-109
+
+check-mutant-equivalence-29:
+	tests/mutant_equivalence/sequential.sh 29
+
+check-mutant-equivalence-109:
+	tests/mutant_equivalence/sequential.sh 109
+
+test-mutant-equivalence-29 test-mutant-equivalence-109: test-mutant-equivalence-%:
+	@echo "test-mutant-equivalence-$*: with scan_mode free the mutant differs and the proof must fail"
+	@mkdir -p $(BUILD)/tests
+	@if tests/mutant_equivalence/sequential.sh $* scan > $(BUILD)/tests/mutant_equivalence_scan_$*.log 2>&1; then \
+	    echo "test-mutant-equivalence-$*: FAIL, the proof passed with scan_mode free"; exit 1; \
+	elif ! grep -q "the mutant differs" $(BUILD)/tests/mutant_equivalence_scan_$*.log; then \
+	    echo "test-mutant-equivalence-$*: FAIL, the proof failed for another reason"; exit 1; \
+	else echo "test-mutant-equivalence-$*: PASS, the proof found the difference"; fi
+
 # Layout picture and routing usage map of the top's final database
 TOP_RECORDS := $(BUILD)/top_records
 TOP_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
