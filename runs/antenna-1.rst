@@ -128,8 +128,8 @@ What the flow does instead
   them.
 
 Not checked: the cut (via) ratios across the edge, since the checker ignores the partition's cut
-figures and the joined check counts metal only. The partition's highest own cut ratio is 1.3
-against the via limit of 20.
+figures and the joined check counts metal only. The partition's highest own cumulative cut ratio
+is 2.3, against a via limit of 20 on each cut layer.
 
 The files in ``runs/antenna-1/`` were written by ``scripts/antenna_probe.tcl`` (the checker's
 reports of variants D and R, and the counts) and ``scripts/antenna_joined.py`` (the hand figures).
