@@ -306,6 +306,8 @@ top-records: top-eco
 	python3 scripts/congestion_map.py $(TOP_FINAL)/6_final.def $(TOP_RECORDS)/agc_top_congestion.png 20
 	python3 scripts/floorplan_picture.py $(TOP_FINAL)/6_final.def $(CHAIN_ECO)/6_final.def \
 	    $(TOP_RECORDS)/agc_top_floorplan.png $(BUILD)/macros/lef/*.lef $(TOP_CHAIN_VIEWS)/agc_chain.lef
+	FLOORPLAN_MARK=sg13g2_antennanp python3 scripts/floorplan_picture.py $(TOP_FINAL)/6_final.def $(CHAIN_ECO)/6_final.def \
+	    $(TOP_RECORDS)/agc_top_antenna_cells.png $(BUILD)/macros/lef/*.lef $(TOP_CHAIN_VIEWS)/agc_chain.lef
 
 # Flat timing across both levels
 # It reads the netlists and parasitics of both levels' signoff runs.

@@ -277,3 +277,56 @@ most one cycle, and that the worst setup path stays positive. Its four findings 
        net already had eight loads, hands its scan data load and the hold input to a buffer.
      - signoff's electrical, slack and sdc items on the ECO database (runs eco-1, release-3, eco-3 and
        release-4)
+
+
+Release 1.3 top respin
+----------------------
+
+The respin rebuilds ``agc_top`` from RTL that contains release 1.2's gain-port rule, on a partition
+abstract with antenna figures, and drops the 1,526 diodes that release 1.2 placed blind at the
+partition edges. Its plan was reviewed against the current design's records before the top was
+rebuilt, and the review's four findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``repair_antennas -ratio_margin`` tightens partial ratios alone, and the kit's metal layers
+       carry only the cumulative rule, so a margin gives no margin on metal.
+     - moderate
+     - No ratio margin. The router repairs from the figures, and the stricter reading is repeated
+       by hand on the release GDS as a probe, with each gate over 200 listed.
+     - the stricter reading in run release-5's record
+   * - R2
+     - Layerless, whole-net pin figures under-count the joined net: a partition input whose own
+       wire passes can fail once the top's wire joins it, and the checker never adds the
+       partition's lower metal.
+     - serious
+     - Figures by layer (``scripts/antenna_lef.py``). Run antenna-1 showed that OpenROAD's checker
+       ignores the layers, the partial areas and the cumulative ratios, and passes ``net7573``
+       (joined 280) and ``west_status[108]`` (joined 508.5). The top's flow therefore reads a
+       router's view with scaled gate areas, and ``scripts/antenna_joined.py`` works every joined
+       ratio out after routing, with a diode from the top's ECO rounds where one is over.
+     - run antenna-1, ``make test-antenna-joined``; ``make check-antenna-joined`` in runs respin-1
+       and release-5
+   * - R3
+     - Old releases cannot be rebuilt as the README said: tags are not kept, and with the locked
+       bench now release 1.2's, ``signoff lock`` fails at the commits of releases 1.0 to 1.2. Once
+       the patched files are committed, the ECO's patch no longer applies.
+     - moderate
+     - Releases are named by commit, the README says how an earlier release rebuilds, and the
+       roll-in and the removal of the ECO steps landed together (commit 7afb5b2).
+     - CI on the roll-in's landing (30 of 30 at commit b2c12bf)
+   * - R4
+     - The stricter-reading target was not measured by any step and had a bar of 200 without a
+       reason.
+     - minor
+     - The row is a probe with the reading's own tolerance of 220, run by hand on the release
+       GDS, and the README says that ``signoff`` does not measure it.
+     - run release-5's record

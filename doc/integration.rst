@@ -19,13 +19,43 @@ such a cycle, against the bound of 10. ``rf_atten`` holds between strobes as bef
 takes at most one entry every other cycle, and the registers, ports and the ring frame are
 unchanged. The interface ("Step coordinator") gives the rule.
 
-The change was made as an ECO on release 1.1's routed top (specification, "Release 1.2 gain-port
-ECO"), so the release 1.1 LEF, pin positions and partition views stay valid. ``make eco1-views``
-writes the release 1.2 views of the top from the ECO database into ``build/handoff_1.2/``, and the
-partition's views there are those of release 1.1. Release 1.2 is signed off: run release-4, a
-clean-checkout ``make signoff RELEASE=1`` of the release commit, gave SIGNOFF PASS for
-``agc_chain``, ``agc_top`` and ``agc_top_eco1`` with ``signoff run --release``. The ECO touched
-68 nets and moved no cell; every other net keeps release 1.1's wiring.
+Release 1.2 made the change as an ECO on release 1.1's routed top (commit 77b11e8, run release-4).
+Release 1.3 has the same rule in its RTL and rebuilds the top from it on the same outline, pins,
+partition row and partition views, so its layout differs from release 1.2's inside the block only.
+
+Release 1.3 and antenna figures
+-------------------------------
+
+The abstracts of both levels carry antenna figures for every signal pin, written by
+``scripts/antenna_lef.py`` from the level's final database and the kit's cell and SRAM LEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Meaning
+   * - ``ANTENNAGATEAREA a LAYER L``
+     - Gate area inside the block that its own wire joins to the pin at layer L and not below
+   * - ``ANTENNADIFFAREA a LAYER L``
+     - Diffusion (drivers, diodes) that the block's wire joins to the pin at layer L
+   * - ``ANTENNAPARTIALMETALAREA a LAYER L``
+     - Metal on layer L that joins the pin through L and the layers below
+   * - ``ANTENNAPARTIALCUTAREA a LAYER V``
+     - Cut area on via layer V joined to the pin in the same way
+   * - ``ANTENNAMAXAREACAR r LAYER L``
+     - The cumulative area ratio that the block's own wire gives its gates at L (every pin with
+       a gate area)
+   * - ``ANTENNAMAXCUTCAR r LAYER V``
+     - The same for cuts
+
+Your router should add the chip's wire on each layer to the block's cumulative ratio of that layer,
+and count a diffusion only from the layer where the block joins it. For example, 52 outputs of
+``agc_chain`` join their driver only above the pin's layer (``ring_out_data[5]`` has its Metal3 pin
+and its driver at Metal5), and ``agc_top``'s input ``ring_in_data[2]`` carries a ratio of 587 at
+Metal5, which is safe only because the chip's driver joins the pin below Metal5. OpenROAD 26Q2's
+checker reads the gate and diffusion areas as if they lay on the pin's layer and ignores the rest
+(run antenna-1), so with that checker you must work the joined ratios out yourself, as
+``scripts/antenna_joined.py`` does at the partition edges of ``agc_top``.
 
 Views
 -----
@@ -48,8 +78,8 @@ empty. You only need the ``agc_chain`` views to time or check inside the partiti
      - Without and with supply pins
    * - Abstract
      - ``agc_top.lef``
-     - Signal pins on Metal2 and Metal3, supply pins on TopMetal2, obstructions on the routing
-       layers
+     - Signal pins on Metal2 and Metal3 with antenna figures by layer, supply pins on TopMetal2,
+       obstructions on the routing layers
    * - Timing
      - ``agc_top_slow.lib``, ``agc_top_typ.lib``, ``agc_top_fast.lib``
      - Each written in a session with that corner alone, from the func-mode constraints without
@@ -210,11 +240,11 @@ Layout checks left to the chip
   ran them and passed in development runs chain-final-1 and outline-2, the latter on the release 1.1
   layout (862 rules against the release's 590). At the top they ran in development run top-final-2,
   where the latch-up part had not finished after 180 minutes.
-* Antenna ratios on nets that cross a partition edge or leave an SRAM. Sign-off checks the top's
-  nets with the kit's deck and finds none, but reads no antenna figures in the partition's
-  abstract. A stricter reading of the kit's antenna deck, which counts a diode only once a metal
-  joins it, finds 11 gates in the release 1.1 layout at ratios from 200.2 to 202.4 against 200
-  (run release-2). They are not repaired.
+* Antenna ratios at the block's pins, which depend on the chip's wire (section "Release 1.3 and
+  antenna figures"). Inside the block, sign-off checks the layout with the kit's deck, and the
+  joined ratios at the partition edges are held by ``make check-antenna-joined``. A stricter
+  reading of the kit's antenna deck, which counts a diode only once a metal joins it, is a probe
+  that ``signoff`` does not make. Its figures for release 1.3 are in run release-5's record.
 
 Open items
 ----------

@@ -566,3 +566,44 @@ Each D path gains one gate. The top's worst setup path in release 1.1 ends at ``
 (+0.475 ns at the slow corner, from ``rf_atten[2]``), and a ``sg13g2_nor2b_1`` adds about 0.1 to
 0.2 ns to it. The ``rf_atten`` D paths gain a multiplexer. The new paths from the ``rf_strobe``
 register through the select to the ``rf_atten`` D pins pass three gates in a cycle.
+
+Release 1.3 top respin
+----------------------
+
+Release 1.3 builds ``agc_top`` from RTL that contains release 1.2's rule (the coordinator's next
+state above, written in ``rtl/agc_coordinator.sv``), on the same outline, partition row, channels
+and pin sides as release 1.1. The partition's RTL, netlist and layout are release 1.1's, and only
+its abstract changes: it carries antenna figures by layer (integration notes, "Release 1.3 and
+antenna figures").
+
+Antennas at the partition edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's metal rules are cumulative (``ANTENNACUMAREARATIO 200`` on Metal1 to TopMetal2, and a
+diffusion of at least 0.16 um2 raises the limit to 3,200 and more), and a gate's ratio at a layer
+counts the metal of every layer up to it that joins the gate at that layer. A gate inside a
+partition therefore sees the partition's own wire up to the layer where it meets the pin, and from
+there the top's wire as well. Release 1.2 put a diode beside every partition input and beside
+every top gate that a partition output drives (1,526 diodes), since its abstract had no figures.
+
+Release 1.3 works the ratios out instead, in three steps:
+
+1. ``scripts/antenna_lef.py`` writes the figures of every partition pin from the partition's
+   routed database. For a gate it finds the lowest layer at which the partition's wire joins it to
+   the pin, and it adds up each layer's metal and cut area that joins the pin through that layer.
+2. The top's router reads a view of the abstract in which each input's gate area is scaled by
+   (200 - r) / 200, r being the partition's own cumulative ratio below any diffusion, and a
+   diffusion that joins its pin only above the pin's layer is left out. OpenROAD's checker counts
+   a block pin's areas on the pin's layer and ignores the rest (run antenna-1), and with this view
+   its ratio on a pin alone on its net passes exactly when the joined ratio does. The router's own
+   repair works from this view at global route and after detailed route, without a ratio margin,
+   because the kit's metal rules carry no partial ratio for a margin to tighten.
+3. ``scripts/antenna_joined.py`` works out the joined ratio of every gate on every top net with a
+   partition pin after routing, from the top's wire and the hand-off figures, and the top's ECO
+   rounds put a diode beside each gate over its limit. This covers what the router's view can't:
+   metal on an output's pin side below the layer where the partition joins its driver (for
+   example 80.9 um2 of Metal3 on ``west_status_out[4]``, whose driver joins at Metal4), and nets
+   with several gates.
+
+The target for the top is at most 790 antenna cells, against 1,587 in release 1.2, with the same
+die of 7,044,038 um2 against the goal of 7,100,000 um2.

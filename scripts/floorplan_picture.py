@@ -1,4 +1,8 @@
-"""Floorplan picture of the top: die, partitions and SRAM macros."""
+"""Floorplan picture of the top: die, partitions and SRAM macros.
+
+FLOORPLAN_MARK names a cell master whose placed cells are marked as dots
+(for example sg13g2_antennanp).
+"""
 
 import os
 import re
@@ -58,6 +62,21 @@ def main():
             srams += 1
     print(f"floorplan_picture: {sum(1 for m in top_macros if m[1] == 'agc_chain')} partitions, {srams} SRAMs")
 
+    # Mark the cells of one master
+    # A dot of 24 um stays visible at the picture's scale of about 4 um a pixel.
+    mark = os.environ.get("FLOORPLAN_MARK")
+    if mark:
+        layers["mark"] = layout.layer(4, 0)
+        text = open(top_def).read()
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        marked = re.findall(r"^\s*- (\S+) " + re.escape(mark) + r" .*?\+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text, re.M)
+        if not marked:
+            sys.exit(f"floorplan_picture: FAIL, no placed {mark} in {top_def}")
+        for _, x, y in marked:
+            top.shapes(layers["mark"]).insert(db.DBox(int(x) / units - 12, int(y) / units - 12,
+                                                      int(x) / units + 12, int(y) / units + 12))
+        print(f"floorplan_picture: {len(marked)} cells of {mark} marked")
+
     # Draw the die frame, the partitions light and the SRAMs dark
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -66,8 +85,11 @@ def main():
         layout.write(os.path.join(folder, "floorplan.gds"))
         index = view.load_layout(os.path.join(folder, "floorplan.gds"), True)
     view.max_hier()
-    styles = {"die": ("#000000", "#f4f4f4", 0), "partition": ("#1f4e9a", "#a9c4ef", 0), "sram": ("#8a1c1c", "#d9534f", 0)}
+    styles = {"die": ("#000000", "#f4f4f4", 0), "partition": ("#1f4e9a", "#a9c4ef", 0), "sram": ("#8a1c1c", "#d9534f", 0),
+              "mark": ("#0b6e1f", "#2ecc40", 0)}
     for kind, (frame, fill, pattern) in styles.items():
+        if kind not in layers:
+            continue
         node = lay.LayerProperties()
         node.source = f"{layout.get_info(layers[kind]).layer}/0@{index + 1}"
         node.frame_color = int(frame[1:], 16)

@@ -36,6 +36,7 @@ read_sdc $root/constraints/agc_top_views.sdc
 set_propagated_clock [all_clocks]
 
 # Report the worst path into each group, and out of the rf_strobe register
+# The chz* ports are the other outputs with a port budget.
 set code_valid {}
 foreach pin [get_pins -hierarchical {u_coordinator.notice_slots*/D}] {
     if {[regexp {notice_slots\[(4|21|38|55)\]} [get_full_name $pin]]} {
@@ -48,6 +49,7 @@ set groups [dict create \
     "code_valid D" [list -to $code_valid] \
     "entry_q D" [list -to [get_pins -hierarchical {u_coordinator.entry_q*/D}]] \
     "rf_* ports" [list -to [get_ports {rf_strobe rf_atten*}]] \
+    "chz* ports" [list -to [get_ports chz*]] \
     "rf_strobe Q" [list -from [get_cells -hierarchical {u_coordinator.rf_strobe*}]]]
 set kind [expr {$corner eq "slow" ? "max" : "min"}]
 dict for {name selection} $groups {
