@@ -51,8 +51,10 @@ The abstracts of both levels carry antenna figures for every signal pin, written
 Your router should add the chip's wire on each layer to the block's cumulative ratio of that layer,
 and count a diffusion only from the layer where the block joins it. For example, 52 outputs of
 ``agc_chain`` join their driver only above the pin's layer (``ring_out_data[5]`` has its Metal3 pin
-and its driver at Metal5), and ``agc_top``'s input ``ring_in_data[2]`` carries a ratio of 587 at
-Metal5, which is safe only because the chip's driver joins the pin below Metal5. OpenROAD 26Q2's
+and its driver at Metal5). Where a pin's own ratio is over 200, a diffusion of the block joins at or
+below its gates' layer and the kit's diffusion limit (``ANTENNACUMDIFFAREARATIO``) applies: the
+highest is ``agc_top``'s input ``ring_in_data[7]`` at 603, with a 2.02 um2 diode at Metal3 (run
+release-5). OpenROAD 26Q2's
 checker reads the gate and diffusion areas as if they lay on the pin's layer and ignores the rest
 (run antenna-1), so with that checker you must work the joined ratios out yourself, as
 ``scripts/antenna_joined.py`` does at the partition edges of ``agc_top``.

@@ -607,3 +607,7 @@ Release 1.3 works the ratios out instead, in three steps:
 
 The target for the top is at most 790 antenna cells, against 1,587 in release 1.2, with the same
 die of 7,044,038 um2 against the goal of 7,100,000 um2.
+
+Run release-5 built the top with 16,830 cells at synthesis and 19,535 standard cells without fill
+in the final database (293,604 um2), 73 of them antenna cells: 65 from the router's repair and 8
+from the joined check. The partition's sizes in "Built sizes" are unchanged.

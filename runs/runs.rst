@@ -204,3 +204,41 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - signoff drc (main deck), lvs and routing pass at all three
      - 7,044,038 die, 27 cells added
      - ``release-4.rst``
+   * - antenna-1
+     - release 1.2's routed top without its 1,526 partition-edge diodes, read with five variants of
+       the partition abstract (probe)
+     - OpenROAD's checker reads a block pin's gate and diffusion areas at the pin's layer and
+       ignores the rest; 11 nets over the joined limit by hand, 2 by the checker
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 7,044,038 die
+     - ``antenna-1.rst``
+   * - respin-1
+     - ``agc_top`` release 1.3 rebuilt on the abstract with antenna figures, no blind diodes, joined
+       antenna check in the ECO (commits 7afb5b2 to 9e9e3c8, development build)
+     - final database; first sign-off failed ``electrical`` on an event-log output (64.94 fF
+       against 64), mended in the ECO; later sign-offs of this build failed ``levels`` and ``lvs``
+       on a stale partition run
+     - +0.864 (signoff, top)
+     - 0
+     - +0.031 (signoff, top, fast)
+     - 0
+     - signoff drc (main deck, partitions flattened) passes
+     - 7,044,038 die, 19,535 top cells, 73 antenna cells
+     - ``respin-1.rst``
+   * - release-5
+     - both levels from a clean checkout (release 1.3, commit b2c12bf, continued at 9e9e3c8 after
+       the ECO fix; the top's sign-off run again at 339846c after its figures were recorded)
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at ``agc_chain``, ``agc_top`` failed ``record``
+       alone; run again with the figures recorded: see the record; own checks pass, 12 views of
+       each level
+     - +0.864 (signoff, top), +0.029 (partition); flat +0.029
+     - 0
+     - +0.031 (signoff, top, fast), +0.036 (partition); flat +0.032 fast, +0.070 slow
+     - 0
+     - signoff drc (main deck), lvs and routing pass at both levels
+     - 7,044,038 die, 73 antenna cells at the top
+     - ``release-5.rst``
