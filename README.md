@@ -15,11 +15,15 @@ The picture is the floorplan of `agc_top`, unchanged since release 1.1 (drawn by
 38.40 um channels between them, and the SRAMs in red, the event log in the west region and two
 delay banks and the history macro in each partition.
 
-**Status: release 1.3 (the top respin) is in its release run.** Release 1.3 rebuilds `agc_top`
-from RTL that contains release 1.2's gain-port rule, on a partition abstract with antenna figures,
-and drops the 1,526 diodes that release 1.2 placed blind at the partition edges (see "Release
-1.3" below). The development build of the respin (run respin-1) met every target. The release
-record is `runs/release-5.rst`.
+**Status: release 1.3 (the top respin) is signed off** (run release-5, commit 339846c). Release
+1.3 rebuilds `agc_top` from RTL that contains release 1.2's gain-port rule, on a partition abstract
+with antenna figures, and drops the 1,526 diodes that release 1.2 placed blind at the partition
+edges (see "Release 1.3" below). `make signoff RELEASE=1` from a clean checkout gave SIGNOFF PASS
+for `agc_chain` with `signoff run --release`, built 12 views of each level and passed every own
+check. Its top sign-off failed on `record` alone, because the new top's figures were not yet in
+`runs/signoff.csv`; once they were recorded on the same build (commit 339846c, records only),
+`signoff run signoff/agc_top.toml --release` gave SIGNOFF PASS on it. The top carries 73 antenna
+cells against 1,587 (at most 790), with the same die of 7,044,038 um2.
 
 **Release 1.2 is signed off** (run release-4, commit 77b11e8): SIGNOFF PASS for `agc_chain`,
 `agc_top` and `agc_top_eco1` with `signoff run --release`. Releases 1.1 (run release-2, commit
@@ -210,7 +214,13 @@ folder and run `make signoff RELEASE=1 NUM_CORES=8`. The locked bench is release
 bench, so at the commits of releases 1.0, 1.1 and 1.2 `signoff lock` fails on the bench alone, and
 every other figure is to be compared with that release's run record.
 
-**Release 1.3 is in its release run** (run release-5, `runs/release-5.rst`).
+**Release 1.3 is commit 339846c** (run release-5, `runs/release-5.rst`). The release checkout
+started at commit b2c12bf, continued at 9e9e3c8 (the top's ECO fix) without rerunning any stage
+whose inputs were unchanged, and was fast-forwarded to 339846c, which adds only the recorded
+figures, before the top's sign-off ran again. The clean build's partition database is
+byte-identical to release 1.2's, and its top databases to the development build's (run respin-1).
+`.ci/run` in a fresh clone with an empty HOME passed 30 of 30 steps in 18 min 53 s at commit b2c12bf
+and in 19 min 51 s at commit deab155 (records and documents after it), both beside the release run.
 
 **Release 1.2 is commit 77b11e8.** It keeps release 1.1's RTL, bench, flows and both levels'
 configurations, and adds the gain-port ECO: the patch in `eco/`, the ECO scripts and
