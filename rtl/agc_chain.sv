@@ -232,6 +232,7 @@ module agc_chain
     .attack_hold    (attack_hold),
     .release_hold   (release_hold),
     .analog_latency (analog_latency),
+    .mult_valid     (delayed_valid && comp_ready),
     .comp_table     (comp_table),
     .window_restart (window_restart),
     .code_at_input  (code_at_input),

@@ -109,6 +109,10 @@ module agc_coordinator
   end
 
   // Track recovery and linked entry
+  // The entry rule acts in the first cycle that is not blocked, from the
+  // MODE or LINK_MASK write on, and is then cleared whether or not that cycle
+  // makes an update. Left armed, it would hold every linked code at its code
+  // in force and no release could follow.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recovery_q <= 1'b1;
@@ -117,10 +121,8 @@ module agc_coordinator
       recovery_q <= 1'b0;
       if (blocked) begin
         entry_q <= entry_q | link_written;
-      end else if (update || recovery_q) begin
+      end else begin
         entry_q <= 1'b0;
-      end else if (link_written) begin
-        entry_q <= 1'b1;
       end
     end
   end

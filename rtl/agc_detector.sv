@@ -55,6 +55,7 @@ module agc_detector
   logic [SQUARE_W-1:0]        square_q;
   logic                       window_empty_q;
   logic                       window_full;
+  logic                       overfull;
   logic [COUNT_W-1:0]         count_q;
   logic [COUNT_W-1:0]         count_next;
   logic [COUNT_W-1:0]         count_after;
@@ -144,10 +145,14 @@ module agc_detector
   // sample that carries it opens the next one. The code is taken when the
   // first sample of a window gets here, three cycles after the input, so it
   // may change with the restart or up to three cycles later.
+  // A WINDOW_LOG2 write that leaves the window holding the new size or more
+  // drops it together with the sample here, so that every window holds
+  // exactly 2^WINDOW_LOG2 samples.
   assign count_next  = window_empty_q ? COUNT_W'(1) : count_q + COUNT_W'(1);
-  assign window_full = 32'(count_next) >= (32'd1 << window_log2);
+  assign overfull    = !window_empty_q && 32'(count_q) >= (32'd1 << window_log2);
+  assign window_full = !overfull && 32'(count_next) >= (32'd1 << window_log2);
 
-  assign count_after = valid_q[2] ? (window_full ? '0 : count_next) : (restart_q[2] ? '0 : count_q);
+  assign count_after = overfull ? '0 : valid_q[2] ? (window_full ? '0 : count_next) : (restart_q[2] ? '0 : count_q);
 
   // Decide a cycle ahead whether the next sample opens a window, to keep
   // this select out of the accumulator's carry path

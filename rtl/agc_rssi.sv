@@ -58,6 +58,7 @@ module agc_rssi
     logic                   first_q;
     logic                   done_q;
     logic [COUNT_W-1:0]     count_q;
+    logic [3:0]             shift_q;
     logic [RSSI_W-1:0]      rssi_q;
 
     assign slot = status_slots[n*STATUS_W +: STATUS_W];
@@ -118,13 +119,16 @@ module agc_rssi
 
     // Accumulate over the period
     // The first window of a period replaces the sum, so acc_q still holds the
-    // finished sum in the cycle after done_q is set.
+    // finished sum in the cycle after done_q is set. The shift is kept with
+    // it, because a RSSI_LOG2 write in that cycle must not scale the stored
+    // mean.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         acc_q   <= '0;
         first_q <= 1'b1;
         done_q  <= 1'b0;
         count_q <= '0;
+        shift_q <= '0;
       end else if (restart) begin
         first_q <= 1'b1;
         done_q  <= 1'b0;
@@ -136,12 +140,13 @@ module agc_rssi
           first_q <= count_q == period_last;
           done_q  <= count_q == period_last;
           count_q <= (count_q == period_last) ? '0 : count_q + 1'b1;
+          shift_q <= rssi_log2;
         end
       end
     end
 
     // Store the mean
-    assign mean = acc_q >> rssi_log2;
+    assign mean = acc_q >> shift_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -17,6 +17,7 @@ module agc_step_ctrl
   input  logic [15:0]                      attack_hold,
   input  logic [15:0]                      release_hold,
   input  logic [7:0]                       analog_latency,
+  input  logic                             mult_valid,
   input  logic [NUM_CODES-1:0][GAIN_W-1:0] comp_table,
   output logic                             window_restart,
   output logic [CODE_W-1:0]                code_at_input,
@@ -82,6 +83,7 @@ module agc_step_ctrl
   logic [CODE_W-1:0]  code_at_mult_q;
   logic               comp_ready_q;
   logic               hold_start_q;
+  logic               hold_wait_q;
   logic               report_ready_q;
   logic               busy_q;
   logic [CODE_W-1:0]  force_q;
@@ -292,16 +294,21 @@ module agc_step_ctrl
     end
   end
 
-  // Start the loop hold a cycle after the load
+  // Start the loop hold a cycle after the first valid sample with the new
+  // gain reaches the multiplier
   // The hold then covers the reports from two cycles before the first
-  // compensated sample leaves. Reports are taken only after the first hold
-  // has started, so none from before the recovery update reaches a loop.
+  // compensated sample leaves. An apply slot without a sample, or one in the
+  // refill after a delay change, leaves the start waiting for the next valid
+  // sample. Reports are taken only after the first hold has started, so none
+  // from before the recovery update reaches a loop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      hold_wait_q    <= 1'b0;
       hold_start_q   <= 1'b0;
       report_ready_q <= 1'b0;
     end else begin
-      hold_start_q <= gain_load_q;
+      hold_wait_q  <= (gain_load_q || hold_wait_q) && !mult_valid;
+      hold_start_q <= (gain_load_q || hold_wait_q) && mult_valid;
       if (hold_start_q) begin
         report_ready_q <= 1'b1;
       end

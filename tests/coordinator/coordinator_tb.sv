@@ -70,6 +70,7 @@ module coordinator_tb;
   string case_name;
   int    case_errors;
   int    case_pairs;
+  int    case_count;
   int    failed_cases;
   int    total_errors;
   int    consecutive_strobes;
@@ -84,9 +85,15 @@ module coordinator_tb;
   int blocked_delay_writes;
   int entry_raises;
   int entry_after_block;
+  int entry_without_update;
+  int entry_while_busy;
+  int releases_after_entry;
 
   // Armed by a write that met a blocked cycle
   bit armed_in_block;
+
+  // Entry rule taken without an update since the last update
+  bit entry_was_idle;
 
   function automatic logic [NUM_CHAINS*CODE_W-1:0] packed_codes();
     logic [NUM_CHAINS*CODE_W-1:0] word;
@@ -104,6 +111,7 @@ module coordinator_tb;
     bit any_busy_independent;
     bit request;
     bit blocked;
+    bit lowered;
 
     model_delay_valid = delay_written;
     model_delay = delay;
@@ -145,7 +153,11 @@ module coordinator_tb;
         if (link_mask[k]) target[k] = linked_busy ? model_codes[k] : (entry ? entry_max : plain_max);
 
     request = 1'b0;
-    for (int k = 0; k < NUM_CHAINS; k++) request |= (target[k] != model_codes[k]);
+    lowered = 1'b0;
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      request |= (target[k] != model_codes[k]);
+      if (linked_mode && link_mask[k] && target[k] < model_codes[k]) lowered = 1'b1;
+    end
 
     // Release 1.2 blocks the cycle after an update
     blocked = model_strobe;
@@ -168,17 +180,32 @@ module coordinator_tb;
         entry_raises++;
         if (armed_in_block) entry_after_block++;
       end
+      if (lowered && entry_was_idle) releases_after_entry++;
+      entry_was_idle = 1'b0;
       for (int k = 0; k < NUM_CHAINS; k++) begin
         model_code_valid[k] = target[k] != model_codes[k];
         model_codes[k] = target[k];
       end
       model_strobe = 1'b1;
-      model_armed = 1'b0;
-      armed_in_block = 1'b0;
     end else begin
       model_strobe = 1'b0;
-      model_armed = entry;
     end
+
+    // Count entry cycles that leave the linked codes in force
+    if (!blocked && entry && linked_mode && link_mask != '0) begin
+      if (linked_busy) entry_while_busy++;
+      if (!linked_busy && !request) begin
+        entry_without_update++;
+        entry_was_idle = 1'b1;
+      end
+    end
+
+    // Keep the entry rule only across a blocked cycle
+    // The first open cycle after the write takes the rule and clears it, with or
+    // without an update. Kept any longer, it would hold the linked codes against
+    // every later release.
+    model_armed = blocked && entry;
+    if (!blocked) armed_in_block = 1'b0;
   endtask
 
   task automatic report(string what, string expected, string seen);
@@ -286,6 +313,7 @@ module coordinator_tb;
     model_delay_valid = 1'b0;
     model_recovery_due = 1'b1;
     armed_in_block = 1'b0;
+    entry_was_idle = 1'b0;
     ticks(2);
 
     // Check the outputs held in reset
@@ -299,6 +327,7 @@ module coordinator_tb;
 
   task automatic begin_case(string name);
     case_name = name;
+    case_count++;
     case_errors = 0;
     case_pairs = 0;
     updates = 0;
@@ -309,6 +338,9 @@ module coordinator_tb;
     blocked_delay_writes = 0;
     entry_raises = 0;
     entry_after_block = 0;
+    entry_without_update = 0;
+    entry_while_busy = 0;
+    releases_after_entry = 0;
     $display("coordinator: %s: starting", name);
     reset_dut();
   endtask
@@ -453,7 +485,7 @@ module coordinator_tb;
     require(entry_after_block > 0, "entry rule after a blocked write");
     ticks(4);
 
-    // Stay armed across a blocked write with no request
+    // Take the rule without an update after a blocked write, then release
     want(0, 3);
     want(1, 3);
     tick();
@@ -462,6 +494,10 @@ module coordinator_tb;
     want(0, 1);
     want(1, 2);
     ticks(5);
+    require(entry_without_update > 0 && releases_after_entry > 0,
+            "linked release after a blocked write that made no update");
+
+    // Update the chain outside the mask
     want(3, 6);
     tick();
     ticks(4);
@@ -475,6 +511,9 @@ module coordinator_tb;
     ticks(4);
 
     // Write in the blocked cycle while a linked chain is busy
+    // The busy cycle after the write takes the rule and clears it, so the
+    // release lowers chain 3 to the largest wanted code instead of raising
+    // the others to its code in force.
     write_link(1'b1, 4'b0111);
     want(3, 14);
     tick();
@@ -483,7 +522,43 @@ module coordinator_tb;
     want(3, 5);
     tick();
     ticks(3);
+    require(entry_while_busy > 0, "entry rule in a cycle with a busy linked chain");
     set_busy(2, 1'b0);
+    ticks(4);
+    end_case();
+  endtask
+
+  // Entry rule that makes no update
+  task automatic entry_without_update_case();
+    begin_case("entry_without_update");
+    want(0, 5);
+    want(1, 5);
+    ticks(3);
+
+    // Enter linked mode on equal codes, then release
+    write_link(1'b1, 4'b0011);
+    tick();
+    require(entry_without_update == 1, "MODE write that makes no update");
+    want(0, 2);
+    want(1, 3);
+    tick();
+    require(releases_after_entry == 1, "linked release after the MODE write");
+    ticks(3);
+
+    // Write the same mask over a held code, then release
+    want(0, 4);
+    want(1, 6);
+    ticks(3);
+    write_link(1'b1, 4'b0011);
+    tick();
+    require(entry_without_update == 2, "LINK_MASK write that makes no update");
+    want(1, 1);
+    tick();
+    require(releases_after_entry == 2, "linked release after the LINK_MASK write");
+    ticks(3);
+
+    // Release again with no write
+    want(0, 1);
     ticks(4);
     end_case();
   endtask
@@ -545,6 +620,8 @@ module coordinator_tb;
              case_name, blocked_busy_linked, blocked_busy_independent);
     $display("coordinator: %s: blocked cycles with a link write %0d, a delay write %0d, entry raises %0d",
              case_name, blocked_link_writes, blocked_delay_writes, entry_raises);
+    $display("coordinator: %s: entry cycles without an update %0d, with a busy linked chain %0d",
+             case_name, entry_without_update, entry_while_busy);
     require(blocked_requests > 0 && blocked_busy_linked > 0 && blocked_link_writes > 0,
             "blocked requests, busy linked chains and link writes in blocked cycles");
     $display("coordinator: %s: rf_strobe high in consecutive cycles %0d times", case_name, case_pairs);
@@ -559,16 +636,17 @@ module coordinator_tb;
     busy_linked_case();
     busy_independent_case();
     link_write_case();
+    entry_without_update_case();
     delay_write_case();
     random_case(seed);
 
     if (failed_cases == 0)
-      $display("COORDINATOR PASS 5 cases, %0d cycles", total_cycles);
+      $display("COORDINATOR PASS %0d cases, %0d cycles", case_count, total_cycles);
     else if (consecutive_strobes > 0)
-      $display("COORDINATOR FAIL %0d of 5 cases, %0d errors, rf_strobe high in consecutive cycles %0d times",
-               failed_cases, total_errors, consecutive_strobes);
+      $display("COORDINATOR FAIL %0d of %0d cases, %0d errors, rf_strobe high in consecutive cycles %0d times",
+               failed_cases, case_count, total_errors, consecutive_strobes);
     else
-      $display("COORDINATOR FAIL %0d of 5 cases, %0d errors", failed_cases, total_errors);
+      $display("COORDINATOR FAIL %0d of %0d cases, %0d errors", failed_cases, case_count, total_errors);
     $finish;
   end
 
