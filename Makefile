@@ -352,6 +352,50 @@ test-flat-annotation: macros
 	    echo "test-flat-annotation: FAIL, the script failed for another reason"; exit 1; \
 	else echo "test-flat-annotation: PASS, the script failed on the missing net at the fast corner"; fi
 
+.PHONY: test-flat-slack
+test-flat-slack: macros
+	@echo "test-flat-slack: a late partition clock and a slow output must fail, the good case must pass"
+	@rm -rf $(BUILD)/tests/flat_slack
+	@mkdir -p $(BUILD)/tests/flat_slack
+	@cp -r tests/cases/flat_timing/slack/top $(BUILD)/tests/flat_slack/top_late_clock
+	@sed -i 's/sg13g2_buf_2 clkbuf_chain1 /sg13g2_dlygate4sd3_1 clkbuf_chain1 /' \
+	    $(BUILD)/tests/flat_slack/top_late_clock/layout/final.v
+	@sed -i '/^\*D_NET \*28 /,/^\*END/s/^2 \*28:1 0.002$$/2 *28:1 0.040/' \
+	    $(BUILD)/tests/flat_slack/top_late_clock/parasitics/*.spef
+	@cp -r tests/cases/flat_timing/slack/top $(BUILD)/tests/flat_slack/top_slow_output
+	@sed -i '/^\*D_NET \*19 /,/^\*END/s/^2 \*19:1 0.002$$/2 *19:1 0.800/' \
+	    $(BUILD)/tests/flat_slack/top_slow_output/parasitics/*.spef
+	@echo "test-flat-slack: good case"
+	@if ! FLAT_TOP_DIR=tests/cases/flat_timing/slack/top FLAT_CHAIN_DIR=tests/cases/flat_timing/slack/chain \
+	    FLAT_OUT=$(BUILD)/tests/flat_slack/good \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/tests/flat_slack/good.log 2>&1; then \
+	    echo "test-flat-slack: FAIL, the good case failed (see $(BUILD)/tests/flat_slack/good.log)"; exit 1; \
+	elif [ $$(grep -c "WNS +[0-9.]* ns, limit 0, met" $(BUILD)/tests/flat_slack/good.log) -ne 32 ]; then \
+	    echo "test-flat-slack: FAIL, the good case did not judge 32 figures as met"; exit 1; \
+	elif [ $$(grep -c "port reference \(dec\|ring\)_reg/CLK" $(BUILD)/tests/flat_slack/good.log) -ne 8 ]; then \
+	    echo "test-flat-slack: FAIL, a port reference is not the top register that sign-off takes"; exit 1; fi
+	@echo "test-flat-slack: u_chain1 clock behind a delay cell"
+	@if FLAT_TOP_DIR=$(BUILD)/tests/flat_slack/top_late_clock FLAT_CHAIN_DIR=tests/cases/flat_timing/slack/chain \
+	    FLAT_OUT=$(BUILD)/tests/flat_slack/late_clock \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/tests/flat_slack/late_clock.log 2>&1; then \
+	    echo "test-flat-slack: FAIL, the script passed a hold miss into u_chain1"; exit 1; \
+	elif ! grep -q "FAIL func fast hold register to register path u_chain0/sample_reg/Q to u_chain1/sample_reg/SCD" \
+	    $(BUILD)/tests/flat_slack/late_clock.log || \
+	    ! grep -q "FAIL shift fast hold register to register path u_chain0/sample_reg/Q to u_chain1/sample_reg/SCD" \
+	    $(BUILD)/tests/flat_slack/late_clock.log; then \
+	    echo "test-flat-slack: FAIL, the late clock failed for another reason"; exit 1; fi
+	@echo "test-flat-slack: chz0_valid with a heavy net"
+	@if FLAT_TOP_DIR=$(BUILD)/tests/flat_slack/top_slow_output FLAT_CHAIN_DIR=tests/cases/flat_timing/slack/chain \
+	    FLAT_OUT=$(BUILD)/tests/flat_slack/slow_output \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/tests/flat_slack/slow_output.log 2>&1; then \
+	    echo "test-flat-slack: FAIL, the script passed chz0_valid past its budget"; exit 1; \
+	elif ! grep -q "FAIL func slow setup output port path u_chain3/sample_reg/Q to chz0_valid" \
+	    $(BUILD)/tests/flat_slack/slow_output.log; then \
+	    echo "test-flat-slack: FAIL, the slow output failed for another reason"; exit 1; \
+	elif grep -q "FAIL shift\|FAIL func fast\|register to register path" $(BUILD)/tests/flat_slack/slow_output.log; then \
+	    echo "test-flat-slack: FAIL, the slow output failed beyond the func budget at the slow corner"; exit 1; \
+	else echo "test-flat-slack: PASS, the script failed on the hold miss into u_chain1 and on chz0_valid"; fi
+
 .PHONY: test-merge-spef
 test-merge-spef:
 	@echo "test-merge-spef: a partition port without a net must fail, a whole pair must join"

@@ -62,6 +62,8 @@ make --no-print-directory test-merge-spef >"$log/test_merge_spef.log" 2>&1
 result test_merge_spef $?
 make --no-print-directory test-flat-annotation >"$log/test_flat_annotation.log" 2>&1
 result test_flat_annotation $?
+make --no-print-directory test-flat-slack >"$log/test_flat_slack.log" 2>&1
+result test_flat_slack $?
 make --no-print-directory check-mutant-equivalence >"$log/check_mutant_equivalence.log" 2>&1
 result check_mutant_equivalence $?
 make --no-print-directory test-mutant-equivalence >"$log/test_mutant_equivalence.log" 2>&1

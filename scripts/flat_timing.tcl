@@ -20,6 +20,7 @@ if {[info exists ::env(FLAT_OUT)]} {
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros $root/build/macros/lib
 set chains {u_chain0 u_chain1 u_chain2 u_chain3}
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist}
 
 proc fail {message} {
     puts "flat_timing: FAIL $message"
@@ -99,7 +100,7 @@ foreach lib [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 if {[info commands read_lef] ne ""} {
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
-    foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist} {
+    foreach macro $srams {
         read_lef $root/build/macros/lef/$macro.lef
     }
 }
@@ -216,47 +217,97 @@ foreach corner {slow fast} {
 }
 sta::set_cmd_scene slow
 
+# Narrow the register clock pins to the top's own
+# The SDC counts its port delays from the register nearest the mean clock
+# arrival (at_mean_arrival). Sign-off times the top with agc_chain and the
+# SRAMs as macros, whose clock pins that mean leaves out, so they are hidden
+# here too while the SDC is read and its reference is measured.
+proc top_register {pin} {
+    set instance [$pin instance]
+    set name [get_full_name $instance]
+    foreach chain $::chains {
+        if {[string match $chain/* $name]} {
+            return 0
+        }
+    }
+    return [expr {[[$instance cell] name] ni $::srams}]
+}
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    set found [::sta::all_registers_flat {*}$args]
+    if {"-clock_pins" ni $args} {
+        return $found
+    }
+    set kept {}
+    foreach pin $found {
+        if {[top_register $pin]} {
+            lappend kept $pin
+        }
+    }
+    return $kept
+}
+
 # Read the constraints with the tree built
+# Sign-off also reads constraints/agc_top_views.sdc, whose constants stand in
+# for the partition's tie cells. The flat netlist has the tie cells.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc [dict get $files sdc]
 
-# Report setup and hold at each corner
-set report $out/$mode.txt
-set channel [open $report w]
-foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack -group_path_count 1]
-        if {![llength $paths]} {
-            close $channel
-            fail "no $check path at the $corner corner in $mode mode"
-        }
-        set path [lindex $paths 0]
-        set line [format "%s %s %s WNS %.3f ns, %s to %s" $mode $corner $check [get_property $path slack] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-        puts "flat_timing: $line"
-        puts $channel $line
+# Report the port reference of each clock
+# This session holds both corners, so the SDC takes the register nearest the
+# mean at both together. Sign-off times each corner in a session of its own
+# and takes the nearest at that corner, so a port figure can differ from
+# sign-off's by up to twice the distance printed here.
+foreach clock {sample_clk ring_clk} {
+    set chosen [array names ::clock_arrival::chosen $clock,*]
+    if {![llength $chosen]} {
+        puts "flat_timing: $mode $clock port delays count from the clock edge, no top register is clocked"
+        continue
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    set pin $::clock_arrival::chosen([lindex $chosen 0])
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    foreach corner {slow fast} {
+        set reference [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+        set mean [sta::time_sta_ui [dict get $means $corner]]
+        puts [format "flat_timing: %s %s %s port reference %s at %.3f ns, %+.3f ns from the mean of %d top registers" \
+            $mode $corner $clock [get_full_name $pin] $reference [expr {$reference - $mean}] [dict size $pins]]
     }
 }
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 
-# Report register-to-register paths apart
-# Port paths above use the SDC's raw port delays against the propagated
-# clock, while sign-off moves port budgets by the port registers' latency.
+# Judge setup and hold at each corner
+# Every worst slack must be 0 or more, as in sign-off. Port paths meet their
+# budgets through the SDC's port delays, which count from the reference above.
 set registers [all_registers]
-foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -from $registers -to $registers -corner $corner -path_delay $delay \
-            -sort_by_slack -group_path_count 1]
-        if {![llength $paths]} {
-            close $channel
-            fail "no register-to-register $check path at the $corner corner in $mode mode"
+set path_sets [list "" {} "register to register" [list -from $registers -to $registers] \
+    "input port" [list -from [all_inputs -no_clocks]] "output port" [list -to [all_outputs]]]
+set misses {}
+set report $out/$mode.txt
+set channel [open $report w]
+foreach {kind options} $path_sets {
+    foreach corner {slow fast} {
+        foreach {check delay} {setup max hold min} {
+            set figure [string trim "$check $kind"]
+            set paths [find_timing_paths {*}$options -corner $corner -path_delay $delay -sort_by_slack \
+                -group_path_count 1]
+            if {![llength $paths]} {
+                close $channel
+                fail "no $figure path at the $corner corner in $mode mode"
+            }
+            set path [lindex $paths 0]
+            set slack [get_property $path slack]
+            set route "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+            set verdict [expr {$slack < 0 ? "missed" : "met"}]
+            set line [format "%s %s %s WNS %+.3f ns, limit 0, %s (%s)" $mode $corner $figure $slack $verdict $route]
+            puts "flat_timing: $line"
+            puts $channel $line
+            if {$slack < 0} {
+                lappend misses [format "%s %s %s path %s, slack %.3f ns" $mode $corner $figure $route $slack]
+            }
         }
-        set path [lindex $paths 0]
-        set line [format "%s %s %s register to register WNS %.3f ns, %s to %s" $mode $corner $check \
-            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-            [get_full_name [get_property $path endpoint]]]
-        puts "flat_timing: $line"
-        puts $channel $line
     }
 }
 close $channel
@@ -383,4 +434,12 @@ foreach clock {sample_clk ring_clk} {
     }
 }
 close $channel
+
+# Fail on every missed figure
+if {[llength $misses]} {
+    foreach miss $misses {
+        puts "flat_timing: FAIL $miss"
+    }
+    exit 1
+}
 puts "flat_timing: $mode mode done"
