@@ -161,8 +161,7 @@ sample, rounding is to nearest with ties away from zero, and ``sat`` limits symm
 
 ``chzN_valid`` is low, whatever ``decN_valid`` was, for a sample that
 
-* entered before the delay line has been written with D cycles since the last reset or the last
-  change of D, or
+* is dropped by a change of D (see "Delay changes"), or
 * reaches the multiplier before the first attenuation update after a sample-domain reset has been
   applied there (see below).
 
@@ -183,20 +182,23 @@ last notice whose apply time has been reached at the input). After reset all thr
 * Attack. On a high crossing, when no attack is blocked and the attack hold is not running, W becomes
   min(15, F + size). If W changed, attacks are blocked until the apply time of the next notice that
   arrives. A notice and a crossing in the same cycle are taken in that order, so the attack starts
-  from the new F, and that notice does not end the block.
-* Release. When RELEASE_HOLD cycles have passed since the latest of (the last apply time, the last
-  valid sample with ``mag >= THR_LOW``, the last release), and F > 0, W becomes F - 1. A release never
-  takes W below F - 1. No release is made while a notice still waits to apply at the input, because
-  its step has not yet reached the detector.
+  from the new F, and that notice does not end the block. The notice of an update strobed in cycle s
+  is taken before the crossing of the sample on ``decN_*`` in cycle s + 1.
+* Release. The release hold restarts at each apply time, at each valid sample with
+  ``mag >= THR_LOW`` and at each release. If F > 0, a release is made with the sample of cycle
+  x + RELEASE_HOLD, where x is the latest of those events, unless that sample has
+  ``mag >= THR_LOW``. The release sets W to F - 1 and never takes it lower. No release is made
+  while a notice still waits to apply at the input, because its step has not yet reached the
+  detector.
 * Notice. A step notice with ``code_valid`` sets F to its code, raises W to that code if W is lower,
   and pushes the pair (apply time, code) onto the pending-step queue.
-* Apply at the input. When the input sample's time reaches an entry's apply time, both hold timers
-  restart (the attack hold runs ATTACK_HOLD cycles), the code at the input becomes the entry's code,
-  and the detector restarts its power window.
+* Apply at the input. When the input sample's time reaches an entry's apply time a, both hold
+  timers restart, the code at the input becomes the entry's code, and the detector restarts its
+  power window. The first crossing that can attack is then the one of cycle a + ATTACK_HOLD.
 * Apply at the multiplier. When the sample at the multiplier entered at or after the head entry's
   apply time, the head is removed, the compensation word COMP[code] takes effect for that sample,
-  and every carrier loop starts a hold of LOOP_HOLD cycles. Times are compared modulo 4,096, so
-  entries still apply, in order, after D shrinks.
+  and the carrier loops start a hold from the first valid sample that carries it (see "Carrier
+  loops"). Times are compared modulo 4,096, so entries still apply, in order, after D shrinks.
 
 The apply time of a notice is the input time of the sample on ``decN_*`` in cycle s + ANALOG_LATENCY,
 where s is the cycle in which ``rf_strobe`` was high for that update. Set ANALOG_LATENCY to the cycles
@@ -217,9 +219,10 @@ In each cycle it forms a target code for each chain:
 
 * Independent mode (MODE.linked = 0): the chain's wanted code.
 * Linked mode: the largest wanted code among the chains in LINK_MASK, for every chain in the mask.
-  Chains outside the mask follow independent mode. In the first update after MODE or LINK_MASK is
-  written, the target is the largest of the wanted codes and the codes in force among the linked
-  chains, so entering linked mode only raises codes.
+  Chains outside the mask follow independent mode. In the first cycle that is not blocked, from a
+  MODE or LINK_MASK write on, the target is the largest of the wanted codes and the codes in force
+  among the linked chains, so entering linked mode only raises codes. This linked-entry rule then
+  ends, whether or not that cycle makes an update.
 * A busy chain keeps its code. In linked mode, a busy linked chain holds every linked chain.
 
 If any target differs from the code in force and ``rf_strobe`` is low in that cycle, the cycle is an
@@ -234,23 +237,23 @@ again in the next cycle, which is never blocked: no request is dropped, and a re
 at most one cycle. Updates are therefore at least two cycles apart, and a crossing that would have
 given ``rf_strobe`` in the cycle right after another update gives it one cycle later (9 cycles after
 the crossing, against 8). The recovery update is never blocked, since ``rf_strobe`` is low
-throughout a reset. Delay notices are never blocked. A MODE or LINK_MASK write arms the linked-entry
-rule until the next update that is made, so a blocked cycle leaves it armed. Release 1.1 and earlier
+throughout a reset. Delay notices are never blocked. A write to MODE or LINK_MASK that lands in a
+blocked cycle leaves the linked-entry rule to the next cycle. Release 1.1 and earlier
 can make updates in consecutive cycles.
 
 When ``sample_rst_n`` ends, the first update is a recovery update: ``rf_atten`` = 0 with
 ``rf_strobe`` high, a log entry with the recovery bit, and a notice with code 0 to every chain,
-together with a delay notice. ``rf_strobe`` and ``rf_atten`` have a synchronous reset, so they never
-change asynchronously.
+together with a delay notice. The recovery update's ``rf_strobe`` comes within 4 ``sample_clk``
+cycles after ``sample_rst_n`` rises. ``rf_strobe`` and ``rf_atten`` have a synchronous reset, so
+they never change asynchronously.
 
 Delay changes
 -------------
 
 D is one register in the top (DELAY). A write sends a delay notice to all four chains, which arrives
 in the same cycle a everywhere. The sample on ``decN_*`` in cycle a - 1 is the first one at the new
-latency, and
-``chzN_valid`` stays low for every sample that entered before it, so all chains drop and regain valid
-in the same cycles.
+latency, and ``chzN_valid`` stays low for every sample that entered before it and had not left by
+cycle a + 3, that is for D + 1 cycles, so all chains drop and regain valid in the same cycles.
 
 Carrier loops
 -------------
@@ -266,9 +269,11 @@ no hold running updates loop n = carrier:
 
 A report in cycle r gives ``chzN_gain_valid`` in cycle r + 4 with the carrier and the gain. A report
 for a higher carrier, or during a hold, gives nothing. The hold ignores the reports on ``rptN_*`` in
-the LOOP_HOLD cycles that start two cycles before the first sample with the new compensation leaves
-on ``chzN_*``. The accumulators reset to 0 (gain 256), and after a sample-domain reset the loops
-ignore reports until the recovery update has applied at the multiplier.
+the LOOP_HOLD cycles that start two cycles before the first valid sample with the new compensation
+leaves on ``chzN_*``. An apply that meets a gap in the samples, or the refill after a change of D,
+therefore starts the hold with the next valid sample. The accumulators reset to 0 (gain 256), and
+after a sample-domain reset the loops ignore reports until the recovery update has applied at the
+multiplier.
 
 ``>>>`` is an arithmetic shift (it rounds towards minus infinity), and ``>> -k`` truncates.
 
@@ -309,9 +314,10 @@ cycles from ``ring_in_*`` to ``ring_out_*``. ``ring_out_data`` is defined in eve
 Node 0 is the top and nodes 1 to 4 are chains 0 to 3. A node that receives a frame with done = 0 and
 hop count 0 executes it. Any other frame passes with the hop count reduced by one (done frames pass
 unchanged). The executing node holds the frame while its access crosses to ``sample_clk``, then
-forwards it with done = 1, the read data in bytes 3 to 6 (a write returns its own data), and error set
-if the access failed. A frame that comes back to the top with done = 0 (hop count above 4) leaves
-with error = 1 and its other bytes unchanged. A frame that fails returns its own data bytes.
+forwards it with done = 1 and hop count 0, the read data in bytes 3 to 6 (a write returns its own
+data), and error set if the access failed. A frame that comes back to the top with done = 0 (sent
+with a hop count h above 4) leaves with error = 1, its hop count reduced to h - 5 by the five nodes,
+and its other bytes unchanged. A frame that fails returns its own data bytes.
 
 An access fails, and the frame carries error = 1, when
 
@@ -321,10 +327,13 @@ An access fails, and the frame carries error = 1, when
 
 A timed-out access stays open until the sample side completes it, so a timed-out write can still take
 effect later. If the handshake of an earlier access had not yet finished when the time-out came,
-the request was never raised and no access is made. Every frame that node executes in the meantime gets error = 1 and makes no access. An
-unmapped address reads 0 and ignores writes, without error, and so does a write to a read-only
-register. A frame must start at least 3 ``ring_clk`` cycles after ``ring_rst_n`` is released. A node
-that receives a frame while it holds another drops the new one, which the one-frame rule excludes.
+the request was never raised and no access is made. Every frame that node executes in the meantime
+gets error = 1 and makes no access. A sample-domain reset ends an open timed-out access, and a
+timed-out write is not made after it. ``sample_clk`` may stop (held low) while the ring runs.
+Accesses to the nodes behind it then time out as described. An unmapped address reads 0 and
+ignores writes, without error, and so does a write to a read-only register. A frame must start at
+least 3 ``ring_clk`` cycles after ``ring_rst_n`` is released. A node that receives a frame while it
+holds another drops the new one, which the one-frame rule excludes.
 
 Registers
 ---------
@@ -358,17 +367,18 @@ Chain registers (nodes 1 to 4):
      - THR_LOW
      - [15:0]
      - 0x1000
-     - Release threshold on ``mag``
+     - Release threshold on ``mag``, at most THR_HIGH. Above THR_HIGH, a release can cancel an
+       attack that waits for its notice.
    * - 0x003
      - ATTACK_HOLD
      - [15:0]
      - 256
-     - Cycles; writes below 150 store 150
+     - Cycles. Writes below 150 store 150. A write takes effect from the next hold.
    * - 0x004
      - RELEASE_HOLD
      - [15:0]
      - 1024
-     - Cycles; writes below 150 store 150
+     - Cycles. Writes below 150 store 150. A write also acts on the release count that is running.
    * - 0x005
      - WINDOW_LOG2
      - [3:0]
@@ -378,12 +388,14 @@ Chain registers (nodes 1 to 4):
      - ANALOG_LATENCY
      - [7:0]
      - 255
-     - Cycles from ``rf_strobe`` to the attenuated sample at the input, clamped to 8 to 255
+     - Cycles from ``rf_strobe`` to the attenuated sample at the input, clamped to 8 to 255. Write
+       only while STATUS shows no queue entries.
    * - 0x007
      - LOOP_HOLD
      - [15:0]
      - 64
-     - Carrier-loop hold after each apply at the multiplier
+     - Carrier-loop hold after each apply at the multiplier. A write takes effect from the next
+       hold.
    * - 0x008
      - LOOP_SHIFT
      - [2:0]
@@ -419,7 +431,8 @@ Chain registers (nodes 1 to 4):
      - COMP[c]
      - [17:0]
      - round(16384 * 10^(c/20))
-     - Compensation word for code c (1 dB steps)
+     - Compensation word for code c (1 dB steps), used from the next apply at the multiplier. A
+       write does not change the gain in force.
    * - 0x020 + n
      - TARGET[n]
      - [7:0]
@@ -439,8 +452,10 @@ Chain registers (nodes 1 to 4):
 Window power is ``min(65535, sum(I^2 + Q^2) >> (WINDOW_LOG2 + 15))`` over 2^WINDOW_LOG2 valid
 clipped samples. Each completed window is written to HISTORY[HIST_PTR] (the pointer wraps at 512), is
 sent once in the status slot with ``power_valid`` and the code at the input, and updates PEAK and
-POWER. An apply at the input discards the window in progress and starts a new one. A read of the
-history entry being written in the same cycle returns the new word.
+POWER. An apply at the input discards the window in progress and starts a new one. A write to
+WINDOW_LOG2 discards the window in progress when it already holds 2^WINDOW_LOG2 or more samples. A
+shorter window runs on to the new size. A read of the history entry being written in the same cycle
+returns the new word.
 
 Top registers (node 0):
 
@@ -510,7 +525,8 @@ Top registers (node 0):
 
 RSSI: each window power P with code c from chain N adds ``(P * ATTEN_POWER[c]) >> 10`` to an
 accumulator. After 2^RSSI_LOG2 windows the accumulator, shifted right by RSSI_LOG2, is stored in
-RSSI[N] and cleared. A write to RSSI_LOG2 starts a new period.
+RSSI[N] and cleared. A write to RSSI_LOG2 starts a new period. A period whose last window came
+before the write is stored with the RSSI_LOG2 it was summed under.
 
 Event-log entry (64 bits): [63:32] update time in ``sample_clk`` cycles, counted from 0 at the
 ``rf_strobe`` of the recovery update,
@@ -519,7 +535,7 @@ Entries are written in order from entry 0 and wrap at 512. The recovery update i
 after a reset UPDATES and LOG_PTR read 1 and entry 0 holds the recovery entry. Since updates are at
 least two cycles apart (release 1.2), a ring read of the log waits at most one cycle. Entries not yet
 written read whatever the SRAM holds. Any write to MODE or LINK_MASK, even of the same value, arms
-the linked-entry rule for the next update.
+the linked-entry rule for the next cycle that is not blocked.
 
 Requests that meet
 ------------------
@@ -559,12 +575,16 @@ domains see it.
 
 * ``sample_rst_n`` alone: every sample-domain register returns to its reset value, including the
   configuration registers. ``chzN_valid`` and ``chzN_gain_valid`` are low during reset and until the
-  recovery update has applied, and ring frames executed meanwhile return with error. The ring keeps
-  running.
+  recovery update has applied. Ring frames executed during the reset return with error, and so can
+  frames whose last byte arrives within 4 ``ring_clk`` cycles after it ends. Later frames make their
+  access. The ring keeps running.
 * ``ring_rst_n`` alone: the ring nodes drop any frame in progress, and ``ring_out_frame`` is low during
   reset. The sample path and its configuration are not affected. An access in flight completes in the
   sample domain or is abandoned before it starts; it is never made twice.
 * Both: all of the above.
+
+While ``ring_clk`` is stopped or ``ring_rst_n`` is held low, the sample domain keeps running on its
+register defaults, or on the values last written.
 
 With ``scan_mode`` = 1 the reset synchronizers are bypassed, so a reset pin acts on its domain
 directly: while ``sample_rst_n`` is low, ``chzN_valid`` and ``rf_strobe`` are low from the next

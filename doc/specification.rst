@@ -247,17 +247,19 @@ The read never addresses the word being written, since M is at least 62 and at m
 
 A change of D takes effect in the cycle L in which the step notice with ``delay_valid`` leaves the
 partition's notice register. The write pointer is unchanged. The read pointer jumps to the write
-pointer - (D - 2) of the new D in cycle L + 1. The three reads in flight and the read of cycle L are
+pointer - (D - 2) of the new D in cycle L + 1. The two reads in flight and the read of cycle L are
 marked invalid, and a count of D - 2 writes starts. Reads stay invalid until it runs out, so the
-first valid output is the sample on ``dec_*`` in cycle L - 1, leaving in cycle L + D + 5. Every sample
-that entered before cycle L - 1 and had not left by cycle L is dropped. A reset acts like a change to
-D = 64 in cycle 0, and the first valid output is the sample of cycle 0 (written at address 2). Note
-that the SRAM contents are not cleared, so the invalid reads return old data with ``chz_valid`` low.
+first valid output is the sample on ``dec_*`` in cycle L - 1, leaving in cycle L + D + 5. The last
+sample at the old latency leaves in cycle L + 3, so ``chz_valid`` is low for D + 1 cycles. Every
+sample that entered before cycle L - 1 and had not left by cycle L + 3 is dropped. A reset acts like
+a change to D = 64 in cycle 0, and the first valid output is the sample of cycle 0 (written at
+address 2). Note that the SRAM contents are not cleared, so the invalid reads return old data with
+``chz_valid`` low.
 
 Worked example. At D = 600 the sample of cycle 1,000 is written in cycle 1,002 at address 1,002
 (bank 1, word 490). It is read from the same word in cycle 1,600, when the write pointer is at 576
 (bank 1, word 64), and leaves on ``chz_*`` in cycle 1,606. If D is changed to 100 with L = 1,700, the
-samples of cycles 1,095 to 1,698 never leave, ``chz_valid`` is low from cycle 1,701, and the sample of
+samples of cycles 1,098 to 1,698 never leave, ``chz_valid`` is low from cycle 1,704, and the sample of
 cycle 1,699 leaves in cycle 1,805.
 
 Measured latencies
