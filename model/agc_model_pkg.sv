@@ -207,6 +207,15 @@ package agc_model_pkg;
     int  code;
   } attack_t;
 
+  // One possible state of a RSSI period
+  typedef struct packed {
+    int     value;
+    longint sum;
+    int     count;
+    int     log2;
+    bit     landed;
+  } rssi_state_t;
+
   class chain_model;
 
     int index;
@@ -289,7 +298,9 @@ package agc_model_pkg;
     int loop_acc [NUM_CARRIERS];
     int hold_starts [$];
     int hold_uncertain_until;
-    int recovery_pop;
+    int recovery_start;
+    bit hold_waiting;
+    bit recovery_waiting;
     report_t reports [$];
     int gain_words;
 
@@ -364,7 +375,9 @@ package agc_model_pkg;
       resolved_now = 0;
       hold_starts.delete();
       hold_uncertain_until = NEVER;
-      recovery_pop = FOREVER;
+      recovery_start = FOREVER;
+      hold_waiting = 0;
+      recovery_waiting = 0;
       reports.delete();
       for (int a = 0; a < 512; a++) history_known[a] = 0;
       in_reset = 1;
@@ -377,7 +390,16 @@ package agc_model_pkg;
         CHAIN_THR_LOW: thr_low = data & 'hFFFF;
         CHAIN_ATTACK_HOLD: attack_hold = clamp(data & 'hFFFF, HOLD_FLOOR, 'hFFFF);
         CHAIN_RELEASE_HOLD: release_hold = clamp(data & 'hFFFF, HOLD_FLOOR, 'hFFFF);
-        CHAIN_WINDOW_LOG2: window_log2 = clamp(data & 'hF, 4, 10);
+        CHAIN_WINDOW_LOG2: begin
+          window_log2 = clamp(data & 'hF, 4, 10);
+
+          // Drop a window that already holds the new size, and let a shorter one run on
+          if (window_count >= (1 << window_log2)) begin
+            window_sum = 0;
+            window_count = 0;
+            window_peak = 0;
+          end
+        end
         CHAIN_ANALOG_LATENCY: analog_latency = clamp(data & 'hFF, LATENCY_MIN, LATENCY_MAX);
         CHAIN_LOOP_HOLD: loop_hold = data & 'hFFFF;
         CHAIN_LOOP_SHIFT: loop_shift = data & 'h7;
@@ -577,12 +599,21 @@ package agc_model_pkg;
         code_mult = entry.code;
         if (entry.recovery) begin
           comp_ready = 1;
-          recovery_pop = c;
+          recovery_waiting = 1;
         end
-        hold_starts.push_back(c);
-        if (hold_starts.size() > 16) void'(hold_starts.pop_front());
+        hold_waiting = 1;
       end
       if (mult_pending.size() >= QUEUE_BUSY) busy_seen++;
+    endfunction
+
+    // Start the loop hold at the first valid sample with the new compensation
+    function void hold_sample(int c);
+      if (!hold_waiting) return;
+      hold_starts.push_back(c);
+      if (hold_starts.size() > 16) void'(hold_starts.pop_front());
+      if (recovery_waiting) recovery_start = c;
+      hold_waiting = 0;
+      recovery_waiting = 0;
     endfunction
 
     // Output cycle c: exact sample or a delay change being resolved
@@ -604,6 +635,7 @@ package agc_model_pkg;
                                           index, c, entry_time);
           return "";
         end
+        hold_sample(c);
         output_cycles++;
         if (dut_valid) valid_outputs++;
         return sample_mismatch(c, entry_time, dut_valid, dut_i, dut_q);
@@ -614,6 +646,7 @@ package agc_model_pkg;
         expect_valid = sample_valid(entry_time, epoch_start);
         if (dut_valid && expect_valid && sample_mismatch(c, entry_time, 1, dut_i, dut_q) == "") begin
           pending_last_old = c;
+          hold_sample(c);
           return "";
         end
         if (!dut_valid) begin
@@ -639,6 +672,7 @@ package agc_model_pkg;
       delay_pending = 0;
       hold_uncertain_until = c + 2 * DELAY_MAX;
       while (mult_pending.size() > 0 && mult_pending[0].apply_time <= new_time) multiplier_cycle(c);
+      hold_sample(c);
       output_cycles++;
       valid_outputs++;
       return sample_mismatch(c, new_time, dut_valid, dut_i, dut_q);
@@ -671,7 +705,7 @@ package agc_model_pkg;
     // 0 free, 1 held, 2 decided by the offset still being learned
     function int hold_state(int r, output int edge_kind, output int edge_distance);
       int margin;
-      int recovery_start;
+      int first_start;
       int start;
       bit held;
       bit doubtful;
@@ -681,11 +715,14 @@ package agc_model_pkg;
       edge_kind = 0;
       edge_distance = 0;
       if (r < hold_uncertain_until) return 2;
-      recovery_start = FOREVER;
-      if (recovery_pop != FOREVER) recovery_start = recovery_pop;
-      else if (comp_ready_time != FOREVER) recovery_start = comp_ready_time + delay + 6;
-      if (r < recovery_start - margin) return 1;
-      if (r <= recovery_start + margin) held = 1;
+
+      // Reports wait for the first hold after a reset
+      if (recovery_waiting) return 1;
+      first_start = FOREVER;
+      if (recovery_start != FOREVER) first_start = recovery_start;
+      else if (comp_ready_time != FOREVER) first_start = comp_ready_time + delay + 6;
+      if (r < first_start - margin) return 1;
+      if (r <= first_start + margin) held = 1;
       foreach (mult_pending[n]) begin
         start = mult_pending[n].apply_time + delay + 6;
         if (r >= start - margin && r <= start + margin) return 2;
@@ -701,6 +738,13 @@ package agc_model_pkg;
         end
       end
       if (held) return 1;
+
+      // A hold still waiting for a valid sample starts at least five cycles after r, which only an
+      // offset below -4 would cover
+      if (hold_waiting && hold_offset_low < -4) begin
+        edge_kind = 0;
+        return 2;
+      end
       if (doubtful) begin
         if (edge_kind == 1 && edge_distance < hold_offset_low) return 0;
         if (edge_kind == 1 && edge_distance >= hold_offset_high) return 1;
@@ -791,9 +835,12 @@ package agc_model_pkg;
     int rssi_log2;
     int atten_power [16];
     int codes [NUM_CHAINS];
-    int rssi [NUM_CHAINS];
-    longint rssi_sum [NUM_CHAINS];
-    int rssi_count [NUM_CHAINS];
+
+    // RSSI periods. A RSSI_LOG2 write lands in a cycle that the ports do not show, so every chain keeps
+    // each state that fits a landing before, in or after each window that meets the frame in flight.
+    rssi_state_t rssi_states [NUM_CHAINS][$];
+    bit rssi_write_pending;
+    int rssi_pending_log2;
     int log_strobe [LOG_SIZE];
     longint log_data [LOG_SIZE];
     bit log_known [LOG_SIZE];
@@ -813,7 +860,7 @@ package agc_model_pkg;
 
     // Configurations still possible at the coordinator, one bit each: in force or pending, with the
     // linked-entry rule clear or armed. A write can land in any cycle while its frame is in flight, and
-    // it stays armed until an update is made, so more than one can fit the gain port for a while.
+    // it stays armed through blocked cycles, so more than one can fit the gain port for a while.
     localparam int OLD_CLEAR = 0;
     localparam int OLD_ARMED = 1;
     localparam int NEW_CLEAR = 2;
@@ -861,10 +908,11 @@ package agc_model_pkg;
       for (int c = 0; c < 16; c++) atten_power[c] = atten_power_reset(c);
       for (int k = 0; k < NUM_CHAINS; k++) begin
         codes[k] = 0;
-        rssi[k] = 0;
-        rssi_sum[k] = 0;
-        rssi_count[k] = 0;
+        rssi_states[k].delete();
+        rssi_states[k].push_back('{value: 0, sum: 0, count: 0, log2: 4, landed: 1});
       end
+      rssi_write_pending = 0;
+      rssi_pending_log2 = 4;
       for (int e = 0; e < LOG_SIZE; e++) log_known[e] = 0;
       log_ptr = 0;
       log_wrapped = 0;
@@ -1053,7 +1101,9 @@ package agc_model_pkg;
         config_pending = 0;
         fits = {2'b00, fits[3:2]};
       end
-      config_states = fits;
+
+      // Disarm the entry rule after its first cycle that is not blocked, with or without an update
+      config_states = {1'b0, fits[3] | fits[2], 1'b0, fits[1] | fits[0]};
       if (!dut_strobe) begin
         if (dut_atten != packed_codes(codes))
           return $sformatf("gain port cycle %0d: rf_atten 0x%04h without a strobe, codes in force 0x%04h", s,
@@ -1061,14 +1111,13 @@ package agc_model_pkg;
         return "";
       end
 
-      // Update with the codes that every fitting configuration gives, and disarm the entry rule
+      // Update with the codes that every fitting configuration gives
       for (int k = 0; k < NUM_CHAINS; k++)
         if (targets[chosen][k] != codes[k]) begin
           codes[k] = targets[chosen][k];
           send_notice(k, s, codes[k], 0);
         end
       write_log(s, 0, fits[1:0] != 0, fits[3:2] != 0);
-      config_states = {1'b0, fits[3] | fits[2], 1'b0, fits[1] | fits[0]};
       strobe_count++;
       last_strobe = s;
       return "";
@@ -1086,14 +1135,71 @@ package agc_model_pkg;
       if (attack_log.size() > 256) void'(attack_log.pop_front());
     endfunction
 
-    function void rssi_add(int k, int power, int code);
-      rssi_sum[k] += (longint'(power) * atten_power[code]) >>> 10;
-      rssi_count[k]++;
-      if (rssi_count[k] >= (1 << rssi_log2)) begin
-        rssi[k] = int'((rssi_sum[k] >>> rssi_log2) & 'h3FFFFF);
-        rssi_sum[k] = 0;
-        rssi_count[k] = 0;
+    // Open a new period at the landing
+    function rssi_state_t rssi_restart(rssi_state_t state);
+      state.sum = 0;
+      state.count = 0;
+      state.log2 = rssi_pending_log2;
+      state.landed = 1;
+      return state;
+    endfunction
+
+    // Add one window and store the mean at the end of the period
+    function rssi_state_t rssi_window(rssi_state_t state, longint term);
+      state.sum += term;
+      state.count++;
+      if (state.count >= (1 << state.log2)) begin
+        state.value = int'((state.sum >>> state.log2) & 'h3FFFFF);
+        state.sum = 0;
+        state.count = 0;
       end
+      return state;
+    endfunction
+
+    // Keep a state once
+    function void rssi_keep(ref rssi_state_t states [$], input rssi_state_t state);
+      foreach (states[n])
+        if (states[n] == state) return;
+      states.push_back(state);
+    endfunction
+
+    function void rssi_add(int k, int power, int code);
+      rssi_state_t states [$];
+      longint term;
+      term = (longint'(power) * atten_power[code]) >>> 10;
+      for (int n = 0; n < rssi_states[k].size(); n++) begin
+
+        // Land a write in flight ahead of this window, which then opens the new period or is dropped
+        if (rssi_write_pending && !rssi_states[k][n].landed) begin
+          rssi_keep(states, rssi_restart(rssi_states[k][n]));
+          rssi_keep(states, rssi_window(rssi_restart(rssi_states[k][n]), term));
+        end
+        rssi_keep(states, rssi_window(rssi_states[k][n], term));
+      end
+      rssi_states[k] = states;
+    endfunction
+
+    // A RSSI_LOG2 write has been sent and may land in any cycle until it returns
+    function void start_rssi_write(int data);
+      rssi_write_pending = 1;
+      rssi_pending_log2 = clamp(data & 'hF, 0, 8);
+      for (int k = 0; k < NUM_CHAINS; k++)
+        for (int n = 0; n < rssi_states[k].size(); n++) rssi_states[k][n].landed = 0;
+    endfunction
+
+    // The write has landed in every state by its return
+    function void land_rssi_write(int data);
+      rssi_state_t states [$];
+      rssi_log2 = clamp(data & 'hF, 0, 8);
+      rssi_pending_log2 = rssi_log2;
+      for (int k = 0; k < NUM_CHAINS; k++) begin
+        states.delete();
+        for (int n = 0; n < rssi_states[k].size(); n++)
+          rssi_keep(states, (rssi_write_pending && rssi_states[k][n].landed) ? rssi_states[k][n]
+                                                                              : rssi_restart(rssi_states[k][n]));
+        rssi_states[k] = states;
+      end
+      rssi_write_pending = 0;
     endfunction
 
     function void write_register(int node, int address, int data);
@@ -1113,7 +1219,7 @@ package agc_model_pkg;
           config_pending = 1;
           pending_mask = data & 'hF;
         end
-        TOP_RSSI_LOG2: rssi_log2 = clamp(data & 'hF, 0, 8);
+        TOP_RSSI_LOG2: land_rssi_write(data);
         default: begin
           if (address >= TOP_ATTEN_POWER && address < TOP_ATTEN_POWER + 16)
             atten_power[address - TOP_ATTEN_POWER] = data & 'hFFFF;
@@ -1157,7 +1263,7 @@ package agc_model_pkg;
           if (address >= TOP_ATTEN_POWER && address < TOP_ATTEN_POWER + 16)
             return atten_power[address - TOP_ATTEN_POWER];
           if (address >= TOP_RSSI && address < TOP_RSSI + NUM_CHAINS)
-            return rssi[address - TOP_RSSI];
+            return rssi_states[address - TOP_RSSI][0].value;
           if (address >= TOP_EVENT_LOG && address < TOP_EVENT_LOG + 2 * LOG_SIZE) begin
             int entry;
             entry = (address - TOP_EVENT_LOG) >> 1;
@@ -1184,6 +1290,17 @@ package agc_model_pkg;
       entry = (address - TOP_EVENT_LOG) >> 1;
       if (!log_known[entry] || !log_has_other[entry]) return 0;
       value = int'(log_other[entry] & 'hFFFF_FFFF);
+      return 1;
+    endfunction
+
+    // Further value n of a RSSI read while more than one period state fits
+    function bit rssi_alternative(int address, int n, output int value);
+      int k;
+      value = 0;
+      if (address < TOP_RSSI || address >= TOP_RSSI + NUM_CHAINS) return 0;
+      k = address - TOP_RSSI;
+      if (n >= rssi_states[k].size()) return 0;
+      value = rssi_states[k][n].value;
       return 1;
     endfunction
 

@@ -124,9 +124,13 @@ module agc_top_tb;
   bit failed = 1'b0;
   int debug_failures = 0;
 
+  // Fault named in front of every failure in the phases that cover it
+  string fail_context = "";
+
   function automatic void fail(string reason);
     if (failed) return;
-    $display("BENCH FAIL %s", reason);
+    if (fail_context != "") $display("BENCH FAIL %s: %s", fail_context, reason);
+    else $display("BENCH FAIL %s", reason);
     if (debug_failures > 0) begin
       debug_failures--;
       return;
@@ -211,6 +215,9 @@ module agc_top_tb;
   real signal_step [NUM_CHAINS];
   real signal_phase [NUM_CHAINS];
   int gap_percent [NUM_CHAINS];
+  // Planned gap of a chain, from gap_from to gap_until - 1
+  int gap_from [NUM_CHAINS];
+  int gap_until [NUM_CHAINS];
   real blocker_amp [NUM_CHAINS];
   int blocker_until [NUM_CHAINS];
   spike_t spikes [NUM_CHAINS][$];
@@ -242,6 +249,8 @@ module agc_top_tb;
       signal_step[k] = 0.37 + 0.11 * k;
       signal_phase[k] = 0.0;
       gap_percent[k] = 0;
+      gap_from[k] = 0;
+      gap_until[k] = 0;
       blocker_amp[k] = 0.0;
       blocker_until[k] = 0;
       report_percent[k] = 0;
@@ -276,6 +285,7 @@ module agc_top_tb;
       return;
     end
     if (e < quiet_until) return;
+    if (e >= gap_from[k] && e < gap_until[k]) return;
     if (blocker_until[k] > e) begin
       antenna_i = blocker_amp[k];
       antenna_q = 0.0;
@@ -315,6 +325,7 @@ module agc_top_tb;
   int release_cycle = 0;
   int strobe_cycles [$];
   int strobe_codes [$];
+  bit gain_seen [NUM_CHAINS][HISTORY_SIZE];
   event cycle_done;
 
   // Figures
@@ -358,6 +369,8 @@ module agc_top_tb;
     if (kind == READ_LOG_TIME) track_log_time = 1'b1;
     if (track_values.size() < 256 && !(value inside {track_values})) track_values.push_back(value);
     if (track_node == 0 && model.log_alternative(track_address, value))
+      if (track_values.size() < 256 && !(value inside {track_values})) track_values.push_back(value);
+    for (int n = 1; track_node == 0 && model.rssi_alternative(track_address, n, value); n++)
       if (track_values.size() < 256 && !(value inside {track_values})) track_values.push_back(value);
   endfunction
 
@@ -407,6 +420,7 @@ module agc_top_tb;
       if (message != "") fail(message);
       message = model.chains[k].gain_cycle(c, gain_valid[k], int'(gain_carrier[k]), int'(gain_word[k]));
       if (message != "") fail(message);
+      gain_seen[k][c % HISTORY_SIZE] = gain_valid[k] === 1'b1;
       if (model.chains[k].resolved_now) resolved++;
       if (c >= measure_from && c < measure_to) begin
         if (chz_valid[k]) measured_valid[k]++;
@@ -800,6 +814,7 @@ module agc_top_tb;
     if (write && node == 0 && address == TOP_DELAY && model_writes) model.start_delay_change(data, cycle);
     if (write && node == 0 && (address == TOP_MODE || address == TOP_LINK_MASK) && model_writes)
       model.write_register(node, address, data);
+    if (write && node == 0 && address == TOP_RSSI_LOG2 && model_writes) model.start_rssi_write(data);
     if (!write && node <= NUM_CHAINS) begin
       track_values.delete();
       track_any = 1'b0;
@@ -1553,6 +1568,7 @@ module agc_top_tb;
     wait_settled(2000);
     read_top_status();
     read_log_tail(4);
+    linked_entry_release();
   endtask
 
   // Resets alone and together, in mid-traffic and across ring accesses
@@ -2279,6 +2295,8 @@ module agc_top_tb;
       reg_check(k + 1, CHAIN_HISTORY + (model.chains[k].hist_ptr + 511) % 512);
       reg_check(k + 1, CHAIN_HISTORY + (model.chains[k].hist_ptr + 510) % 512);
     end
+    window_size_writes();
+    rssi_period_writes();
   endtask
 
   // Carrier loops
@@ -2343,6 +2361,7 @@ module agc_top_tb;
     for (int k = 0; k < NUM_CHAINS; k++)
       phase($sformatf("chain %0d: loop holds start %0d to %0d cycles after the apply at the multiplier", k,
                       model.chains[k].hold_offset_low, model.chains[k].hold_offset_high));
+    loop_hold_gaps();
   endtask
 
   // Limits of holds, queue and log
@@ -3253,6 +3272,341 @@ module agc_top_tb;
     test_steps();
     test_gain_port();
     shrink_slots();
+  endtask
+
+  // Linked entry that makes no update
+  // The entry rule acts in the first cycle after the write that is not blocked and must then be clear,
+  // even when the codes in force already equal the targets, or the linked chains never release.
+  task automatic expect_linked_release(int release_at);
+    int n;
+    n = first_strobe_from(release_at);
+    if (n < 0 || strobe_codes[n] != 0 || strobe_cycles[n] > release_at + 9)
+      fail($sformatf("codes 0x%04h and no update to 0x0000 in the 9 cycles after the release due in cycle %0d",
+                     model.packed_codes(model.codes), release_at));
+    else
+      phase($sformatf("every chain released in cycle %0d, update to 0x0000 in cycle %0d", release_at,
+                      strobe_cycles[n]));
+  endtask
+
+  task automatic linked_entry_release();
+    int first;
+    int release_at;
+    int n;
+    phase("linked entry without an update: sample reset, holds 150, analog latency 8, quiet tones");
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_recovery();
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_RELEASE_HOLD, 150);
+    set_latency(8);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+
+    phase("MODE = 1 at codes 0, a crossing of magnitude 20,000 on chain 2, then LINK_MASK = 0xF again");
+    fail_context = "linked chains never release after a LINK_MASK write";
+    reg_write(0, TOP_MODE, 1);
+    wait_attack_ready(2);
+    first = cycle + 2;
+    spike(2, first, 20000, 0);
+    wait_until(first + 40);
+    n = first_strobe_from(first);
+    if (n < 0 || strobe_cycles[n] != first + 8 || strobe_codes[n] != 'h1111)
+      fail($sformatf("the crossing in cycle %0d gave no update to 0x1111 in cycle %0d", first, first + 8));
+    release_at = model.chains[2].next_release(cycle);
+    reg_write(0, TOP_LINK_MASK, 'hF);
+    wait_cycles(3000);
+    expect_linked_release(release_at);
+    read_top_status();
+
+    phase("MODE = 1 with every chain at code 1 under a loud tone, then quiet tones");
+    fail_context = "linked chains never release after a MODE write";
+    reg_write(0, TOP_MODE, 0);
+    set_all_signals(KIND_TONE, HOLD_TONE, 0);
+    for (int k = 0; k < NUM_CHAINS; k++) wait_attack_ready(k);
+    first = cycle + 2;
+    for (int k = 0; k < NUM_CHAINS; k++) spike_size(k, first, 1);
+    wait_cycles(40);
+    wait_settled(2000);
+    if (model.packed_codes(model.codes) != 'h1111)
+      fail($sformatf("codes 0x%04h after a crossing on every chain, 0x1111 needed", model.packed_codes(model.codes)));
+    reg_write(0, TOP_MODE, 1);
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    wait_cycles(4);
+    release_at = 0;
+    for (int k = 0; k < NUM_CHAINS; k++)
+      if (model.chains[k].next_release(cycle) > release_at) release_at = model.chains[k].next_release(cycle);
+    wait_cycles(3000);
+    expect_linked_release(release_at);
+    read_top_status();
+    fail_context = "";
+  endtask
+
+  // Window size writes
+  // Samples of the chain stop before each write and resume after it returns, so that the window
+  // holds a known count when the write lands.
+  task automatic window_burst(int k, int i, int q, int count);
+    pair_i[k][0] = i;
+    pair_q[k][0] = q;
+    pair_i[k][1] = i;
+    pair_q[k][1] = q;
+    set_signal(k, KIND_PAIR, 0.0, 0);
+    wait_cycles(count);
+    set_signal(k, KIND_OFF, 0.0, 0);
+    wait_cycles(8);
+  endtask
+
+  // Read POWER and every history entry of chain k since the reset, each of which must hold the given
+  // power, and at least the given number of entries
+  task automatic expect_windows(int k, int entries, int power, bit model_known);
+    int value;
+    int pointer;
+    check_reads = model_known;
+    reg_read(k + 1, CHAIN_POWER, value);
+    if (value != power)
+      fail($sformatf("chain %0d POWER 0x%05h, expected 0x%05h", k, value, power));
+    reg_read(k + 1, CHAIN_HIST_PTR, pointer);
+    if (pointer < entries || pointer > 32)
+      fail($sformatf("chain %0d wrote %0d windows since the reset, %0d to 32 expected", k, pointer, entries));
+    for (int n = 0; n < pointer && n < 32; n++) begin
+      reg_read(k + 1, CHAIN_HISTORY + n, value);
+      if (value != power) fail($sformatf("chain %0d HISTORY[%0d] 0x%04h, expected 0x%04h", k, n, value, power));
+    end
+    check_reads = 1'b1;
+    phase($sformatf("chain %0d: POWER and history entries 0 to %0d are 0x%04h", k, pointer - 1, power));
+  endtask
+
+  task automatic window_size_writes();
+    int count;
+    phase("WINDOW_LOG2 writes: sample reset, samples stopped on every chain");
+    set_all_signals(KIND_OFF, 0.0, 0);
+    for (int k = 0; k < NUM_CHAINS; k++) report_percent[k] = 0;
+    wait_cycles(8);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_recovery();
+    rf_latency = LATENCY_MAX;
+    wait_until(model.recovery_cycle + LATENCY_MAX + 10);
+    fail_context = "WINDOW_LOG2 write below the window in progress";
+
+    // Chain 0 keeps its samples through the write, so the model cannot place the write among them.
+    // No window of 1,024 ends before the write, and every window after it has the same power, which
+    // the bench checks without the model.
+    count = random_range(100, 700);
+    phase($sformatf("chain 0: WINDOW_LOG2 10, (9000, -9000) every cycle, WINDOW_LOG2 4 after %0d samples", count));
+    reg_write(1, CHAIN_WINDOW_LOG2, 10);
+    pair_i[0] = '{9000, 9000};
+    pair_q[0] = '{-9000, -9000};
+    set_signal(0, KIND_PAIR, 0.0, 0);
+    wait_cycles(count);
+    reg_write(1, CHAIN_WINDOW_LOG2, 4);
+    wait_cycles(40);
+    set_signal(0, KIND_OFF, 0.0, 0);
+    wait_cycles(8);
+    expect_windows(0, 4, 'h134F, 1'b0);
+
+    phase("chain 1: WINDOW_LOG2 10, 16 samples, WINDOW_LOG2 4 with the window holding exactly 16");
+    reg_write(2, CHAIN_WINDOW_LOG2, 10);
+    window_burst(1, 9000, -9000, 16);
+    if (model.chains[1].window_count != 16)
+      fail($sformatf("chain 1 window holds %0d samples before the write, 16 needed", model.chains[1].window_count));
+    reg_write(2, CHAIN_WINDOW_LOG2, 4);
+    window_burst(1, 9000, -9000, 48);
+    expect_windows(1, 3, 'h134F, 1'b1);
+
+    phase("chain 2: WINDOW_LOG2 10, 40 samples, WINDOW_LOG2 6, so the window runs on to 64");
+    reg_write(3, CHAIN_WINDOW_LOG2, 10);
+    window_burst(2, 9000, -9000, 40);
+    reg_write(3, CHAIN_WINDOW_LOG2, 6);
+    window_burst(2, 6000, -3000, 88);
+    if (model.chains[2].windows_done != 2 || model.chains[2].window_count != 0)
+      fail($sformatf("chain 2: %0d windows and %0d samples left, 2 windows of 64 expected",
+                     model.chains[2].windows_done, model.chains[2].window_count));
+
+    phase("chain 3: WINDOW_LOG2 4, 10 samples, WINDOW_LOG2 6, so the window runs on to 64");
+    reg_write(4, CHAIN_WINDOW_LOG2, 4);
+    window_burst(3, 9000, -9000, 10);
+    reg_write(4, CHAIN_WINDOW_LOG2, 6);
+    window_burst(3, 6000, -3000, 118);
+    if (model.chains[3].windows_done != 2 || model.chains[3].window_count != 0)
+      fail($sformatf("chain 3: %0d windows and %0d samples left, 2 windows of 64 expected",
+                     model.chains[3].windows_done, model.chains[3].window_count));
+    for (int k = 2; k < NUM_CHAINS; k++) begin
+      reg_check(k + 1, CHAIN_POWER);
+      reg_check(k + 1, CHAIN_PEAK);
+      reg_check(k + 1, CHAIN_HIST_PTR);
+      reg_check(k + 1, CHAIN_HISTORY);
+      reg_check(k + 1, CHAIN_HISTORY + 1);
+    end
+    fail_context = "";
+  endtask
+
+  // RSSI_LOG2 writes that meet the end of a period
+  // With RSSI_LOG2 = 0 every window of 16 samples ends a period. Writes are launched at one phase of
+  // ring_clk, so they land a fixed number of cycles after the launch, and a gap on each chain before
+  // the launch moves its windows to phase attempt + 4N of 16 against it. Over 16 attempts every chain
+  // meets the write at every phase, one of which is the cycle in which a window reaches the accumulator.
+  task automatic rssi_period_writes();
+    int power [NUM_CHAINS];
+    int launch_at;
+    int value;
+    int shift;
+    int window_end;
+    int gap;
+    phase("RSSI_LOG2 writes: sample reset, windows of 16, RSSI_LOG2 0, a constant level on each chain");
+    set_all_signals(KIND_OFF, 0.0, 0);
+    wait_cycles(8);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_recovery();
+    rf_latency = LATENCY_MAX;
+    set_chains(CHAIN_WINDOW_LOG2, 4);
+    reg_write(0, TOP_RSSI_LOG2, 0);
+    wait_until(model.recovery_cycle + LATENCY_MAX + 10);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      pair_i[k] = '{8000 + 1000 * k, 8000 + 1000 * k};
+      pair_q[k] = '{-6000 - 750 * k, -6000 - 750 * k};
+      set_signal(k, KIND_PAIR, 0.0, 0);
+    end
+    wait_cycles(64);
+    for (int k = 0; k < NUM_CHAINS; k++) begin
+      power[k] = model.chains[k].power_reg;
+      reg_expect(0, TOP_RSSI + k, power[k]);
+    end
+    fail_context = "RSSI_LOG2 write meeting the end of a period";
+    launch_at = 0;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      if (launch_at < cycle + 24) begin
+        wait_launch_phase();
+        launch_at = next_launch_cycle();
+      end
+
+      // Move the windows of each chain to their phase for this attempt
+      for (int k = 0; k < NUM_CHAINS; k++) begin
+        window_end = cycle + 16 - model.chains[k].window_count;
+        gap = ((launch_at - window_end - attempt - 4 * k) % 16 + 16) % 16;
+        gap_from[k] = cycle + 2;
+        gap_until[k] = cycle + 2 + gap;
+      end
+      wait_launch_at(launch_at);
+      launch_at = next_launch_cycle();
+      shift = 6 + attempt % 3;
+      reg_write(0, TOP_RSSI_LOG2, shift);
+      for (int k = 0; k < NUM_CHAINS; k++) begin
+        reg_read(0, TOP_RSSI + k, value);
+        if (value != power[k])
+          fail($sformatf("RSSI[%0d] 0x%06h after RSSI_LOG2 = %0d was written, the windows give 0x%06h", k, value,
+                         shift, power[k]));
+      end
+      reg_write(0, TOP_RSSI_LOG2, 0);
+      phase($sformatf("attempt %0d: RSSI_LOG2 = %0d launched in cycle %0d, RSSI unchanged on every chain", attempt,
+                      shift, launch_cycle));
+    end
+    fail_context = "";
+  endtask
+
+  // Loop holds behind a gap or a refill
+  // The reports of chain k from first to last give a gain word except in the hold, which covers the
+  // LOOP_HOLD cycles from two cycles before the first sample with the new compensation leaves
+  task automatic check_hold(int k, int first_out, int first, int last);
+    int hold_first;
+    int hold_last;
+    int ignored_first;
+    int ignored_last;
+    int ignored;
+    hold_first = first_out - 2;
+    hold_last = first_out - 3 + model.chains[k].loop_hold;
+    ignored_first = FOREVER;
+    ignored_last = NEVER;
+    ignored = 0;
+    for (int r = first; r <= last; r++)
+      if (!gain_seen[k][(r + 4) % HISTORY_SIZE]) begin
+        if (r < ignored_first) ignored_first = r;
+        ignored_last = r;
+        ignored++;
+      end
+    if (ignored_first != hold_first || ignored_last != hold_last || ignored != hold_last - hold_first + 1)
+      fail($sformatf("chain %0d ignored %0d reports from cycle %0d to %0d, the hold covers %0d to %0d (first sample with the new compensation leaves in cycle %0d)",
+                     k, ignored, ignored_first, ignored_last, hold_first, hold_last, first_out));
+    else
+      phase($sformatf("chain %0d ignored the reports of cycles %0d to %0d, the first compensated sample left in cycle %0d",
+                      k, ignored_first, ignored_last, first_out));
+  endtask
+
+  // Apply time at the input of the last step of chain k, which a crossing in cycle first asked for
+  function automatic int step_apply_time(int k, int first);
+    int apply_time;
+    apply_time = model.chains[k].applied[model.chains[k].applied.size() - 1].apply_time;
+    if (strobes_between(first + 8, first + 9) != 1 || apply_time != first + 8 + model.chains[k].analog_latency)
+      fail($sformatf("crossing on chain %0d in cycle %0d: no strobe in cycle %0d, or apply time %0d", k, first,
+                     first + 8, apply_time));
+    return apply_time;
+  endfunction
+
+  task automatic loop_hold_gaps();
+    int first;
+    int apply_time;
+    int first_out;
+    int issue;
+    int arrival [2];
+    int lead;
+    phase("loop holds: sample reset, analog latency 46, LOOP_HOLD 52, D = 64, a report every cycle on chain 2");
+    pause_reports();
+    set_all_signals(KIND_TONE, QUIET_TONE, 0);
+    pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+    wait_recovery();
+    set_chains(CHAIN_ATTACK_HOLD, 150);
+    set_chains(CHAIN_LOOP_HOLD, 52);
+    set_latency(46);
+    wait_comp_ready();
+    wait_until(model.recovery_cycle + 255 + 300);
+    report_percent[2] = 100;
+    report_carriers[2] = 1;
+    wait_cycles(100);
+    fail_context = "loop hold not started by the first valid sample";
+
+    phase("a step on chain 2 with a valid sample in its apply slot");
+    wait_attack_ready(2);
+    first = cycle + 2;
+    spike_size(2, first, 1);
+    wait_until(first + 14);
+    apply_time = step_apply_time(2, first);
+    first_out = apply_time + model.chains[2].delay + 6;
+    wait_until(first_out + 80);
+    check_hold(2, first_out, first_out - 20, first_out + 70);
+
+    phase("a step on chain 2 whose apply slot falls in a gap from one cycle before it to 31 after");
+    wait_attack_ready(2);
+    first = cycle + 2;
+    spike_size(2, first, 1);
+    wait_until(first + 14);
+    apply_time = step_apply_time(2, first);
+    gap_from[2] = apply_time - 1;
+    gap_until[2] = apply_time + 32;
+    first_out = apply_time + 32 + model.chains[2].delay + 6;
+    wait_until(first_out + 80);
+    check_hold(2, first_out, apply_time + model.chains[2].delay + 6 - 20, first_out + 70);
+
+    // The step lands in the refill of a change from D = 64 to 900 when its apply time lies some
+    // 35 cycles before the first sample at the new delay
+    phase("DELAY write arrival measured twice, no step pending");
+    for (int n = 0; n < 2; n++) begin
+      issue = cycle;
+      delay_change((n == 0) ? 80 : 64);
+      arrival[n] = resolved_start - issue;
+    end
+    lead = (arrival[0] + arrival[1]) / 2;
+    phase("a step on chain 2 pending when D changes from 64 to 900, its apply slot in the refill");
+    wait_attack_ready(2);
+    first = cycle + 2 + lead;
+    spike_size(2, first, 1);
+    wait_until(first + 8 + rf_latency + 34 - lead);
+    delay_change(900);
+    apply_time = step_apply_time(2, first);
+    if (apply_time > resolved_start - 10 || apply_time + 64 + 6 < resolved_start + 10)
+      fail($sformatf("apply time %0d is not in the refill before the first sample at D = 900 (cycle %0d)", apply_time,
+                     resolved_start));
+    first_out = resolved_cycle;
+    wait_until(first_out + 80);
+    check_hold(2, first_out, apply_time + 900 + 6 - 20, first_out + 70);
+    fail_context = "";
   endtask
 
   // Run selection; each test has its own process, which keeps the generated code small
