@@ -273,19 +273,19 @@ test-mutant-equivalence:
 	else echo "test-mutant-equivalence: PASS, the proof found the difference"; fi
 
 # Equivalence of the top's surviving registers without reset
-# Survivors 29 and 109 of signoff's draw are equivalent with scan_mode low,
+# Survivors 29 and 108 of signoff's draw are equivalent with scan_mode low,
 # as the interface holds it in functional use. With scan_mode free the same
 # proofs must fail.
-.PHONY: check-mutant-equivalence-29 check-mutant-equivalence-109
-.PHONY: test-mutant-equivalence-29 test-mutant-equivalence-109
+.PHONY: check-mutant-equivalence-29 check-mutant-equivalence-108
+.PHONY: test-mutant-equivalence-29 test-mutant-equivalence-108
 
 check-mutant-equivalence-29:
 	tests/mutant_equivalence/sequential.sh 29
 
-check-mutant-equivalence-109:
-	tests/mutant_equivalence/sequential.sh 109
+check-mutant-equivalence-108:
+	tests/mutant_equivalence/sequential.sh 108
 
-test-mutant-equivalence-29 test-mutant-equivalence-109: test-mutant-equivalence-%:
+test-mutant-equivalence-29 test-mutant-equivalence-108: test-mutant-equivalence-%:
 	@echo "test-mutant-equivalence-$*: with scan_mode free the mutant differs and the proof must fail"
 	@mkdir -p $(BUILD)/tests
 	@if tests/mutant_equivalence/sequential.sh $* scan > $(BUILD)/tests/mutant_equivalence_scan_$*.log 2>&1; then \

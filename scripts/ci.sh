@@ -68,7 +68,7 @@ make --no-print-directory check-mutant-equivalence >"$log/check_mutant_equivalen
 result check_mutant_equivalence $?
 make --no-print-directory test-mutant-equivalence >"$log/test_mutant_equivalence.log" 2>&1
 result test_mutant_equivalence $?
-for survivor in 29 109; do
+for survivor in 29 108; do
     make --no-print-directory check-mutant-equivalence-$survivor >"$log/check_mutant_equivalence_$survivor.log" 2>&1
     result check_mutant_equivalence_$survivor $?
     make --no-print-directory test-mutant-equivalence-$survivor >"$log/test_mutant_equivalence_$survivor.log" 2>&1

@@ -5,7 +5,7 @@ survivor=${1:-}
 mode=${2:-functional}
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$(cd "$here/../../rtl" && pwd)
-usage="usage: $0 29|109 [functional|scan]"
+usage="usage: $0 29|108 [functional|scan]"
 
 case $survivor in
   29)
@@ -13,7 +13,7 @@ case $survivor in
     flop=u_mutant.out_frame_q
     units="agc_chain_pkg agc_sync agc_reset_sync agc_ring_node"
     name="u_chain3.u_ring_node.out_frame_q" ;;
-  109)
+  108)
     check=step_ctrl_check
     flop=u_mutant.u_ctrl.gain_load_q
     units="agc_chain_pkg agc_reset_sync agc_step_ctrl agc_gain_mult"
