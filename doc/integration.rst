@@ -7,6 +7,30 @@ the west region, and runs at 115.2 MHz on ``sample_clk`` and 25 MHz on ``ring_cl
 as one macro. These notes give what you need for that, with the figures of the runs named beside
 them (records in ``runs/``).
 
+Release 1.4 changes
+-------------------
+
+Release 1.4 mends four faults, and software that drives the block sees these rules (interface,
+sections "Step coordinator", "Registers" and "Carrier loops"):
+
+* A write to MODE or LINK_MASK raises linked codes at most once, in the next cycle that is not
+  blocked. Linked chains then release as usual. Before, a write whose linked targets equalled the
+  codes in force held those codes until the next attack.
+* An RSSI period that ends as RSSI_LOG2 is written is stored with the RSSI_LOG2 it was summed
+  under.
+* A write of WINDOW_LOG2 below the samples already in the window discards that window, so every
+  HISTORY entry and POWER value is a whole window of 2^WINDOW_LOG2 samples.
+* The carrier-loop hold starts with the first valid sample that carries the new compensation, also
+  when the apply falls in a gap of ``decN_valid`` or in the refill after a DELAY write.
+
+Both levels are laid out anew. The die (5934.72 x 1186.92 um), the supply grid and every pin on
+the west edge are as in release 1.1. The mended partition is 0.96 um narrower (1218.72 um), because
+its core is sized from the netlist, and the partitions sit further east by 3.84, 2.88, 1.92 and
+0.96 um from ``u_chain0`` to ``u_chain3``. The sample and report pins on the north and south edges
+follow their partition pins, so they move east by up to 3.84 um. These shifts come from the
+placement rules of both levels' ``pins.tcl``, since no release 1.3 database is kept beside this
+one, so take the pin positions from release 1.4's LEF.
+
 Release 1.2 at the gain port
 ----------------------------
 
@@ -49,12 +73,12 @@ The abstracts of both levels carry antenna figures for every signal pin, written
      - The same for cuts
 
 Your router should add the chip's wire on each layer to the block's cumulative ratio of that layer,
-and count a diffusion only from the layer where the block joins it. For example, 52 outputs of
-``agc_chain`` join their driver only above the pin's layer (``ring_out_data[5]`` has its Metal3 pin
-and its driver at Metal5). Where a pin's own ratio is over 200, a diffusion of the block joins at or
-below its gates' layer and the kit's diffusion limit (``ANTENNACUMDIFFAREARATIO``) applies: the
-highest is ``agc_top``'s input ``ring_in_data[7]`` at 603, with a 2.02 um2 diode at Metal3 (run
-release-5). OpenROAD 26Q2's
+and count a diffusion only from the layer where the block joins it. For example, 47 outputs of
+``agc_chain`` join their driver only above the pin's layer (``ring_out_data[3]`` has its Metal3 pin
+and its driver at Metal5). Where a pin's own ratio is over 200, a diffusion of the block joins at
+or below its gates' layer and the kit's diffusion limit (``ANTENNACUMDIFFAREARATIO``) applies. No
+pin of ``agc_top`` has its own ratio over 200 in release 1.4: the highest is ``ring_in_data[0]`` at
+152.1 (run release-6). OpenROAD 26Q2's
 checker reads the gate and diffusion areas as if they lay on the pin's layer and ignores the rest
 (run antenna-1), so with that checker you must work the joined ratios out yourself, as
 ``scripts/antenna_joined.py`` does at the partition edges of ``agc_top``.
@@ -102,8 +126,8 @@ Outline and pins
 
 The die is 5934.72 x 1186.92 um (die_area_um2 7,044,038, within the release 1.1 goal of 7,100,000
 and the RTL freeze limit of 8,114,000). Release 1.0 was 6369.60 x 1273.86 um, so a floorplan made for
-release 1.0 must be redone. The partitions are 1219.68 x 1099.98 um with 38.40 um channels, starting
-887.04 um from the die's west edge and 49.14 um from its south edge. The event log takes the
+release 1.0 must be redone. The partitions are 1218.72 x 1099.98 um with 38.40 um channels, starting
+890.88 um from the die's west edge and 49.14 um from its south edge (run mend-1). The event log takes the
 north-west corner of the top region, from x 20.58 to 805.06 um. The sample and report
 pins of each chain sit straight below (``decN_*``) or above (``chzN_*``, ``rptN_*``) its partition,
 on Metal2. The clocks, resets, test controls, scan ports, the ring and the gain port are on the west
@@ -237,7 +261,7 @@ Layout checks left to the chip
 * Metal fill and density. The block has no metal fill, so density is not checked at either level.
   Fill the block's area with the chip.
 * The kit's extra DRC rules, the latch-up rules (LU.c, LU.c1) among them. The release runs
-  (release-1, release-2) left them out at both levels, as ``signoff run --release`` does above
+  (release-1 to release-6) left them out at both levels, as ``signoff run --release`` does above
   10,000 cells, and ``signoff/agc_top.toml`` leaves them out at the top in every run. The partition
   ran them and passed in development runs chain-final-1 and outline-2, the latter on the release 1.1
   layout (862 rules against the release's 590). At the top they ran in development run top-final-2,
@@ -246,7 +270,7 @@ Layout checks left to the chip
   antenna figures"). Inside the block, sign-off checks the layout with the kit's deck, and the
   joined ratios at the partition edges are held by ``make check-antenna-joined``. A stricter
   reading of the kit's antenna deck, which counts a diode only once a metal joins it, is a probe
-  that ``signoff`` does not make. Its figures for release 1.3 are in run release-5's record.
+  that ``signoff`` does not make. Its figures for release 1.4 are in run release-6's record.
 
 Open items
 ----------

@@ -378,22 +378,32 @@ one row more, 1084.86 um, which gives the links 77 um east of the event log inst
 
    * - Item
      - Release 1.0
-     - Release 1.1
+     - Releases 1.1 to 1.3
+     - Release 1.4
    * - partition core
      - 1126.08 x 1160.46 um
      - 1204.32 x 1084.86 um
+     - 1203.36 x 1084.86 um
    * - partition
      - 1146.24 x 1183.14 um (1,356,162 um2)
      - 1219.68 x 1099.98 um (1,341,624 um2)
+     - 1218.72 x 1099.98 um (1,340,568 um2)
    * - die
      - 6369.60 x 1273.86 um (8,113,979 um2)
+     - 5934.72 x 1186.92 um (7,044,038 um2)
      - 5934.72 x 1186.92 um (7,044,038 um2)
    * - top region
      - 1,595.52 um
      - 866.88 um
+     - 870.72 um
    * - die-area goal
      - 8,114,000 um2 (partition 1,356,200)
      - 7,100,000 um2, and the same limits
+     - as release 1.1
+
+Release 1.4's mended netlist has 288,965 um2 of standard cells, so its core is two sites (0.96 um)
+narrower. The die height and width do not depend on the partition's width, so the die is unchanged
+and the top region takes the 3.84 um that the four partitions give up.
 
 Release 1.0 used margins of 10.08 and 11.34 um, and its die height had one row more than the sum
 of its parts, because a sum already on the row grid was rounded up. ``size_die.tcl`` now rounds
@@ -425,29 +435,27 @@ Built sizes
    :header-rows: 1
 
    * - Item
-     - Partition (outline-2)
-     - Top (outline-2)
+     - Partition (release-6)
+     - Top (release-6)
    * - cells at synthesis
-     - 22,330 (695,998 um2 with macros)
-     - 16,714 (370,121 um2)
-   * - standard cells in the final database, without fill, decap, tap and antenna cells
-     - 26,687 (26,366 logic, 321 hold and delay)
-     - 19,367
-   * - antenna cells in the final database
-     - 190
-     - 1,587
+     - 22,274 (288,965 um2 of standard cells and 389,782 um2 of macros)
+     - 16,881
+   * - standard cells in the final database
+     - 26,606 logic cells (345 of them hold and delay cells) and 158 antenna cells, without fill,
+       decap and tap cells
+     - 19,715 without fill, 66 of them antenna cells
    * - macros
      - 3
      - 4 partitions and the event log
    * - outline
-     - 1219.68 x 1099.98 um (1,341,624 um2)
+     - 1218.72 x 1099.98 um (1,340,568 um2)
      - die 5934.72 x 1186.92 um (7,044,038 um2), channels 38.40 um
    * - top region
      - none
-     - 866.88 um wide, 33.9% placement density beside the event log
+     - 870.72 um wide, 33.7% placement density beside the event log
 
-The final counts are instance counts of the eco databases read in OpenROAD. Run release-2 rebuilt
-the same databases from a clean checkout.
+The final counts are read from the eco databases (``make chain-records`` and
+``scripts/outline_figures.py``). Run mend-1 built the same databases in the development build.
 
 Port budgets
 ------------
@@ -610,6 +618,6 @@ Release 1.3 works the ratios out instead, in three steps:
 The target for the top is at most 790 antenna cells, against 1,587 in release 1.2, with the same
 die of 7,044,038 um2 against the goal of 7,100,000 um2.
 
-Run release-5 built the top with 16,830 cells at synthesis and 19,535 standard cells without fill
-in the final database (293,604 um2), 73 of them antenna cells: 65 from the router's repair and 8
-from the joined check. The partition's sizes in "Built sizes" are unchanged.
+Release 1.4's top (run release-6) has 16,881 cells at synthesis and 19,715 standard cells without
+fill in the final database (297,895 um2), 66 of them antenna cells: 58 from the router's repair and
+8 from the joined check.

@@ -99,3 +99,21 @@ therefore recorded again after the partition's ``--release`` run, which gave SIG
 
 Pictures: ``mend-1/agc_chain_final.png``, ``mend-1/agc_top_final.png``,
 ``mend-1/agc_top_antenna_cells.png`` (the 66 antenna cells) and ``mend-1/agc_top_congestion.png``.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this build's sign-off exports (the partition's ``--release`` run and the
+top's second ``--record`` run) passed in both modes, with every figure judged against its limit::
+
+    flat_timing: func slow setup WNS +0.152 ns, limit 0, met (u_chain1/u_ring_node.reg_addr[8]$_DFFE_PP_/Q to u_chain1/u_regs.reg_rdata[10]$_DFFE_PP_/D)
+    flat_timing: func slow hold WNS +0.081 ns, limit 0, met (u_event_log.mem_fields_q[18]$_DFF_PN0_/Q to u_event_log.u_log.u_macro/A_DIN[18])
+    flat_timing: func fast hold WNS +0.017 ns, limit 0, met (u_chain0/east_status_q[45]$_DFF_PN0_/Q to aligned_status[71]$_DFF_PN0_/D)
+    flat_timing: func slow setup output port WNS +0.621 ns, limit 0, met (u_coordinator.rf_atten[6]$_SDFFE_PN0N_/Q to rf_atten[6])
+    flat_timing: func fast hold output port WNS +0.017 ns, limit 0, met (u_chain0/u_gain_mult.out_q[5]$_SDFF_PN1_/Q to chz0_q[5])
+    flat_timing: func fast annotation, 125145 of 127007 drivers annotated, 1862 not annotated (1403 with no net, 459 with no load, 0 loaded), 0 partly annotated
+
+The port references are the top registers nearest the mean clock arrival (0.000 ns from it at
+both corners). The flat fast hold path starts at the partition's register
+(``u_chain0/east_status_q[45]``), where the top's sign-off starts at the partition's Liberty view
+(``west_status_out[71]``), and the two readings differ by 6 ps (+0.017 against +0.023 ns).

@@ -242,3 +242,27 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - signoff drc (main deck), lvs and routing pass at both levels
      - 7,044,038 die, 73 antenna cells at the top
      - ``release-5.rst``
+   * - mend-1
+     - both levels on the mended RTL (release 1.4, commits 85a1af3 to 688ad8e, development build,
+       7 threads)
+     - final databases; ``--record --only`` at both levels, SIGNOFF PASS for ``agc_chain`` with
+       ``--release``; flat timing passes
+     - +0.535 (signoff, top), +0.152 (partition); flat +0.152
+     - 0
+     - +0.023 (signoff, top, fast), +0.046 (partition); flat +0.017 fast, +0.081 slow
+     - 0
+     - signoff drc (main deck) and lvs pass at ``agc_chain``; top not run
+     - 7,044,038 die, partition 1,340,568, 66 antenna cells at the top
+     - ``mend-1.rst``
+   * - release-6
+     - both levels from a clean checkout (release 1.4, commit d606851, fast-forwarded to eafa310
+       before the top's sign-off; 7 threads)
+     - ``make signoff RELEASE=1``: SIGNOFF PASS at ``agc_chain`` and ``agc_top`` in one run without a
+       stop, every own check passed, 12 views of each level
+     - +0.535 (signoff, top), +0.152 (partition); flat +0.152
+     - 0
+     - +0.023 (signoff, top, fast), +0.046 (partition); flat +0.017 fast, +0.081 slow
+     - 0
+     - signoff drc (main deck), lvs and routing pass at both levels
+     - 7,044,038 die, partition 1,340,568, 66 antenna cells at the top
+     - ``release-6.rst``

@@ -8,72 +8,98 @@ four chains, drives the RF transceiver's parallel gain port, accumulates RSSI an
 update. The partition `agc_chain` is hardened once and placed four times beside the top logic of
 `agc_top`, with 13 SRAM macros in all.
 
-![agc_top floorplan](runs/release-2/agc_top_floorplan.png)
+![agc_top floorplan](runs/release-6/agc_top_floorplan.png)
 
-The picture is the floorplan of `agc_top`, unchanged since release 1.1 (drawn by
-`scripts/floorplan_picture.py` in run release-2): the die in grey, the four partitions in blue with
-38.40 um channels between them, and the SRAMs in red, the event log in the west region and two
-delay banks and the history macro in each partition.
+The picture is the floorplan of `agc_top` in release 1.4 (drawn by `scripts/floorplan_picture.py`
+in run release-6): the die in grey, the four partitions in blue with 38.40 um channels between
+them, and the SRAMs in red, the event log in the west region and two delay banks and the history
+macro in each partition.
 
-**Status: release 1.3 (the top respin) is signed off** (run release-5, commit 339846c). Release
-1.3 rebuilds `agc_top` from RTL that contains release 1.2's gain-port rule, on a partition abstract
-with antenna figures, and drops the 1,526 diodes that release 1.2 placed blind at the partition
-edges (see "Release 1.3" below). `make signoff RELEASE=1` from a clean checkout gave SIGNOFF PASS
-for `agc_chain` with `signoff run --release`, built 12 views of each level and passed every own
-check. Its top sign-off failed on `record` alone, because the new top's figures were not yet in
-`runs/signoff.csv`; once they were recorded on the same build (commit 339846c, records only),
-`signoff run signoff/agc_top.toml --release` gave SIGNOFF PASS on it. The top carries 73 antenna
-cells against 1,587 (at most 790), with the same die of 7,044,038 um2.
+**Status: release 1.4 (four faults mended) is signed off** (run release-6, commit eafa310).
+Release 1.4 mends four faults of the RTL, two at each level (see "Release 1.4" below), and lays
+both levels out anew on release 1.1's floorplan. `make signoff RELEASE=1 NUM_CORES=7` from a clean
+checkout ran once without a stop and gave SIGNOFF PASS for `agc_chain` and `agc_top` with `signoff
+run --release` (record 18 of 18 at each level), built 12 views of each level and passed every own
+check, flat timing now judged against its limits among them. The die is unchanged (7,044,038 um2),
+and the top carries 66 antenna cells (at most 790).
 
-**Release 1.2 is signed off** (run release-4, commit 77b11e8): SIGNOFF PASS for `agc_chain`,
-`agc_top` and `agc_top_eco1` with `signoff run --release`. Releases 1.1 (run release-2, commit
-7ab398d) and 1.0 (run release-1, commit ef9af66) are signed off as well. The section "Release" says
-how each is rebuilt.
+Release 1.3 (run release-5, commit 339846c), release 1.2 (run release-4, commit 77b11e8), release
+1.1 (run release-2, commit 7ab398d) and release 1.0 (run release-1, commit ef9af66) are signed off
+as well. The section "Release" says how each is rebuilt.
 
 ## RTL freeze
 
-The RTL was frozen at commit 27590f0, and releases 1.0 to 1.2 were built from it. For release 1.3
-the freeze is lifted for `rtl/agc_coordinator.sv` alone: release 1.2's functional change (one idle
-cycle between gain-port strobes), which release 1.2 made as an ECO on release 1.1's routed top,
-enters the RTL because the top is rebuilt, and an ECO on a database that is rebuilt anyway has no
-purpose. The patched coordinator, model, bench, bench guide and coordinator test that release 1.2
-applied to a copy are committed in place, and nothing else under `rtl/` changes. The partition's RTL
-and layout are those of release 1.1. The testbench in `tb/` is a locked copy, now release 1.2's. At
-freeze `size_core.tcl` sized the partition core so that the synthesized standard cells
+The RTL was frozen at commit 27590f0, and releases 1.0 to 1.2 were built from it. Release 1.3
+lifted the freeze for `rtl/agc_coordinator.sv` alone, because release 1.2's gain-port rule, made
+there as an ECO on release 1.1's routed top, entered the RTL when the top was rebuilt. Release 1.4
+lifts it for four files to mend four faults (section "Release 1.4"): `rtl/agc_coordinator.sv` and
+`rtl/agc_rssi.sv` at the top, and `rtl/agc_detector.sv` and `rtl/agc_step_ctrl.sv` in the
+partition. The step controller's mend needs the valid of the sample at the multiplier, which only
+`rtl/agc_chain.sv` can route to it, so that file gains one port connection and nothing else. Since
+both levels change, both are laid out anew on release 1.1's floorplan and outline. The testbench
+in `tb/` is no longer locked and holds a test of each fault.
+
+At freeze `size_core.tcl` sized the partition core so that the synthesized standard cells
 (289,486 um2) and the three SRAMs (389,782 um2) fill 52% of it. Release 1.0 used a core of
 1126.08 x 1160.46 um, a partition of 1146.24 x 1183.14 um and a die of 6369.60 x 1273.86 um
 (8,113,979 um2). Release 1.1 sizes the same core area at a height of 1084.86 um, so the core is
 1204.32 x 1084.86 um, the partition 1219.68 x 1099.98 um (1,341,624 um2) and the die 5934.72 x
 1186.92 um (7,044,038 um2), with channels of 38.40 um (run release-2, `make check-floorplan` and
-`make check-outline`). The specification ("Floorplan") derives both.
+`make check-outline`). The specification ("Floorplan") derives both, and releases 1.2 to 1.4 keep
+them.
 
 ## Targets and results
 
-The figures are those of release 1.3's release run (run release-5) unless a row names another run.
-The partition's layout is release 1.1's, so its figures equal those of runs release-2 and
-release-4.
+The figures are those of release 1.4's release run (run release-6) unless a row names another run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.029 ns setup over both modes and corners (signoff). `agc_top`: +0.864 ns (signoff, on the partition views, `linked_mode` to `entry_q`) | release-5 |
-| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.036 ns (signoff). `agc_top`: +0.031 ns fast, +0.070 ns slow (signoff) | release-5 |
-| Port budgets | as the constraints give them | `agc_top` outputs: +1.056 ns setup (`rf_atten[5]`), +0.031 ns hold (`chz2_gain[9]`) | release-5 |
-| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, release-5 |
-| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (961 delays) | `tests/delay_sweep.sh`, release-5 |
-| Step latency | at most 10 cycles | 8 cycles in the workload, 9 at worst (`FIGURE step_latency_cycles`); 8 to 9 on every chain in both modes | bench and `tests/step_latency.sh`, release-5 |
-| Gain port | `rf_strobe` never high in two consecutive cycles | bench assertion in every run; coordinator test (5 cases, 6,190 cycles) | release-5 |
-| Utilization | 52% per partition at RTL freeze | 51.99% from the synthesized netlist; 61.24% in the final partition | release-2 (`make check-floorplan`), release-5 |
-| Outline | 5:1, channels of at most 40 um; die area at most 8,114,000 um2 (top) and 1,356,200 um2 (partition); goal since release 1.1: top at most 7,100,000 um2 | 5934.72 x 1186.92 um (7,044,038 um2), channels 38.40 um, partition 1219.68 x 1099.98 um (1,341,624 um2) | release-5 (`make check-outline`) |
-| Antenna cells at the top | release 1.3: at most 790 | 73 of 19,535 cells (1,587 in release 1.2): 65 from the router's repair and 8 from the joined check | release-5 (`make check-antenna-cells`) |
-| Joined antenna ratios at the partition edges | the kit's rule (200, more with a diffusion) | every gate within its limit, worst without a diffusion 152.3 | release-5 (`make check-antenna-joined`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 28 of 30 and 19 of 20; the top's three survivors are proven equivalent in functional mode | release-5 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.13% VDD, 0.12% VSS; `agc_top`: 0.12% VDD, 0.12% VSS | release-5 |
-| Power | reported | `agc_chain`: 33.8 mW; `agc_top` with its four partitions: 154.7 mW; both on the bench workload at the typical corner | release-5 |
-| DRC, LVS | clean, no waiver | clean at both levels (the top with the kit's main deck, see the open items) | release-5 |
-| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, release-5 |
+| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.152 ns setup over both modes and corners (signoff, a ring-to-sample crossing under its 8 ns `set_max_delay`). `agc_top`: +0.535 ns (signoff, on the partition views, `u_chain0/west_status_out[81]` to `rf_strobe`). Flat across both levels: +0.152 ns | release-6 |
+| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.046 ns (signoff). `agc_top`: +0.023 ns fast, +0.081 ns slow (signoff). Flat: +0.017 ns fast, +0.081 ns slow | release-6 |
+| Port budgets | as the constraints give them | `agc_top` outputs: +0.621 ns setup (`rf_atten[6]`), +0.023 ns hold (`chz0_q[5]`) | release-6 |
+| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, release-6 |
+| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (961 delays) | `tests/delay_sweep.sh`, release-6 |
+| Step latency | at most 10 cycles | 8 cycles in the workload, 9 at worst (`FIGURE step_latency_cycles`); 8 to 9 on every chain in both modes | bench and `tests/step_latency.sh`, release-6 |
+| Gain port | `rf_strobe` never high in two consecutive cycles | bench assertion in every run; coordinator test (6 cases, 6,221 cycles) | release-6 |
+| Utilization | 52% per partition at synthesis | 51.99% from the synthesized netlist; 61.08% in the final partition | release-6 (`make check-floorplan`) |
+| Outline | 5:1, channels of at most 40 um; die area at most 8,114,000 um2 (top) and 1,356,200 um2 (partition); goal since release 1.1: top at most 7,100,000 um2 | 5934.72 x 1186.92 um (7,044,038 um2), channels 38.40 um, partition 1218.72 x 1099.98 um (1,340,568 um2) | release-6 (`make check-outline`) |
+| Antenna cells at the top | at most 790 (since release 1.3) | 66 of 19,715 cells: 58 from the router's repair and 8 from the joined check | release-6 (`make check-antenna-cells`) |
+| Joined antenna ratios at the partition edges | the kit's rule (200, more with a diffusion) | every gate within its limit, worst without a diffusion 173.9 | release-6 (`make check-antenna-joined`) |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 28 of 30 and 19 of 20; the top's three survivors are proven equivalent in functional mode | release-6 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.13% VDD, 0.11% VSS; `agc_top`: 0.22% VDD, 0.19% VSS | release-6 |
+| Power | reported | `agc_chain`: 32.5 mW; `agc_top` with its four partitions: 149.8 mW; both on the bench workload at the typical corner | release-6 |
+| DRC, LVS | clean, no waiver | clean at both levels (the kit's main deck, see the open items) | release-6 |
+| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, release-6 |
 
 `signoff` does not measure the stricter antenna reading, which is a probe run by hand on the
-release GDS (run release-5's record).
+release GDS (run release-6's record).
+
+## Release 1.4: four faults mended
+
+Release 1.4 mends four faults of the RTL in one change and lays both levels out once more. Each
+fault has a bench phase that fails on release 1.3 (commit 339846c) with the fault's name and
+passes on the mend, and the interface states each rule.
+
+| Fault | Rule now (interface) | Unit | Bench phase |
+| --- | --- | --- | --- |
+| Linked chains never released after a MODE or LINK_MASK write whose targets equalled the codes in force | the linked-entry rule acts in the first cycle that is not blocked and then ends ("Step coordinator") | `agc_coordinator` | `linked`, and the coordinator test's case `entry_without_update` |
+| A RSSI_LOG2 write in the cycle after a period's last window stored that window shifted by the new value | a finished period is stored with its own RSSI_LOG2 ("Registers") | `agc_rssi` | `power` |
+| A WINDOW_LOG2 write below the samples of the window in progress gave a power up to 64 times too large | such a write discards the window, and a shorter window runs on to the new size ("Registers") | `agc_detector` | `power` |
+| The loop hold started at an apply slot that carried no sample | the hold starts with the first valid sample that carries the new compensation ("Carrier loops") | `agc_step_ctrl` | `loops` |
+
+The model follows the same rules, and `tb/README.rst` describes the new phases. Flat timing
+(`make flat-timing`) now judges every setup and hold slack, register to register and on the ports
+against their budgets, at both corners in both modes, and fails on any miss (`make
+test-flat-slack`). The interface and the specification also state the delay change's gap
+correctly (`chzN_valid` is low for D + 1 cycles) and close thirteen smaller gaps.
+
+Both levels were laid out anew rather than changed by ECO, since the partition's mend touches the
+step controller and the top's two units are spread over its region. No ECO script was written for
+release 1.4. The scripts and patch of release 1.2's gain-port ECO are not in the head, and run at
+commit 77b11e8 (section "Release 1.2"). The partition's core is sized from the netlist, so it came
+out 0.96 um narrower, and the top region took the difference on the same die (integration notes,
+"Release 1.4 changes"). The run records are `runs/mend-1.rst` (the development build) and
+`runs/release-6.rst` (the release run).
 
 ## Release 1.3: the top respin
 
@@ -96,8 +122,9 @@ and changes two things:
   integration notes say how a chip router should read the figures. Release 1.2's 1,526 blind
   diodes are gone, and the top carries 73 antenna cells in all (run respin-1).
 
-The partition's RTL, netlist and layout do not change: its final database is byte-identical to
-run release-4's and its GDS equal but for header dates (runs respin-1 and release-5).
+In release 1.3 the partition's RTL, netlist and layout did not change: its final database was
+byte-identical to run release-4's and its GDS equal but for header dates (runs respin-1 and
+release-5).
 
 ## Release 1.2: one idle cycle between gain-port strobes
 
@@ -182,13 +209,13 @@ Other targets:
 | `make chain-records`, `make top-records` | layout pictures, the floorplan picture and routing usage maps of the final databases |
 | `make views` | the hand-off views of both levels under `build/handoff/` (see the integration notes) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and on the top, the hand-off views of both levels, and the project's own checks (flat timing with its annotation figures, reset, scan, withdrawn macro, floorplan, outline, antenna cells, joined antenna ratios, delay sweep, step latency, coordinator test); about three hours on 8 cores, not for CI. `make signoff RELEASE=1` applies the release bars |
-| `make flat-timing` | setup and hold across both levels from the netlists and per-corner SPEF that sign-off exports, with port-register skew and partition insertion delay |
+| `make flat-timing` | setup and hold across both levels from the netlists and per-corner SPEF that sign-off exports, all paths, register to register and port paths against their budgets, at both corners in both modes; fails on any negative slack, and prints port-register skew and partition insertion delay |
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make check-withdrawn`, `make check-withdrawn-final` | the withdrawn-macro check on the synthesized and final views |
 | `make check-floorplan`, `make check-outline` | the partition's floorplan, utilization and scan chains, and the top's row, channels, outline and TopMetal2 grid |
 | `make check-coordinator` | the coordinator test, which drives the coordinator's status slots directly |
 | `make check-antenna-cells`, `make check-antenna-joined` | the top's antenna cells against the limit of 790, and the joined antenna ratio of every gate on a top net with a partition pin (`scripts/antenna_joined.py`) |
-| `make check-mutant-equivalence-29`, `-109` | the proofs of the top's two surviving registers without reset, with `scan_mode` low |
+| `make check-mutant-equivalence-29`, `-108` | the proofs of the top's two surviving registers without reset, with `scan_mode` low |
 | `make check-mutant-equivalence` | the proof that the top's limit-compare mutant (bit 3 stuck at 1) is equivalent |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 40 s) |
 | `tests/step_latency.sh` | the crossing-to-gain-port latency of each chain in both modes (about 30 s) |
@@ -196,8 +223,8 @@ Other targets:
 
 Each own check has a bad-input test (`make test-withdrawn`, `test-withdrawn-final`,
 `test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-merge-spef`,
-`test-mutant-equivalence`, `test-mutant-equivalence-29`, `-109`, `test-views`,
-`test-lef-antenna`, `test-flat-annotation`, `test-delay-sweep`, `test-step-latency`,
+`test-mutant-equivalence`, `test-mutant-equivalence-29`, `-108`, `test-views`,
+`test-lef-antenna`, `test-flat-annotation`, `test-flat-slack`, `test-delay-sweep`, `test-step-latency`,
 `test-coordinator`, `test-check-outline`, `test-antenna-cells`, `test-antenna-joined`). All but
 the last three, which need routed tops, run in CI. `test-antenna-cells` and `test-antenna-joined`
 take release 1.2's routed top as `ANTENNA_BAD_DB` (built at commit 77b11e8); both were seen to
@@ -210,9 +237,16 @@ elsewhere. Every result is rebuilt from committed files.
 
 Releases are named by commit, since only the branch `main` is kept. Each release rebuilds at its
 commit with its own bench: clone the commit beside the locked limits, link `build/` to an empty
-folder and run `make signoff RELEASE=1 NUM_CORES=8`. The locked bench is release 1.2's patched
-bench, so at the commits of releases 1.0, 1.1 and 1.2 `signoff lock` fails on the bench alone, and
-every other figure is to be compared with that release's run record.
+folder and run `make signoff RELEASE=1 NUM_CORES=N` with the thread count of its release run (7
+for release 1.4, 8 before). The bench is no longer in the locked set, and `signoff lock` passes at
+the commits of releases 1.1 to 1.3 (checked in a clone of each). Every figure of an earlier
+release is to be compared with that release's run record.
+
+**Release 1.4 is commit eafa310** (run release-6, `runs/release-6.rst`). The release checkout
+started at commit d606851, which holds the whole change and the partition's recorded figures, and
+was fast-forwarded to eafa310, which adds only the top's recorded figures and run mend-1's record,
+during the top's build and before its `signoff` run. Both levels' final databases are
+byte-identical to the development build's (run mend-1) at the same thread count.
 
 **Release 1.3 is commit 339846c** (run release-5, `runs/release-5.rst`). The release checkout
 started at commit b2c12bf, continued at 9e9e3c8 (the top's ECO fix) without rerunning any stage
@@ -261,19 +295,35 @@ committed.
   different drop cycles. With the blockers cleared before that phase, seeds 1, 2, 3, 10 and 11
   passed in a scratch copy. The bench is locked and was not changed, and seeds 1 and 2 may pass
   only because no gap fell on their drop cycles.
-- At `agc_top` the sign-off draw catches 28 of 30 mutants and 19 of 20 in control (run release-5).
+- At `agc_top` the sign-off draw catches 28 of 30 mutants and 19 of 20 in control (run release-6).
   Its three survivors are proven equivalent: survivor 0 (`make check-mutant-equivalence`) for
   every input, and survivors 29 (the ring node's frame register in `u_chain3` without reset) and
-  109 (`gain_load_q` in `u_chain0` without reset) with `scan_mode` low, as the interface holds it
-  in functional use (`make check-mutant-equivalence-29` and `-109`,
-  `tests/mutant_equivalence/README.rst`). With `scan_mode` free both differ, and for survivor 109
+  108 (`gain_load_q` in `u_chain0` without reset) with `scan_mode` low, as the interface holds it
+  in functional use (`make check-mutant-equivalence-29` and `-108`,
+  `tests/mutant_equivalence/README.rst`). With `scan_mode` free both differ, and for survivor 108
   the multiplier's data outputs rest on an argument about its pipeline, not on the proof. At
   `agc_chain`, survivors 0, 9 and 26 remain (27 of 30), argued in `runs/mutants-1.rst`, not proven.
 - Mutant draws other than the sign-off draw were run as probes on release 1.0 only
   (`runs/mutants-2.rst`), and were not repeated on later releases.
-- The partition's setup margin is +0.029 ns, on the gain multiplier's product-to-output path, and
-  the top's fast hold +0.031 ns, on an event-log read into `linked_mode`'s scan input and on the
-  `chz2_gain[9]` output (run release-5). Both pass, with little room for a later ECO.
+- The top's fast hold margin is +0.023 ns in sign-off, on the link from
+  `u_chain0/west_status_out[71]` to `aligned_status[71]` and on the `chz0_q[5]` output, and
+  +0.017 ns in flat timing on the same link (run release-6). Both pass, with little room for a
+  later ECO. The partition's setup margin went from +0.029 to +0.152 ns with the new layout.
+- Flat timing judges port paths with one reference register for both corners, where sign-off
+  takes one per corner in a session of its own, so a port figure can differ from sign-off's by
+  twice the printed distance (0.000 ns in run release-6). It prints port-register skew and the
+  partitions' clock arrival without a bound, since sign-off bounds the skew at each level.
+- The release 1.4 bench phases have these limits, written in `tb/README.rst`: the RSSI_LOG2 sweep
+  met a period's end on release 1.3 once per chain, and on the mended RTL both allowed outcomes
+  read the same, so a meeting there can't be confirmed from the ports; the WINDOW_LOG2 case with
+  samples running and the loop hold across a DELAY change are judged by the bench's own checks,
+  not by the model; and the model leaves a report to the design while a waiting hold's learned
+  offset could still be below -4. The `limits` run writes WINDOW_LOG2 while samples flow and
+  passes because the windows read after it are at a steady level.
+- The partition is 0.96 um narrower than in releases 1.1 to 1.3, so the sample and report pins
+  on the top's north and south edges move east by up to 3.84 um. The shift is derived from both
+  levels' pin placement rules and was not compared with a release 1.3 layout, none of which is
+  kept on the build machine.
 - OpenROAD's antenna checker (26Q2) reads a block pin's gate and diffusion areas as if they lay on
   the pin's layer and ignores partial areas and cumulative ratios (run antenna-1). The top's flow
   therefore reads a router's view of the abstract and works the joined ratios out with
@@ -289,7 +339,7 @@ committed.
   layout). At the top they ran in development run top-final-2, which found no marker in five of the
   six extra parts, while the latch-up part (LU.c, LU.c1) had not finished when `signoff` stopped it
   after 180 minutes. The latch-up rules are therefore not checked at the top, and the extra rules
-  were not run on release 1.3's top.
+  were not run on the tops of releases 1.3 and 1.4.
 - Metal density is not checked at either level (`signoff` leaves it out unless `[decks] density`
   is set, and neither level has metal fill). The integration notes leave fill to the chip.
 - Antennas under a stricter reading, a copy of the kit's deck that counts a diode at a metal only
