@@ -187,9 +187,9 @@ The layout of the final top, its floorplan and the places of its 66 antenna cell
 CI
 --
 
-``.ci/run`` in a fresh clone of eafa310 with an empty HOME passed 31 of 31 steps in 24 min 53 s,
-beside this run's top build and partition sign-off (11 threads busy). The later commits change
-records and documents only.
+``.ci/run`` in a fresh clone of eafa310 with an empty HOME passed 31 of 31 steps in 24 min 53 s
+beside this run's top build and partition sign-off (11 threads busy), and in 15 min 25 s alone
+after it. The later commits change records and documents only.
 
 Not checked
 -----------

@@ -246,7 +246,9 @@ release is to be compared with that release's run record.
 started at commit d606851, which holds the whole change and the partition's recorded figures, and
 was fast-forwarded to eafa310, which adds only the top's recorded figures and run mend-1's record,
 during the top's build and before its `signoff` run. Both levels' final databases are
-byte-identical to the development build's (run mend-1) at the same thread count.
+byte-identical to the development build's (run mend-1) at the same thread count. `.ci/run` in a fresh
+clone with an empty HOME passed 31 of 31 steps at commit eafa310 in 15 min 25 s alone, and in
+24 min 53 s beside the release run.
 
 **Release 1.3 is commit 339846c** (run release-5, `runs/release-5.rst`). The release checkout
 started at commit b2c12bf, continued at 9e9e3c8 (the top's ECO fix) without rerunning any stage
