@@ -272,8 +272,8 @@ for a higher carrier, or during a hold, gives nothing. The hold ignores the repo
 the LOOP_HOLD cycles that start two cycles before the first valid sample with the new compensation
 leaves on ``chzN_*``. An apply that meets a gap in the samples, or the refill after a change of D,
 therefore starts the hold with the next valid sample. The accumulators reset to 0 (gain 256), and
-after a sample-domain reset the loops ignore reports until the recovery update has applied at the
-multiplier.
+after a sample-domain reset the loops ignore every report until the hold of the recovery update
+starts.
 
 ``>>>`` is an arithmetic shift (it rounds towards minus infinity), and ``>> -k`` truncates.
 

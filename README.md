@@ -345,9 +345,10 @@ committed.
 - Metal density is not checked at either level (`signoff` leaves it out unless `[decks] density`
   is set, and neither level has metal fill). The integration notes leave fill to the chip.
 - Antennas under a stricter reading, a copy of the kit's deck that counts a diode at a metal only
-  once that metal joins it: `signoff` does not make this reading, and run release-5's record gives
-  its figures for release 1.3. Gates from 200 to the reading's tolerance of 220 are listed there,
-  not repaired.
+  once that metal joins it: `signoff` does not make this reading. Run release-6's record gives its
+  figures for release 1.4: 8 gates at four places, from 200.18 to 250.21. The place inside
+  `u_chain0`'s outline, at 250.21, is over the reading's tolerance of 220 and was not traced.
+  None of the four places is repaired.
 - The partition is well above the planned 16,000 cells, mostly because the pending-step queue
   holds 40 entries instead of the planned 8. `NUM_CARRIERS` is therefore 2, the value of the
   accepted range that comes nearest the plan (specification, "Floorplan").
