@@ -50,13 +50,13 @@ STAGE_floorplan := $(CHAIN_FLOW)/config.mk $(CHAIN_FLOW)/size_core.tcl $(CHAIN_F
     $(COMMON_FLOW)/scan_replace.tcl $(COMMON_FLOW)/scan_util.tcl \
     $(COMMON_FLOW)/make_tracks.tcl $(COMMON_FLOW)/fastroute.tcl
 STAGE_macro_place := $(CHAIN_FLOW)/macros.tcl $(CHAIN_FLOW)/geometry.tcl
-STAGE_tapcell := $(CHAIN_FLOW)/tapcell.tcl $(CHAIN_FLOW)/geometry.tcl
+STAGE_tapcell := $(CHAIN_FLOW)/tapcell.tcl $(CHAIN_FLOW)/geometry.tcl $(COMMON_FLOW)/macro_diodes.tcl
 STAGE_pdn := $(CHAIN_FLOW)/pdn.tcl
 STAGE_global_place := $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tcl \
     $(COMMON_FLOW)/connect_supplies.tcl
 STAGE_cts := $(CHAIN_FLOW)/layout.mk $(CHAIN_FLOW)/post_cts.tcl $(CHAIN_FLOW)/slack.tcl
-STAGE_global_route := $(CHAIN_FLOW)/global_route.tcl $(CHAIN_FLOW)/post_global_route.tcl
-STAGE_eco := $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/fanout.tcl $(COMMON_FLOW)/extract.tcl $(CHAIN_FLOW)/eco_design.tcl
+STAGE_global_route := $(CHAIN_FLOW)/global_route.tcl $(CHAIN_FLOW)/post_global_route.tcl $(COMMON_FLOW)/macro_diodes.tcl
+STAGE_eco := $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/fanout.tcl $(COMMON_FLOW)/macro_diodes.tcl $(COMMON_FLOW)/extract.tcl $(CHAIN_FLOW)/eco_design.tcl
 STAGE_views := $(CHAIN_FLOW)/views.tcl $(COMMON_FLOW)/extract.tcl $(CHAIN_FLOW)/eco_design.tcl constraints/agc_chain.sdc \
     scripts/antenna_lef.py
 STAGES := synth floorplan macro_place tapcell pdn global_place cts global_route eco views
@@ -192,11 +192,11 @@ TOP_STAGE_floorplan := $(TOP_FLOW)/config.mk $(TOP_FLOW)/sizes.tcl $(TOP_FLOW)/s
     $(COMMON_FLOW)/make_tracks.tcl $(COMMON_FLOW)/fastroute.tcl \
     $(COMMON_FLOW)/scan_replace.tcl $(COMMON_FLOW)/scan_util.tcl
 TOP_STAGE_macro_place := $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.tcl
-TOP_STAGE_tapcell := $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.tcl
+TOP_STAGE_tapcell := $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.tcl $(COMMON_FLOW)/macro_diodes.tcl
 TOP_STAGE_pdn := $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/geometry.tcl $(TOP_FLOW)/sizes.tcl
 TOP_STAGE_global_place := $(TOP_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/scan_util.tcl
 TOP_STAGE_cts := $(TOP_FLOW)/clock_trunks.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/geometry.tcl
-TOP_STAGE_global_route := $(TOP_FLOW)/global_route.tcl
+TOP_STAGE_global_route := $(TOP_FLOW)/global_route.tcl $(COMMON_FLOW)/macro_diodes.tcl
 TOP_STAGES := views floorplan macro_place tapcell pdn global_place cts global_route eco
 ORFS_TOP_LAYOUT = $(ORFS_TOP) CHAIN_VIEWS=$(abspath $(TOP_CHAIN_VIEWS)) STAMP_DIR=$(TOP_STAMPS)
 
@@ -225,7 +225,7 @@ top-final: macros top-stamps
 # settings. The eco variant is the top's final result.
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/agc_top/eco
 TOP_ECO_VIEWS := $(TOP_WORK)/results/ihp-sg13g2/agc_top/views
-TOP_STAGE_eco := $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/fanout.tcl $(COMMON_FLOW)/extract.tcl $(TOP_FLOW)/eco_design.tcl \
+TOP_STAGE_eco := $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/fanout.tcl $(COMMON_FLOW)/macro_diodes.tcl $(COMMON_FLOW)/extract.tcl $(TOP_FLOW)/eco_design.tcl \
     scripts/antenna_joined.py scripts/antenna_lef.py $(TOP_CHAIN_VIEWS)/agc_chain.lef
 .PHONY: top-eco
 
@@ -476,6 +476,35 @@ test-antenna-joined:
 	elif ! grep -q "over the limit: net7573 u_chain0/scan_in\[1\] Metal3 280.0 against 200" $(BUILD)/tests/antenna_joined/check.log; then \
 	    echo "test-antenna-joined: FAIL, the check failed for another reason"; tail -3 $(BUILD)/tests/antenna_joined/check.log; exit 1; \
 	else echo "test-antenna-joined: PASS, the check failed on the joined ratios"; fi
+
+# Stricter antenna reading
+# The kit's antenna deck counts a driver or diode anywhere on a net; this copy
+# counts it at a metal only once that metal joins it to the gate, and reads the
+# SRAMs' and the partitions' own metal from the GDS. A gate may stand up to the
+# reading's tolerance of 220 against the limit of 200. The top's reading holds
+# the partitions' layout. About half an hour at the top.
+.PHONY: check-antenna-strict check-antenna-strict-chain check-antenna-strict-top test-antenna-strict
+STRICT_THREADS ?= 4
+
+check-antenna-strict: check-antenna-strict-chain check-antenna-strict-top
+
+check-antenna-strict-chain:
+	scripts/antenna_strict.sh $(CHAIN_ECO)/6_final.gds agc_chain $(CHAIN_WORK)/antenna_strict $(STRICT_THREADS)
+
+check-antenna-strict-top:
+	scripts/antenna_strict.sh $(TOP_FINAL)/6_final.gds agc_top $(TOP_WORK)/antenna_strict $(STRICT_THREADS)
+
+test-antenna-strict:
+	@echo "test-antenna-strict: an inverter with 80.6 um2 of Metal2 on its input and no diode must fail"
+	@mkdir -p $(BUILD)/tests/antenna_strict
+	@$(PYTHON_EXE) tests/antenna_strict/make_case.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(BUILD)/tests/antenna_strict/case.gds
+	@if scripts/antenna_strict.sh $(BUILD)/tests/antenna_strict/case.gds strict_case $(BUILD)/tests/antenna_strict/out 2 \
+	    > $(BUILD)/tests/antenna_strict/check.log 2>&1; then \
+	    echo "test-antenna-strict: FAIL, the reading passed the bad case"; exit 1; \
+	elif ! grep -q "ratio 333.87 up to Metal2 over the tolerance" $(BUILD)/tests/antenna_strict/check.log; then \
+	    echo "test-antenna-strict: FAIL, the reading failed for another reason"; tail -3 $(BUILD)/tests/antenna_strict/check.log; exit 1; \
+	else echo "test-antenna-strict: PASS, the reading failed on the gate at 333.87"; fi
 
 # Withdrawn macro
 

@@ -78,6 +78,8 @@ make --no-print-directory test-views >"$log/test_views.log" 2>&1
 result test_views $?
 make --no-print-directory test-lef-antenna >"$log/test_lef_antenna.log" 2>&1
 result test_lef_antenna $?
+make --no-print-directory test-antenna-strict >"$log/test_antenna_strict.log" 2>&1
+result test_antenna_strict $?
 
 # Shift every scan chain and look for unknown outputs after reset
 echo "ci: scan shift and four-state reset simulations"

@@ -62,6 +62,8 @@ step floorplan make --no-print-directory check-floorplan CHECK_DB="$chain_final"
 step outline make --no-print-directory check-outline OUTLINE_DB="$top_final"
 step antenna_cells make --no-print-directory check-antenna-cells OUTLINE_DB="$top_final"
 step antenna_joined make --no-print-directory check-antenna-joined ANTENNA_JOINED_DB="$top_final"
+step antenna_strict_chain make --no-print-directory check-antenna-strict-chain STRICT_THREADS="$cores"
+step antenna_strict_top make --no-print-directory check-antenna-strict-top STRICT_THREADS="$cores"
 step delay_sweep tests/delay_sweep.sh
 step step_latency tests/step_latency.sh
 step coordinator make --no-print-directory check-coordinator

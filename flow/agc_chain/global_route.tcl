@@ -13,3 +13,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+# Antenna diodes at the SRAMs
+# Join each diode of the floorplan to the net of its pin again, since hold
+# delay cells, repair buffers and the clock tree leave it on the driver's side.
+source [file join [file dirname [info script]] ../common/macro_diodes.tcl]
+reconnect_macro_diodes

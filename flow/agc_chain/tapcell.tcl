@@ -22,3 +22,7 @@ set keepout_top [expr {$core_bottom + floor(($channel_top - $halo - $strip - $co
 odb::dbBlockage_create $block [expr {round($bank_x * $dbu)}] [expr {round($keepout_bottom * $dbu)}] \
     [expr {round($core_right * $dbu)}] [expr {round($keepout_top * $dbu)}]
 puts [format "tapcell.tcl: channel kept free from x %.2f, y %.2f to %.2f" $bank_x $keepout_bottom $keepout_top]
+
+# Antenna diodes beside the SRAMs' driven inputs, fixed before placement
+source [file join [file dirname [info script]] ../common/macro_diodes.tcl]
+place_macro_diodes RM_IHPSG13_*

@@ -44,6 +44,7 @@ foreach corner {slow typ fast} {
 }
 
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # Find ports that meet logic without a buffer
 proc unbuffered_ports {} {
@@ -194,6 +195,28 @@ proc add_joined_diode {pin name} {
     return $net
 }
 
+# Count the SRAM diodes that are off the net of their pin
+# flow/common/macro_diodes.tcl places them; repair after their last joining
+# (global route) can put a buffer between a diode and its pin.
+proc detached_macro_diodes {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        set property [odb::dbStringProperty_find $inst macro_pin]
+        if {$property eq "NULL"} {
+            continue
+        }
+        set pin_name [$property getValue]
+        set slash [string last "/" $pin_name]
+        set iterm [[$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]] \
+            findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [$net getId] != [[$iterm getNet] getId]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Count what is left to fix
 proc count_violations {report} {
     set pins [electrical_pins $report]
@@ -206,7 +229,8 @@ proc count_violations {report} {
         ports [llength [unbuffered_ports]] \
         clock [llength [slow_clock_pins]] \
         antenna [check_antennas] \
-        joined [llength [joined_antenna_pins]]]
+        joined [llength [joined_antenna_pins]] \
+        diodes [detached_macro_diodes]]
 }
 
 # Give a cell the next drive strength of its kind
@@ -272,6 +296,7 @@ while {!$patched} {
         [dict get $before fanout] fanout,\
         [dict get $before ports] unbuffered port, [dict get $before clock] clock slew,\
         [dict get $before antenna] antenna and [dict get $before joined] joined antenna violations,\
+        [dict get $before diodes] SRAM diodes off their pins' nets,\
         [dict get $before route] nets at router markers"
     set total 0
     dict for {kind count} $before {
@@ -425,6 +450,11 @@ while {!$patched} {
     foreach net $joined_nets {
         dict set touched [$net getName] $net
     }
+    # Repair buffers at an SRAM input leave its diode on the driver's side
+    set diode_nets [reconnect_macro_diodes]
+    foreach net $diode_nets {
+        dict set touched [$net getName] $net
+    }
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -440,7 +470,7 @@ while {!$patched} {
         }
     }
     puts "eco.tcl: round $round, [llength $changed] new or resized cells, [dict size $touched] nets to reroute"
-    if {![llength $changed] && ![dict size $marked]} {
+    if {![llength $changed] && ![dict size $marked] && ![llength $diode_nets]} {
         puts "eco.tcl: round $round changed nothing, the database stands"
         break
     }
