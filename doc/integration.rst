@@ -269,8 +269,14 @@ Layout checks left to the chip
 * Antenna ratios at the block's pins, which depend on the chip's wire (section "Release 1.3 and
   antenna figures"). Inside the block, sign-off checks the layout with the kit's deck, and the
   joined ratios at the partition edges are held by ``make check-antenna-joined``. A stricter
-  reading of the kit's antenna deck, which counts a diode only once a metal joins it, is a probe
-  that ``signoff`` does not make. Its figures for release 1.4 are in run release-6's record.
+  reading of the kit's antenna deck, which counts a diode or driver at a metal only once that
+  metal joins it to the gate and reads the SRAMs' own wire from the GDS, is an own check of each
+  level (``make check-antenna-strict-chain`` and ``-top``), which fails above the reading's
+  tolerance of 220. Every SRAM input that logic drives has an ``sg13g2_antennanp`` in the first
+  free row beside its pin (``macro_diode_N``, fixed in the floorplan), since the SRAM's own wire
+  takes up to 41% of the limit and OpenROAD's checker does not count it. A chip that routes to the
+  block's pins reads only the abstract's figures; the SRAMs lie inside the block and need nothing
+  from the chip.
 
 Open items
 ----------

@@ -2,19 +2,19 @@ name,figure,value
 agc_chain,bench_path_excess_cycles,6
 agc_chain,bench_samples_per_cycle,1
 agc_chain,bench_step_latency_cycles,8
-agc_chain,cell_area_um2,407661
+agc_chain,cell_area_um2,407371
 agc_chain,core_area_um2,1.30548e+06
 agc_chain,die_area_um2,1.34057e+06
 agc_chain,excepted_endpoints,4466
 agc_chain,exceptions,12
-agc_chain,hold_slack_ns,0.046463
+agc_chain,hold_slack_ns,0.03486
 agc_chain,max_delays_ns,8
 agc_chain,period_ns,8.68
-agc_chain,power_mw,32.5329
-agc_chain,setup_slack_ns,0.151976
+agc_chain,power_mw,32.8666
+agc_chain,setup_slack_ns,0.054905
 agc_chain,synth_cells,22274
 agc_chain,timed_endpoints,13862
-agc_chain,wire_length_um,1.96494e+06
+agc_chain,wire_length_um,2.04879e+06
 agc_top,bench_path_excess_cycles,6
 agc_top,bench_samples_per_cycle,1
 agc_top,bench_step_latency_cycles,8
