@@ -266,3 +266,16 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - signoff drc (main deck), lvs and routing pass at both levels
      - 7,044,038 die, partition 1,340,568, 66 antenna cells at the top
      - ``release-6.rst``
+   * - antenna-2
+     - both levels with diodes at the SRAM inputs (commit 5166431, development build from an empty
+       folder, 7 threads)
+     - ``make signoff RELEASE=1``, stopped after the top's sign-off: SIGNOFF PASS at ``agc_chain``;
+       ``agc_top`` failed ``antenna`` alone (``u_chain3/dec_i[11]``, 598.22 against 200 in the
+       router's view); stricter antenna reading within 220 at both levels
+     - +0.819 (signoff, top), +0.055 (partition)
+     - 0
+     - +0.031 (signoff, top, fast), +0.035 (partition)
+     - 0
+     - signoff drc (main deck), lvs and routing pass at both levels
+     - 7,044,038 die, partition 1,340,568, 153 antenna cells at the top
+     - ``antenna-2.rst``

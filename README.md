@@ -23,6 +23,19 @@ run --release` (record 18 of 18 at each level), built 12 views of each level and
 check, flat timing now judged against its limits among them. The die is unchanged (7,044,038 um2),
 and the top carries 66 antenna cells (at most 790).
 
+**Since release 1.4: diodes at the SRAM inputs, not signed off at the top** (commit 5166431 on,
+run antenna-2). The kit's antenna deck, read so that a driver or diode counts at a metal only once
+that metal joins it to the gate, marks release 1.4's history SRAM input `A_ADDR[7]` in `agc_chain`
+at 251 against 200: an SRAM's own wire takes up to 41% of the limit, and the router's checker does
+not count it. Every SRAM input that logic drives now has a diode fixed beside its pin in the
+floorplan (152 in the partition, 67 at the top, `flow/common/macro_diodes.tcl`), and that reading
+is an own check of both levels (`make check-antenna-strict-chain` and `-top`, in `make signoff`).
+In development run antenna-2 the partition gave SIGNOFF PASS with `--release` and the reading
+passed at both levels (worst 201.81 against the tolerance of 220), but `agc_top` failed
+`signoff`'s antenna item on one partition pin, `u_chain3/dec_i[11]` (598.22 against 200; see the
+open items). Release 1.4 therefore remains the signed-off release, and no release run was made of
+the head.
+
 Release 1.3 (run release-5, commit 339846c), release 1.2 (run release-4, commit 77b11e8), release
 1.1 (run release-2, commit 7ab398d) and release 1.0 (run release-1, commit ef9af66) are signed off
 as well. The section "Release" says how each is rebuilt.
@@ -71,8 +84,11 @@ The figures are those of release 1.4's release run (run release-6) unless a row 
 | DRC, LVS | clean, no waiver | clean at both levels (the kit's main deck, see the open items) | release-6 |
 | Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, release-6 |
 
-`signoff` does not measure the stricter antenna reading, which is a probe run by hand on the
-release GDS (run release-6's record).
+`signoff` does not make the stricter antenna reading. `make check-antenna-strict-chain` and
+`make check-antenna-strict-top` make it on each level's final GDS (`scripts/antenna_strict.sh`, a
+copy of the kit's deck written under `build/` at run time) and fail above the reading's tolerance
+of 220; `make signoff` runs both. Run antenna-2 (the head, not a release): partition 4 gates over
+200, worst 201.81; top 6 gates at three places, 200.23 to 201.81; none over 220.
 
 ## Release 1.4: four faults mended
 
@@ -208,13 +224,14 @@ Other targets:
 | `make top-floorplan` to `make top-final`, `make top-eco` | the top's stages on the partition views and its ECO rounds, whose result is the top's final database |
 | `make chain-records`, `make top-records` | layout pictures, the floorplan picture and routing usage maps of the final databases |
 | `make views` | the hand-off views of both levels under `build/handoff/` (see the integration notes) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and on the top, the hand-off views of both levels, and the project's own checks (flat timing with its annotation figures, reset, scan, withdrawn macro, floorplan, outline, antenna cells, joined antenna ratios, delay sweep, step latency, coordinator test); about three hours on 8 cores, not for CI. `make signoff RELEASE=1` applies the release bars |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and on the top, the hand-off views of both levels, and the project's own checks (flat timing with its annotation figures, reset, scan, withdrawn macro, floorplan, outline, antenna cells, joined antenna ratios, the stricter antenna reading of both levels, delay sweep, step latency, coordinator test); about three hours and a half on 7 cores, not for CI. `make signoff RELEASE=1` applies the release bars |
 | `make flat-timing` | setup and hold across both levels from the netlists and per-corner SPEF that sign-off exports, all paths, register to register and port paths against their budgets, at both corners in both modes; fails on any negative slack, and prints port-register skew and partition insertion delay |
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make check-withdrawn`, `make check-withdrawn-final` | the withdrawn-macro check on the synthesized and final views |
 | `make check-floorplan`, `make check-outline` | the partition's floorplan, utilization and scan chains, and the top's row, channels, outline and TopMetal2 grid |
 | `make check-coordinator` | the coordinator test, which drives the coordinator's status slots directly |
 | `make check-antenna-cells`, `make check-antenna-joined` | the top's antenna cells against the limit of 790, and the joined antenna ratio of every gate on a top net with a partition pin (`scripts/antenna_joined.py`) |
+| `make check-antenna-strict-chain`, `-top` | the stricter antenna reading of the final GDS of each level (`scripts/antenna_strict.sh`), failing above 220; about 11 minutes for the partition and 25 for the top at 4 threads |
 | `make check-mutant-equivalence-29`, `-108` | the proofs of the top's two surviving registers without reset, with `scan_mode` low |
 | `make check-mutant-equivalence` | the proof that the top's limit-compare mutant (bit 3 stuck at 1) is equivalent |
 | `tests/delay_sweep.sh` | the sample path at every delay from 64 to 1,024 (about 40 s) |
@@ -225,8 +242,8 @@ Each own check has a bad-input test (`make test-withdrawn`, `test-withdrawn-fina
 `test-check-floorplan`, `test-scan`, `test-reset-x`, `test-flat-timing`, `test-merge-spef`,
 `test-mutant-equivalence`, `test-mutant-equivalence-29`, `-108`, `test-views`,
 `test-lef-antenna`, `test-flat-annotation`, `test-flat-slack`, `test-delay-sweep`, `test-step-latency`,
-`test-coordinator`, `test-check-outline`, `test-antenna-cells`, `test-antenna-joined`). All but
-the last three, which need routed tops, run in CI. `test-antenna-cells` and `test-antenna-joined`
+`test-coordinator`, `test-antenna-strict`, `test-check-outline`, `test-antenna-cells`,
+`test-antenna-joined`). All but the last three, which need routed tops, run in CI. `test-antenna-cells` and `test-antenna-joined`
 take release 1.2's routed top as `ANTENNA_BAD_DB` (built at commit 77b11e8); both were seen to
 fail on it as they should (runs antenna-1 and release-5).
 
@@ -345,10 +362,23 @@ committed.
 - Metal density is not checked at either level (`signoff` leaves it out unless `[decks] density`
   is set, and neither level has metal fill). The integration notes leave fill to the chip.
 - Antennas under a stricter reading, a copy of the kit's deck that counts a diode at a metal only
-  once that metal joins it: `signoff` does not make this reading. Run release-6's record gives its
-  figures for release 1.4: 8 gates at four places, from 200.18 to 250.21. The place inside
-  `u_chain0`'s outline, at 250.21, is over the reading's tolerance of 220 and was not traced.
-  None of the four places is repaired.
+  once that metal joins it: `signoff` does not make this reading, and `make check-antenna-strict-*`
+  does. Release 1.4 (run release-6) has 8 gates at four places, from 200.18 to 250.21, the 250.21
+  place being the history SRAM's address input inside `u_chain0`, over the reading's tolerance of
+  220; the head's SRAM diodes remove it (run antenna-2). The gates between 200 and 220 in run
+  antenna-2 (two places in the partition, one in the top logic) stand under the tolerance and are
+  not repaired.
+- `agc_top` at the head fails `signoff`'s antenna item on `u_chain3/dec_i[11]` (ratio 598.22
+  against 200 on Metal2, run antenna-2), so the head is not signed off at the top. In the head's
+  partition layout the input buffer of `dec_i[11]` lies 176 um east of its pin, and the partition's
+  own wire takes 197.44 of the limit. The top's router, and `signoff` from the top's database, read
+  the partition view whose gate area is scaled to what is left (0.0023 against 0.1807 um2), so the
+  1.38 um2 of Metal2 at the pin fail. The joined check and the stricter reading of the top's GDS
+  both pass that net. A diode from the ECO just outside the partition's edge did not clear it in
+  four rounds (the first was left on the driver's side by a hold buffer; why the later three did
+  not clear it was not traced), and that change was taken out. Nothing keeps the
+  partition's port buffers at their pins; that is the fix still to be made, with the partition laid
+  out again.
 - The partition is well above the planned 16,000 cells, mostly because the pending-step queue
   holds 40 entries instead of the planned 8. `NUM_CARRIERS` is therefore 2, the value of the
   accepted range that comes nearest the plan (specification, "Floorplan").
