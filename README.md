@@ -267,6 +267,10 @@ byte-identical to the development build's (run mend-1) at the same thread count.
 clone with an empty HOME passed 31 of 31 steps at commit eafa310 in 15 min 25 s alone, and in
 24 min 53 s beside the release run.
 
+**The head is not a release.** `.ci/run` in a fresh clone with an empty HOME passed 32 of 32 steps
+at commit 86fdeca, whose scripts the head keeps unchanged (the step added since release 1.4 is
+`test-antenna-strict`), in 16 min 51 s beside run antenna-2's top build.
+
 **Release 1.3 is commit 339846c** (run release-5, `runs/release-5.rst`). The release checkout
 started at commit b2c12bf, continued at 9e9e3c8 (the top's ECO fix) without rerunning any stage
 whose inputs were unchanged, and was fast-forwarded to 339846c, which adds only the recorded
