@@ -367,9 +367,10 @@ committed.
   is set, and neither level has metal fill). The integration notes leave fill to the chip.
 - Antennas under a stricter reading, a copy of the kit's deck that counts a diode at a metal only
   once that metal joins it: `signoff` does not make this reading, and `make check-antenna-strict-*`
-  does. Release 1.4 (run release-6) has 8 gates at four places, from 200.18 to 250.21, the 250.21
-  place being the history SRAM's address input inside `u_chain0`, over the reading's tolerance of
-  220; the head's SRAM diodes remove it (run antenna-2). The gates between 200 and 220 in run
+  does. Release 1.4 (run release-6) has 8 gates at four places, from 200.18 to 250.21; the 250.21
+  place, inside `u_chain0`'s outline and over the reading's tolerance of 220, was not traced.
+  Release 1.4's partition GDS has the history SRAM's `A_ADDR[7]` at 251. The head's readings (run
+  antenna-2) have no gate over 220 at either level. The gates between 200 and 220 in run
   antenna-2 (two places in the partition, one in the top logic) stand under the tolerance and are
   not repaired.
 - `agc_top` at the head fails `signoff`'s antenna item on `u_chain3/dec_i[11]` (ratio 598.22
