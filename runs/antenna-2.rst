@@ -13,7 +13,8 @@ Why
 
 The kit's antenna deck, read so that a driver or diode counts at a metal only once that metal
 joins it to the gate (the reading of ``signoff help closing``), marked the history SRAM's
-``A_ADDR[7]`` in release 1.4's ``agc_chain`` at 251 on Metal4 against the limit of 200. The SRAM's
+``A_ADDR[7]`` in release 1.4's ``agc_chain`` at 251 on Metal4 against the limit of 200. That
+reading of release 1.4's GDS was not repeated in this run, whose build folder started empty. The SRAM's
 own wire from a pin to its gates takes up to 41% of the limit (``ANTENNAMAXAREACAR`` 82.4 on
 ``A_ADDR`` of the 512x16), and OpenROAD's checker, which the router repairs against, does not count
 it. ``signoff``'s antenna item and the kit's deck as shipped pass such a gate.

@@ -25,8 +25,9 @@ and the top carries 66 antenna cells (at most 790).
 
 **Since release 1.4: diodes at the SRAM inputs, not signed off at the top** (commit 5166431 on,
 run antenna-2). The kit's antenna deck, read so that a driver or diode counts at a metal only once
-that metal joins it to the gate, marks release 1.4's history SRAM input `A_ADDR[7]` in `agc_chain`
-at 251 against 200: an SRAM's own wire takes up to 41% of the limit, and the router's checker does
+that metal joins it to the gate, put release 1.4's history SRAM input `A_ADDR[7]` in `agc_chain`
+at 251 against 200 (a reading of release 1.4's partition GDS that was not repeated here, since that
+build is no longer on the machine): an SRAM's own wire takes up to 41% of the limit, and the router's checker does
 not count it. Every SRAM input that logic drives now has a diode fixed beside its pin in the
 floorplan (152 in the partition, 67 at the top, `flow/common/macro_diodes.tcl`), and that reading
 is an own check of both levels (`make check-antenna-strict-chain` and `-top`, in `make signoff`).
@@ -369,7 +370,7 @@ committed.
   once that metal joins it: `signoff` does not make this reading, and `make check-antenna-strict-*`
   does. Release 1.4 (run release-6) has 8 gates at four places, from 200.18 to 250.21; the 250.21
   place, inside `u_chain0`'s outline and over the reading's tolerance of 220, was not traced.
-  Release 1.4's partition GDS has the history SRAM's `A_ADDR[7]` at 251. The head's readings (run
+  Release 1.4's partition GDS read 251 at the history SRAM's `A_ADDR[7]` (not repeated here). The head's readings (run
   antenna-2) have no gate over 220 at either level. The gates between 200 and 220 in run
   antenna-2 (two places in the partition, one in the top logic) stand under the tolerance and are
   not repaired.
