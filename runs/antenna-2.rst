@@ -90,6 +90,13 @@ pin was still marked after each: in the first round the hold repair put a buffer
 and left the diodes on the driver's side; why the later three did not clear it was not traced. That change was
 stopped in the shift round and taken out; its database is not the one recorded.
 
+In a scratch session on the top's routed database before its ECO (``base/6_final.odb``), a diode
+placed in the row right below the partition's halo with its pin on the Metal2 track of
+``u_chain3/dec_i[11]`` (x 4764.48 um) and locked there was joined by a straight Metal2 drop from
+the pin after the net was routed again, and ``check_antennas`` found no violation (0 nets, against
+1 before). The same diode left free was moved 2.9 um east by the legalizer, joined on Metal3, and
+the pin stayed at 525.17. No flow step makes that placement yet.
+
 The top's figures were recorded on the first ECO's database (``record`` 18 of 18 in its
 ``--release`` run); the partition's power is counted from its passing ``--release`` run.
 

@@ -382,9 +382,12 @@ committed.
   1.38 um2 of Metal2 at the pin fail. The joined check and the stricter reading of the top's GDS
   both pass that net. A diode from the ECO just outside the partition's edge did not clear it in
   four rounds (the first was left on the driver's side by a hold buffer; why the later three did
-  not clear it was not traced), and that change was taken out. Nothing keeps the
-  partition's port buffers at their pins; that is the fix still to be made, with the partition laid
-  out again.
+  not clear it was not traced), and that change was taken out. In a scratch session on the top's
+  routed database (before its ECO), a diode locked in the row below the partition's halo with its
+  pin on the partition pin's Metal2 track was joined by a straight Metal2 drop, and OpenROAD's
+  checker then found no violation; that is not yet a step of the flow. Nothing keeps the
+  partition's port buffers at their pins either, which would remove the cause with the partition
+  laid out again.
 - The partition is well above the planned 16,000 cells, mostly because the pending-step queue
   holds 40 entries instead of the planned 8. `NUM_CARRIERS` is therefore 2, the value of the
   accepted range that comes nearest the plan (specification, "Floorplan").
