@@ -226,7 +226,7 @@ top-final: macros top-stamps
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/agc_top/eco
 TOP_ECO_VIEWS := $(TOP_WORK)/results/ihp-sg13g2/agc_top/views
 TOP_STAGE_eco := $(COMMON_FLOW)/eco.tcl $(COMMON_FLOW)/fanout.tcl $(COMMON_FLOW)/macro_diodes.tcl $(COMMON_FLOW)/extract.tcl $(TOP_FLOW)/eco_design.tcl \
-    scripts/antenna_joined.py scripts/antenna_lef.py $(TOP_CHAIN_VIEWS)/agc_chain.lef
+    scripts/antenna_joined.py scripts/antenna_lef.py $(TOP_CHAIN_VIEWS)/agc_chain.lef $(TOP_FLOW)/pin_diodes.tcl
 .PHONY: top-eco
 
 top-eco: $(TOP_ECO)/6_final.odb
@@ -247,8 +247,10 @@ $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.sha
 	    mkdir -p $(TOP_ECO) && cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_1_fill.odb && \
 	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc; \
 	fi
+	PIN_DIODE_DB=$(TOP_ECO)/6_1_fill.odb $(OPENROAD) -log $(TOP_WORK)/eco_pin_diodes.log $(TOP_FLOW)/pin_diodes.tcl
 	$(ORFS_TOP_LAYOUT) FLOW_VARIANT=eco do-6_report do-gds
 	@grep -h "^eco.tcl" $(TOP_WORK)/eco_*_[0-9].log
+	@grep -h "^pin_diodes.tcl" $(TOP_WORK)/eco_pin_diodes.log
 
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory top-final
