@@ -16,11 +16,12 @@
 # sg13g2_antennanp in the nearest free row outside the partition's halo with
 # the diode's pin under the partition pin's Metal2 track, locks it there, and
 # routes the net again, so that the router joins the two with a straight
-# Metal2 drop. Cells in the diode's way move; every other cell is held. A pin
-# on an east or west edge, a row slot that a fixed cell blocks in all of the
-# three nearest rows, or a pin still marked after the route stops the step
-# with an error. Each diode keeps its pin's name in the property
-# partition_pin.
+# Metal2 drop. Cells in the diode's way move; every other cell is held. Other
+# nets whose Metal2 or vias lie on the track between the two pins are routed
+# again with it. A pin on an east or west edge, a row slot that a fixed cell
+# blocks in all of the three nearest rows, or a pin still marked after the
+# route stops the step with an error, and the database is then left as it
+# was. Each diode keeps its pin's name in the property partition_pin.
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 source [file join $root flow/agc_top/eco_design.tcl]
@@ -75,8 +76,73 @@ proc overlapping {x0 y0 x1 y1} {
     return $found
 }
 
+# Nets other than NET_ID with Metal2, Via1 or Via2 in the box x0 y0 x1 y1
+# Their wire would keep the router off the straight Metal2 drop from the
+# partition pin to its diode: in run antenna-3 a horizontal Metal2 jog of
+# another net across the track sent the drop round on Metal3, which left the
+# pin marked.
+proc column_blockers {net_id x0 y0 x1 y1} {
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net getId] == $net_id || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set layer ""
+        set point {}
+        set hit 0
+        # Opcodes of dbWireDecoder: 0 to 3 start a path, 4 and 5 are points,
+        # 6 and 7 vias, 8 a patch, 12 the end
+        while {!$hit} {
+            set op [$decoder next]
+            if {$op == 12} {
+                break
+            }
+            if {$op <= 3} {
+                set layer [[$decoder getLayer] getName]
+                set point {}
+            } elseif {$op == 4 || $op == 5} {
+                set next [lrange [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+                if {$layer eq "Metal2" && [llength $point]} {
+                    lassign $point ax ay
+                    lassign $next bx by
+                    if {min($ax, $bx) - 100 < $x1 && max($ax, $bx) + 100 > $x0 \
+                            && min($ay, $by) - 100 < $y1 && max($ay, $by) + 100 > $y0} {
+                        set hit 1
+                    }
+                }
+                set point $next
+            } elseif {$op == 6 || $op == 7} {
+                set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+                set bottom [[$via getBottomLayer] getName]
+                set top [[$via getTopLayer] getName]
+                lassign $point px py
+                if {($bottom eq "Metal2" || $top eq "Metal2") && $px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+                    set hit 1
+                }
+                set layer [expr {$layer eq $bottom ? $top : $bottom}]
+            } elseif {$op == 8 && $layer eq "Metal2"} {
+                lassign $point px py
+                if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+                    set hit 1
+                }
+            }
+        }
+        if {$hit} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
 # Place one diode under the Metal2 track of a partition pin
-# Returns the movable cells in its way.
+# Returns the movable cells in its way and the nets whose wires cross the
+# track between the two pins.
 proc place_track_diode {pin_name name} {
     set slash [string last "/" $pin_name]
     set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
@@ -137,10 +203,19 @@ proc place_track_diode {pin_name name} {
         $diode setPlacementStatus LOCKED
         [$diode findITerm A] connect [$iterm getNet]
         odb::dbStringProperty_create $diode partition_pin $pin_name
-        puts [format "pin_diodes.tcl: %s at (%.2f, %.2f) under %s at x %.2f, %d cells in its way" $name \
-            [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $pin_name [expr {$px / double($::dbu)}] \
-            [llength $movable]]
-        return $movable
+        # The track between the two pins, a Metal2 pitch to either side
+        set pitch [expr {round(0.48 * $::dbu)}]
+        if {$side eq "south"} {
+            set blockers [column_blockers [[$iterm getNet] getId] [expr {$px - $pitch}] $y \
+                [expr {$px + $pitch}] [$box yMax]]
+        } else {
+            set blockers [column_blockers [[$iterm getNet] getId] [expr {$px - $pitch}] [$box yMin] \
+                [expr {$px + $pitch}] [expr {$y + $height}]]
+        }
+        puts [format "pin_diodes.tcl: %s at (%.2f, %.2f) under %s at x %.2f, %d cells in its way, %d other nets on the track: %s" \
+            $name [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $pin_name [expr {$px / double($::dbu)}] \
+            [llength $movable] [llength $blockers] [join [lmap net $blockers {$net getName}] {, }]]
+        return [list $movable $blockers]
     }
     error "pin_diodes.tcl: fixed cells block the three nearest rows under $pin_name"
 }
@@ -170,9 +245,12 @@ remove_fillers
 source $platform/setRC.tcl
 global_route -start_incremental
 set movable {}
+set blockers {}
 set count 0
 foreach pin $pins {
-    lappend movable {*}[place_track_diode $pin pin_diode_$count]
+    lassign [place_track_diode $pin pin_diode_$count] cells nets
+    lappend movable {*}$cells
+    lappend blockers {*}$nets
     incr count
 }
 set held {}
@@ -199,6 +277,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net $blockers {
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -218,8 +299,10 @@ foreach pin [marked_pins $out_dir/pin_diodes_after.rpt] {
         lappend left $pin
     }
 }
-write_db $database
 if {[llength $left]} {
-    error "pin_diodes.tcl: still marked after the route: [join $left {, }]; see $out_dir/pin_diodes_after.rpt"
+    write_db $out_dir/pin_diodes_failed.odb
+    error "pin_diodes.tcl: still marked after the route: [join $left {, }]; see $out_dir/pin_diodes_after.rpt\
+        and $out_dir/pin_diodes_failed.odb"
 }
+write_db $database
 puts "pin_diodes.tcl: wrote $database, none of the [llength $pins] pins marked after the route"
