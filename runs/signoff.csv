@@ -18,19 +18,19 @@ agc_chain,wire_length_um,2.04879e+06
 agc_top,bench_path_excess_cycles,6
 agc_top,bench_samples_per_cycle,1
 agc_top,bench_step_latency_cycles,8
-agc_top,cell_area_um2,299826
+agc_top,cell_area_um2,299831
 agc_top,core_area_um2,6.82904e+06
 agc_top,die_area_um2,7.04404e+06
 agc_top,excepted_endpoints,5108
 agc_top,exceptions,13
-agc_top,hold_slack_ns,0.031192
+agc_top,hold_slack_ns,0.030996
 agc_top,max_delays_ns,8
 agc_top,period_ns,8.68
-agc_top,power_mw,151.526
+agc_top,power_mw,151.527
 agc_top,setup_slack_ns,0.819059
 agc_top,synth_cells,16881
 agc_top,timed_endpoints,13254
-agc_top,wire_length_um,1.12504e+06
+agc_top,wire_length_um,1.12506e+06
 agc_top_eco1,bench_path_excess_cycles,6
 agc_top_eco1,bench_samples_per_cycle,1
 agc_top_eco1,bench_step_latency_cycles,8

@@ -1,4 +1,7 @@
-"""Layout picture of a placed DEF."""
+"""Layout picture of a placed DEF.
+
+LAYOUT_WINDOW="X0 Y0 X1 Y1" (um) draws that window instead of the whole layout.
+"""
 
 import os
 import sys
@@ -11,6 +14,14 @@ def main():
     if len(sys.argv) < 4:
         sys.exit("usage: layout_picture.py DEF PNG LEF...")
     def_file, png_file, lef_files = sys.argv[1], sys.argv[2], sys.argv[3:]
+    window = os.environ.get("LAYOUT_WINDOW")
+    if window:
+        try:
+            window = [float(value) for value in window.split()]
+        except ValueError:
+            window = []
+        if len(window) != 4:
+            sys.exit(f"layout_picture: LAYOUT_WINDOW must be four numbers, not {os.environ['LAYOUT_WINDOW']!r}")
 
     # Read the DEF with its LEFs
     options = db.LoadLayoutOptions()
@@ -45,7 +56,10 @@ def main():
         node.frame_color = colour
         node.dither_pattern = 1 if name.startswith("OUTLINE") else 5
         view.insert_layer(view.end_layers(), node)
-    view.zoom_fit()
+    if window:
+        view.zoom_box(db.DBox(*window))
+    else:
+        view.zoom_fit()
 
     # Save the picture
     view.save_image(png_file, 1600, 1600)
