@@ -105,21 +105,27 @@ report(f"agc_top top region {cells} cells, {area:.0f} um2, "
        f"density {100.0 * area / free:.1f}% of {free:.0f} um2 beside the event log")
 
 # Antenna cells of the top and their nets
+# The flow's steps name their diodes; the router's repair names its own
+# ANTENNA_N, and any other name is counted as repair too.
+STEPS = [("macro_diode_", "at SRAM inputs"), ("eco_joined_diode_", "from the joined check"),
+         ("pin_diode_", "at partition pins"), ("partition_antenna_", "from the partition-edge step")]
 diodes = Counter()
-partition_made = 0
+made = Counter()
 for inst in top.getInsts():
     if inst.getMaster().getName() != DIODE:
         continue
-    if inst.getName().startswith("partition_antenna_"):
-        partition_made += 1
+    for prefix, _ in STEPS:
+        if inst.getName().startswith(prefix):
+            made[prefix] += 1
+            break
     net = inst.findITerm("A").getNet()
     diodes[net.getName() if net else "(none)"] += 1
 std_cells = sum(1 for inst in top.getInsts()
                 if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(FILL_PREFIX))
 total = sum(diodes.values())
 report(f"agc_top antenna cells {total} of {std_cells} cells without fill, "
-       f"{partition_made} from the partition-edge step, {total - partition_made} from repair, "
-       f"on {len(diodes)} nets")
+       + "".join(f"{made[prefix]} {label}, " for prefix, label in STEPS)
+       + f"{total - sum(made.values())} from repair, on {len(diodes)} nets")
 
 
 def kind(net):
