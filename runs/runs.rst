@@ -279,3 +279,15 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - signoff drc (main deck), lvs and routing pass at both levels
      - 7,044,038 die, partition 1,340,568, 153 antenna cells at the top
      - ``antenna-2.rst``
+   * - antenna-3
+     - ``agc_top`` with a diode under the Metal2 track of a marked partition pin (commits 8d6c0d1 to
+       485335b, development build on run antenna-2's folder, 7 threads)
+     - top ECO with ``flow/agc_top/pin_diodes.tcl``; ``signoff run --release``: SIGNOFF PASS at
+       ``agc_top``, 31 passed; joined check, antenna cells and stricter antenna reading pass
+     - +0.819 (signoff, top)
+     - 0
+     - +0.031 (signoff, top, fast)
+     - 0
+     - signoff drc (main deck), lvs, routing and antenna pass at the top
+     - 7,044,038 die, 154 antenna cells at the top
+     - ``antenna-3.rst``
