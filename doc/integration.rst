@@ -274,7 +274,10 @@ Layout checks left to the chip
   level (``make check-antenna-strict-chain`` and ``-top``), which fails above the reading's
   tolerance of 220. Every SRAM input that logic drives has an ``sg13g2_antennanp`` in the first
   free row beside its pin (``macro_diode_N``, fixed in the floorplan), since the SRAM's own wire
-  takes up to 41% of the limit and OpenROAD's checker does not count it. A chip that routes to the
+  takes up to 41% of the limit and OpenROAD's checker does not count it. Inside ``agc_top``, a
+partition input pin whose top wire the checker marks, because the partition's own wire takes most
+of the limit, gets a diode locked under its Metal2 track in the row outside the partition's halo
+(``pin_diode_N``, ``flow/agc_top/pin_diodes.tcl``, the last stage of the top's ECO). A chip that routes to the
   block's pins reads only the abstract's figures; the SRAMs lie inside the block and need nothing
   from the chip.
 

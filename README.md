@@ -222,7 +222,7 @@ Other targets:
 | `make top-synth` | `agc_top` synthesized with the partitions as hardened blocks |
 | `make chain-cts`, `chain-grt`, `chain-route`, `chain-final` | the partition's later stages |
 | `make chain-eco`, `make chain-views` | the partition's scripted ECO rounds on the routed database, and the views that the top reads (LEF, Liberty per corner in a session of its own) |
-| `make top-floorplan` to `make top-final`, `make top-eco` | the top's stages on the partition views and its ECO rounds, whose result is the top's final database |
+| `make top-floorplan` to `make top-final`, `make top-eco` | the top's stages on the partition views, its ECO rounds and the partition pin diode step (`flow/agc_top/pin_diodes.tcl`), whose result is the top's final database |
 | `make chain-records`, `make top-records` | layout pictures, the floorplan picture and routing usage maps of the final databases |
 | `make views` | the hand-off views of both levels under `build/handoff/` (see the integration notes) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on the partition (beside the top's build) and on the top, the hand-off views of both levels, and the project's own checks (flat timing with its annotation figures, reset, scan, withdrawn macro, floorplan, outline, antenna cells, joined antenna ratios, the stricter antenna reading of both levels, delay sweep, step latency, coordinator test); about three hours and a half on 7 cores, not for CI. `make signoff RELEASE=1` applies the release bars |
