@@ -291,3 +291,16 @@ mode ``func`` unless the row says otherwise; area is the standard-cell area plus
      - signoff drc (main deck), lvs, routing and antenna pass at the top
      - 7,044,038 die, 154 antenna cells at the top
      - ``antenna-3.rst``
+   * - release-7
+     - both levels, release 1.5 (commit 8dbac72), ``make signoff RELEASE=1 NUM_CORES=7`` from a
+       clean checkout
+     - SIGNOFF PASS at ``agc_chain`` (30 passed) and ``agc_top`` (31 passed) with ``--release``,
+       record 18 of 18 at each; every own check passed, the stricter antenna reading of both levels
+       among them
+     - +0.819 (signoff, top), +0.055 (partition)
+     - 0
+     - +0.031 (signoff, top, fast), +0.035 (partition)
+     - 0
+     - signoff drc (main deck), lvs, routing and antenna pass at both levels
+     - 7,044,038 die, partition 1,340,568, 154 antenna cells at the top
+     - ``release-7.rst``

@@ -8,36 +8,24 @@ four chains, drives the RF transceiver's parallel gain port, accumulates RSSI an
 update. The partition `agc_chain` is hardened once and placed four times beside the top logic of
 `agc_top`, with 13 SRAM macros in all.
 
-![agc_top floorplan](runs/release-6/agc_top_floorplan.png)
+![agc_top floorplan](runs/release-7/agc_top_floorplan.png)
 
-The picture is the floorplan of `agc_top` in release 1.4 (drawn by `scripts/floorplan_picture.py`
-in run release-6): the die in grey, the four partitions in blue with 38.40 um channels between
+The picture is the floorplan of `agc_top` in release 1.5 (drawn by `scripts/floorplan_picture.py`
+in run release-7): the die in grey, the four partitions in blue with 38.40 um channels between
 them, and the SRAMs in red, the event log in the west region and two delay banks and the history
 macro in each partition.
 
-**Status: release 1.4 (four faults mended) is signed off** (run release-6, commit eafa310).
-Release 1.4 mends four faults of the RTL, two at each level (see "Release 1.4" below), and lays
-both levels out anew on release 1.1's floorplan. `make signoff RELEASE=1 NUM_CORES=7` from a clean
-checkout ran once without a stop and gave SIGNOFF PASS for `agc_chain` and `agc_top` with `signoff
-run --release` (record 18 of 18 at each level), built 12 views of each level and passed every own
-check, flat timing now judged against its limits among them. The die is unchanged (7,044,038 um2),
-and the top carries 66 antenna cells (at most 790).
+**Status: release 1.5 (antenna diodes) is signed off** (run release-7, commit 8dbac72). Release
+1.5 keeps release 1.4's RTL, bench, constraints and floorplan and adds antenna diodes where the
+kit's antenna deck, read so that a driver or diode counts at a metal only once that metal joins it
+to the gate, put release 1.4's partition over the limit (section "Release 1.5"). `make signoff
+RELEASE=1 NUM_CORES=7` from a clean checkout ran once without a stop and gave SIGNOFF PASS for
+`agc_chain` and `agc_top` with `signoff run --release` (record 18 of 18 at each level), built 12
+views of each level and passed every own check, the stricter antenna reading of both levels among
+them (worst 201.81 against its tolerance of 220). The die is unchanged (7,044,038 um2), and the top
+carries 154 antenna cells (at most 790).
 
-**Since release 1.4: diodes at the SRAM inputs, not signed off at the top** (commit 5166431 on,
-run antenna-2). The kit's antenna deck, read so that a driver or diode counts at a metal only once
-that metal joins it to the gate, put release 1.4's history SRAM input `A_ADDR[7]` in `agc_chain`
-at 251 against 200 (a reading of release 1.4's partition GDS that was not repeated here, since that
-build is no longer on the machine): an SRAM's own wire takes up to 41% of the limit, and the router's checker does
-not count it. Every SRAM input that logic drives now has a diode fixed beside its pin in the
-floorplan (152 in the partition, 67 at the top, `flow/common/macro_diodes.tcl`), and that reading
-is an own check of both levels (`make check-antenna-strict-chain` and `-top`, in `make signoff`).
-In development run antenna-2 the partition gave SIGNOFF PASS with `--release` and the reading
-passed at both levels (worst 201.81 against the tolerance of 220), but `agc_top` failed
-`signoff`'s antenna item on one partition pin, `u_chain3/dec_i[11]` (598.22 against 200; see the
-open items). Release 1.4 therefore remains the signed-off release, and no release run was made of
-the head.
-
-Release 1.3 (run release-5, commit 339846c), release 1.2 (run release-4, commit 77b11e8), release
+Release 1.4 (run release-6, commit eafa310), release 1.3 (run release-5, commit 339846c), release 1.2 (run release-4, commit 77b11e8), release
 1.1 (run release-2, commit 7ab398d) and release 1.0 (run release-1, commit ef9af66) are signed off
 as well. The section "Release" says how each is rebuilt.
 
@@ -51,7 +39,7 @@ lifts it for four files to mend four faults (section "Release 1.4"): `rtl/agc_co
 partition. The step controller's mend needs the valid of the sample at the multiplier, which only
 `rtl/agc_chain.sv` can route to it, so that file gains one port connection and nothing else. Since
 both levels change, both are laid out anew on release 1.1's floorplan and outline. The testbench
-in `tb/` is no longer locked and holds a test of each fault.
+in `tb/` is no longer locked and holds a test of each fault. Release 1.5 changes no RTL.
 
 At freeze `size_core.tcl` sized the partition core so that the synthesized standard cells
 (289,486 um2) and the three SRAMs (389,782 um2) fill 52% of it. Release 1.0 used a core of
@@ -64,32 +52,59 @@ them.
 
 ## Targets and results
 
-The figures are those of release 1.4's release run (run release-6) unless a row names another run.
+The figures are those of release 1.5's release run (run release-7) unless a row names another run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.152 ns setup over both modes and corners (signoff, a ring-to-sample crossing under its 8 ns `set_max_delay`). `agc_top`: +0.535 ns (signoff, on the partition views, `u_chain0/west_status_out[81]` to `rf_strobe`). Flat across both levels: +0.152 ns | release-6 |
-| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.046 ns (signoff). `agc_top`: +0.023 ns fast, +0.081 ns slow (signoff). Flat: +0.017 ns fast, +0.081 ns slow | release-6 |
-| Port budgets | as the constraints give them | `agc_top` outputs: +0.621 ns setup (`rf_atten[6]`), +0.023 ns hold (`chz0_q[5]`) | release-6 |
-| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, release-6 |
-| Sample path | at most D + 10 cycles, equal on all chains | D + 6 on all chains at every D from 64 to 1,024 (961 delays) | `tests/delay_sweep.sh`, release-6 |
-| Step latency | at most 10 cycles | 8 cycles in the workload, 9 at worst (`FIGURE step_latency_cycles`); 8 to 9 on every chain in both modes | bench and `tests/step_latency.sh`, release-6 |
-| Gain port | `rf_strobe` never high in two consecutive cycles | bench assertion in every run; coordinator test (6 cases, 6,221 cycles) | release-6 |
-| Utilization | 52% per partition at synthesis | 51.99% from the synthesized netlist; 61.08% in the final partition | release-6 (`make check-floorplan`) |
-| Outline | 5:1, channels of at most 40 um; die area at most 8,114,000 um2 (top) and 1,356,200 um2 (partition); goal since release 1.1: top at most 7,100,000 um2 | 5934.72 x 1186.92 um (7,044,038 um2), channels 38.40 um, partition 1218.72 x 1099.98 um (1,340,568 um2) | release-6 (`make check-outline`) |
-| Antenna cells at the top | at most 790 (since release 1.3) | 66 of 19,715 cells: 58 from the router's repair and 8 from the joined check | release-6 (`make check-antenna-cells`) |
-| Joined antenna ratios at the partition edges | the kit's rule (200, more with a diffusion) | every gate within its limit, worst without a diffusion 173.9 | release-6 (`make check-antenna-joined`) |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 28 of 30 and 19 of 20; the top's three survivors are proven equivalent in functional mode | release-6 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.13% VDD, 0.11% VSS; `agc_top`: 0.22% VDD, 0.19% VSS | release-6 |
-| Power | reported | `agc_chain`: 32.5 mW; `agc_top` with its four partitions: 149.8 mW; both on the bench workload at the typical corner | release-6 |
-| DRC, LVS | clean, no waiver | clean at both levels (the kit's main deck, see the open items) | release-6 |
-| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, release-6 |
+| Sample clock | 115.2 MHz (8.680 ns), slow corner with 5% OCV, 0.26 ns uncertainty | `agc_chain`: +0.055 ns setup over both modes and corners (signoff, a ring-to-sample crossing under its 8 ns `set_max_delay`). `agc_top`: +0.819 ns (signoff, on the partition views, `u_regs.linked_mode` to `u_coordinator.rf_strobe`). Flat across both levels: +0.055 ns | release-7 |
+| Hold | both corners, 50 ps uncertainty | `agc_chain`: +0.035 ns (signoff). `agc_top`: +0.031 ns fast, +0.080 ns slow (signoff). Flat: +0.032 ns fast, +0.080 ns slow | release-7 |
+| Port budgets | as the constraints give them | `agc_top` outputs: +1.503 ns setup (`rf_atten[1]`, flat timing), +0.032 ns hold (`chz0_q[4]`, signoff) | release-7 |
+| Throughput | 1 sample per cycle per antenna | 1.0 (`FIGURE samples_per_cycle`) | bench `workload`, release-7 |
+| Sample path | at most D + 10 cycles, equal on all chains | every delay from 64 to 1,024 passes the bench's rule (961 delays); D + 6 on all chains in `signoff`'s bench (`FIGURE path_excess_cycles`, least and most 6) | `tests/delay_sweep.sh`, release-7 |
+| Antenna cells at the top | at most 790 (since release 1.3) | 154 of 19,837 cells: 67 at the event log's SRAM inputs, 8 from the joined check, 1 under a partition pin, 78 from the router's repair | release-7 (`make check-antenna-cells`) |
+| Joined antenna ratios at the partition edges | the kit's rule (200, more with a diffusion) | every gate within its limit, worst without a diffusion 197.1 | release-7 (`make check-antenna-joined`) |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control | `agc_chain` 27 of 30 and 20 of 20; `agc_top` 28 of 30 and 19 of 20; the top's three survivors are proven equivalent in functional mode | release-7 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `agc_chain`: 0.12% VDD, 0.12% VSS; `agc_top`: 0.15% VDD, 0.18% VSS | release-7 |
+| Power | reported | `agc_chain`: 32.9 mW; `agc_top` with its four partitions: 151.5 mW; both on the bench workload at the typical corner | release-7 |
+| DRC, LVS | clean, no waiver | clean at both levels (the kit's main deck, see the open items) | release-7 |
+| Withdrawn macro | no netlist or GDS names RM_IHPSG13_2P_1024x32_c2_bm_bist | passes on the synthesized and final netlists and GDS of both levels | `make check-withdrawn-final`, release-7 |
 
 `signoff` does not make the stricter antenna reading. `make check-antenna-strict-chain` and
 `make check-antenna-strict-top` make it on each level's final GDS (`scripts/antenna_strict.sh`, a
 copy of the kit's deck written under `build/` at run time) and fail above the reading's tolerance
-of 220; `make signoff` runs both. Run antenna-2 (the head, not a release): partition 4 gates over
+of 220; `make signoff` runs both. Release 1.5 (run release-7): partition 4 gates over
 200, worst 201.81; top 6 gates at three places, 200.23 to 201.81; none over 220.
+
+## Release 1.5: antenna diodes
+
+The kit's antenna deck, read so that a driver or diode counts at a metal only once that metal
+joins it to the gate (the stricter reading), put release 1.4's history SRAM input `A_ADDR[7]` in
+`agc_chain` at 251 against 200. An SRAM's own wire from a pin to its gates takes up to 41% of the
+limit, and OpenROAD's checker, which the router repairs against, does not count it. `signoff`'s
+antenna item and the kit's deck as installed pass such a gate. Release 1.5 changes three things:
+
+- **Diodes at the SRAM inputs.** `flow/common/macro_diodes.tcl` fixes an `sg13g2_antennanp`
+  (`macro_diode_N`) in the first free row beside every SRAM input that logic drives, in the
+  floorplan before any cell is placed: 152 in the partition, at most 13.88 um from their pins, and
+  67 at the event log's SRAM. Inputs tied by a tie cell are left out. Each diode is joined to its
+  pin's net again before global routing and in every ECO round, since hold buffers, repair and the
+  clock tree leave it on the driver's side; a clock pin's diode is joined only once the tree is
+  built, since the tree builder's latency balancer stopped on it.
+- **Diodes under marked partition pins.** The top's database carries the partition's router view,
+  whose gate area is scaled by what the partition's own wire leaves of the limit. In the new
+  partition layout the input buffer of `dec_i[11]` lies 176 um from its pin, so that wire takes
+  197.44 of 200, and `u_chain3/dec_i[11]` failed `signoff`'s antenna item at 598.22 (run
+  antenna-2). `flow/agc_top/pin_diodes.tcl`, the last stage of the top's ECO, puts a diode
+  (`pin_diode_N`) under the Metal2 track of each partition input pin that OpenROAD's checker marks,
+  locked in the nearest free row outside the halo, and routes the net again with any other net on
+  that track, so that the router joins pin and diode with a straight Metal2 drop (run antenna-3).
+- **The stricter reading is an own check** of both levels' final GDS (`make
+  check-antenna-strict-chain` and `-top`, in `make signoff`), failing above the reading's tolerance
+  of 220; `make test-antenna-strict` sees it fail on a bad input in CI.
+
+Both levels were laid out anew from the floorplan on, since the SRAM diodes are placed there. The
+run records are `runs/antenna-2.rst` and `runs/antenna-3.rst` (development builds) and
+`runs/release-7.rst` (the release run).
 
 ## Release 1.4: four faults mended
 
@@ -256,9 +271,20 @@ elsewhere. Every result is rebuilt from committed files.
 Releases are named by commit, since only the branch `main` is kept. Each release rebuilds at its
 commit with its own bench: clone the commit beside the locked limits, link `build/` to an empty
 folder and run `make signoff RELEASE=1 NUM_CORES=N` with the thread count of its release run (7
-for release 1.4, 8 before). The bench is no longer in the locked set, and `signoff lock` passes at
+for releases 1.4 and 1.5, 8 before). The bench is no longer in the locked set, and `signoff lock` passes at
 the commits of releases 1.1 to 1.3 (checked in a clone of each). Every figure of an earlier
 release is to be compared with that release's run record.
+
+**Release 1.5 is commit 8dbac72** (run release-7, `runs/release-7.rst`). The release checkout
+started at commit 8d6c0d1 and was fast-forwarded during the partition's build to 52f3489, and
+during the top's build, before its ECO, to 485335b and 8dbac72. Those commits change the top's pin
+diode step, which only the top's ECO reads, the recorded top figures, the layout picture script
+(an optional window) and the antenna cell count's breakdown, so every stage ran on the inputs of
+8dbac72. Both levels' final databases, netlists and
+DEF are byte-identical to the development builds' (runs antenna-2 and antenna-3) at the same
+thread count. `.ci/run` in a fresh clone with an empty HOME passed 32 of 32 steps at commit
+a58853c, whose scripts and flow are those of 8dbac72, in 21 min 18 s beside the release run's top
+build. The commits after 8dbac72 change records and documents only.
 
 **Release 1.4 is commit eafa310** (run release-6, `runs/release-6.rst`). The release checkout
 started at commit d606851, which holds the whole change and the partition's recorded figures, and
@@ -267,10 +293,6 @@ during the top's build and before its `signoff` run. Both levels' final database
 byte-identical to the development build's (run mend-1) at the same thread count. `.ci/run` in a fresh
 clone with an empty HOME passed 31 of 31 steps at commit eafa310 in 15 min 25 s alone, and in
 24 min 53 s beside the release run.
-
-**The head is not a release.** `.ci/run` in a fresh clone with an empty HOME passed 32 of 32 steps
-at commit 86fdeca, whose scripts the head keeps unchanged (the step added since release 1.4 is
-`test-antenna-strict`), in 16 min 51 s beside run antenna-2's top build.
 
 **Release 1.3 is commit 339846c** (run release-5, `runs/release-5.rst`). The release checkout
 started at commit b2c12bf, continued at 9e9e3c8 (the top's ECO fix) without rerunning any stage
@@ -319,7 +341,8 @@ committed.
   different drop cycles. With the blockers cleared before that phase, seeds 1, 2, 3, 10 and 11
   passed in a scratch copy. The bench is locked and was not changed, and seeds 1 and 2 may pass
   only because no gap fell on their drop cycles.
-- At `agc_top` the sign-off draw catches 28 of 30 mutants and 19 of 20 in control (run release-6).
+- At `agc_top` the sign-off draw catches 28 of 30 mutants and 19 of 20 in control (runs release-6 and
+  release-7, with the same survivors).
   Its three survivors are proven equivalent: survivor 0 (`make check-mutant-equivalence`) for
   every input, and survivors 29 (the ring node's frame register in `u_chain3` without reset) and
   108 (`gain_load_q` in `u_chain0` without reset) with `scan_mode` low, as the interface holds it
@@ -329,13 +352,15 @@ committed.
   `agc_chain`, survivors 0, 9 and 26 remain (27 of 30), argued in `runs/mutants-1.rst`, not proven.
 - Mutant draws other than the sign-off draw were run as probes on release 1.0 only
   (`runs/mutants-2.rst`), and were not repeated on later releases.
-- The top's fast hold margin is +0.023 ns in sign-off, on the link from
-  `u_chain0/west_status_out[71]` to `aligned_status[71]` and on the `chz0_q[5]` output, and
-  +0.017 ns in flat timing on the same link (run release-6). Both pass, with little room for a
-  later ECO. The partition's setup margin went from +0.029 to +0.152 ns with the new layout.
+- The top's fast hold margin is +0.031 ns in sign-off, from `u_chain0`'s view into
+  `status1_q[39]`, and +0.032 ns in flat timing, from `u_event_log.mem_time_q[29]` into the scan
+  input of `aligned_status[43]` (run release-7). Both pass, with little room for a later ECO. The
+  partition's setup margin fell from +0.152 ns (release 1.4) to +0.055 ns with the SRAM diodes in
+  its floorplan, on a ring-to-sample crossing under its 8 ns `set_max_delay`; the cause was not
+  traced.
 - Flat timing judges port paths with one reference register for both corners, where sign-off
   takes one per corner in a session of its own, so a port figure can differ from sign-off's by
-  twice the printed distance (0.000 ns in run release-6). It prints port-register skew and the
+  twice the printed distance (at most 0.002 ns in run release-7). It prints port-register skew and the
   partitions' clock arrival without a bound, since sign-off bounds the skew at each level.
 - The release 1.4 bench phases have these limits, written in `tb/README.rst`: the RSSI_LOG2 sweep
   met a period's end on release 1.3 once per chain, and on the mended RTL both allowed outcomes
@@ -368,26 +393,19 @@ committed.
   is set, and neither level has metal fill). The integration notes leave fill to the chip.
 - Antennas under a stricter reading, a copy of the kit's deck that counts a diode at a metal only
   once that metal joins it: `signoff` does not make this reading, and `make check-antenna-strict-*`
-  does. Release 1.4 (run release-6) has 8 gates at four places, from 200.18 to 250.21; the 250.21
-  place, inside `u_chain0`'s outline and over the reading's tolerance of 220, was not traced.
-  Release 1.4's partition GDS read 251 at the history SRAM's `A_ADDR[7]` (not repeated here). The head's readings (run
-  antenna-2) have no gate over 220 at either level. The gates between 200 and 220 in run
-  antenna-2 (two places in the partition, one in the top logic) stand under the tolerance and are
-  not repaired.
-- `agc_top` at the head fails `signoff`'s antenna item on `u_chain3/dec_i[11]` (ratio 598.22
-  against 200 on Metal2, run antenna-2), so the head is not signed off at the top. In the head's
-  partition layout the input buffer of `dec_i[11]` lies 176 um east of its pin, and the partition's
-  own wire takes 197.44 of the limit. The top's router, and `signoff` from the top's database, read
-  the partition view whose gate area is scaled to what is left (0.0023 against 0.1807 um2), so the
-  1.38 um2 of Metal2 at the pin fail. The joined check and the stricter reading of the top's GDS
-  both pass that net. A diode from the ECO just outside the partition's edge did not clear it in
-  four rounds (the first was left on the driver's side by a hold buffer; why the later three did
-  not clear it was not traced), and that change was taken out. In a scratch session on the top's
-  routed database (before its ECO), a diode locked in the row below the partition's halo with its
-  pin on the partition pin's Metal2 track was joined by a straight Metal2 drop, and OpenROAD's
-  checker then found no violation; that is not yet a step of the flow. Nothing keeps the
-  partition's port buffers at their pins either, which would remove the cause with the partition
-  laid out again.
+  does. Release 1.5 (run release-7) has no gate over the reading's tolerance of 220 at either
+  level; the gates between 200 and 220 (two places that both readings give in the partition's
+  frame, up to 201.81, and one more in the top's reading at 200.45) stand under the tolerance and
+  are not repaired.
+  Release 1.4 (run release-6) had 8 gates at four places in the top's GDS, from 200.18 to 250.21,
+  and its partition GDS read 251 at the history SRAM's `A_ADDR[7]`.
+- The partition's port buffers are not kept at their pins: the input buffer of `dec_i[11]` lies
+  176 um from it (runs antenna-2 and release-7), so the partition's own wire takes 197.44 of that
+  pin's limit of 200 and the top needs a diode under the pin (`pin_diode_0`). Any other pin whose
+  partition wire grows so long is left to the same step at the top, which serves pins on the
+  partition's north and south edges only and stops the build on a marked pin of its east or west
+  edge. The router's repair in the top's ECO rounds put 8 more diodes on that net, which do not
+  clear the pin and are left in place (run antenna-3).
 - The partition is well above the planned 16,000 cells, mostly because the pending-step queue
   holds 40 entries instead of the planned 8. `NUM_CARRIERS` is therefore 2, the value of the
   accepted range that comes nearest the plan (specification, "Floorplan").
