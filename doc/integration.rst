@@ -7,6 +7,17 @@ the west region, and runs at 115.2 MHz on ``sample_clk`` and 25 MHz on ``ring_cl
 as one macro. These notes give what you need for that, with the figures of the runs named beside
 them (records in ``runs/``).
 
+Release 1.5 changes
+-------------------
+
+Release 1.5 changes no RTL, constraint, outline, pin placement rule, clock or supply of either
+level; from release 1.4 (commit eafa310) to release 1.5 (commit 8dbac72) only the flow's antenna
+steps and the project's own checks changed. Both levels were laid out anew with antenna diodes
+beside the SRAM inputs and one under a partition pin at the top (section "Release 1.3 and antenna
+figures" and the list below), so the abstract's antenna figures and the timing views change with
+the layout. The highest ratio of an ``agc_top`` pin's own wire is now ``ring_in_data[3]`` at 172.7
+(``ANTENNAMAXAREACAR``, run release-7). Take every view from release 1.5's build.
+
 Release 1.4 changes
 -------------------
 
@@ -77,8 +88,8 @@ and count a diffusion only from the layer where the block joins it. For example,
 ``agc_chain`` join their driver only above the pin's layer (``ring_out_data[3]`` has its Metal3 pin
 and its driver at Metal5). Where a pin's own ratio is over 200, a diffusion of the block joins at
 or below its gates' layer and the kit's diffusion limit (``ANTENNACUMDIFFAREARATIO``) applies. No
-pin of ``agc_top`` has its own ratio over 200 in release 1.4: the highest is ``ring_in_data[0]`` at
-152.1 (run release-6). OpenROAD 26Q2's
+pin of ``agc_top`` has its own ratio over 200 in release 1.5: the highest is ``ring_in_data[3]`` at
+172.7 (run release-7; release 1.4's was ``ring_in_data[0]`` at 152.1, run release-6). OpenROAD 26Q2's
 checker reads the gate and diffusion areas as if they lay on the pin's layer and ignores the rest
 (run antenna-1), so with that checker you must work the joined ratios out yourself, as
 ``scripts/antenna_joined.py`` does at the partition edges of ``agc_top``.
